@@ -19,17 +19,51 @@ AXI4 port in 64-byte bursts on the fabric clock, and their data return through
 a 32-line reorder buffer. The entropy decoder's coefficient bus passes through
 the block in exactly two cycles.
 
-The design has two levels.
+The design has two levels. Cell counts are planning estimates, and the whole
+design comes to about 104,000 cells and 27 SRAMs.
 
-==========  ===========  ====================================  ======
-Level       Module       Memories                              Placed
-==========  ===========  ====================================  ======
-slice       rfa_slice    4 fakeram_256x128, 2 fakeregfile_64x64  4
-top         uyuni_rfa    1 fakeregfile_64x64, 2 fakeregfile_128x64  1
-==========  ===========  ====================================  ======
+==========  ===========  ============  ==========================================  ======
+Level       Module       Own cells     Memories                                    Placed
+==========  ===========  ============  ==========================================  ======
+slice       rfa_slice    22,000        4 fakeram_256x128, 2 fakeregfile_64x64      4
+top         uyuni_rfa    16,000        1 fakeregfile_64x64, 2 fakeregfile_128x64   1
+==========  ===========  ============  ==========================================  ======
 
 The slice instances are u_slice_nw, u_slice_ne, u_slice_sw and u_slice_se.
-They are built from one module with no parameter override.
+They are built from one module with no parameter override. The depth of the
+slice request queue (REQ_QUEUE_DEPTH in rfa_pkg) is 16 and may be set between
+8 and 24 after the first synthesis to bring the slice nearest its planned
+size. It sets how many misses a slice can cover, not the hit rate.
+
+1.1 Top units
+-------------
+
+Each unit of the top is a module of its own. They are listed along the data
+flow.
+
+================  ============================================================
+Module            Function
+================  ============================================================
+rfa_req_in        request register and packet decode
+rfa_ref_table     reference table and its loaded flags
+rfa_clamp         clamp of the reference area to the padded picture
+rfa_split         tile-by-tile walk of the area, header rows included
+rfa_translate     data and header address, tile-row multiply then 40-bit add
+rfa_steer         slice choice, slice request, order FIFO entry
+rfa_row_merge     rows from the slices in request order
+rfa_miss_arb      misses from the four slices in turn, record of lines sent
+rfa_req_cdc       core-to-fabric FIFO of line addresses
+rfa_axi_rd        AR issue and R beat write
+rfa_rob           32-line reorder buffer
+rfa_fill          fills from completed lines to the slice that missed
+rfa_coef_station  one station of the coefficient bus (two instances)
+================  ============================================================
+
+The order FIFO in rfa_steer holds the slice, the last bit and the header bit
+of every row, so that rfa_row_merge can restore request order and drive
+pu_row_last and pu_row_header. SRAMs, clock gates and synchronizers are used
+only through the wrappers rfa_sram_1rw_256x128, rfa_sram_2p_64x64,
+rfa_sram_2p_128x64, rfa_clock_gate, rfa_sync and rfa_reset_sync.
 
 2. Clocks, resets and modes
 ===========================
@@ -56,11 +90,36 @@ test_mode = 1, both clocks at 200 MHz).
 core_rst_n and fabric_rst_n are active low. Each is asserted asynchronously
 and released through a three-stage reset synchronizer in its own domain
 (rfa_reset_sync). In test_mode the synchronizer output is taken from the port.
-All other flops have a synchronous reset or none. The slices take their
-reset from a register of the top's synchronized core reset.
+All other flops have a synchronous reset or none, because no scan flop of the
+kit has an asynchronous reset. The slices take their reset from a register of
+the top's synchronized core reset.
 
 Every ready and valid output is low while the synchronized reset of the logic
 behind it is asserted. The coefficient stations have no reset.
+
+Each reset must be held low for at least 6.25 ns (five fabric_clk cycles,
+about seven core_clk cycles), alone or together with the other. The length
+covers the three-stage synchronizer of its own domain and lets the two-stage
+synchronizer of the other domain see it. The drain of reads in flight is
+covered by the clear handshake, not by the length.
+
+The figure is derived in the slower clock, so that one length serves both
+resets.
+
+===========================================  ======  ==========
+Term                                         Cycles  Time
+===========================================  ======  ==========
+own reset synchronizer, three stages         3       3.75 ns
+other domain's synchronizer, two stages      2       2.50 ns
+minimum length                               5       6.25 ns
+===========================================  ======  ==========
+
+The second term is the one that binds. A level held for two periods of the
+sampling clock is captured cleanly on at least one edge whatever the phase,
+and a reset that the other domain misses would leave the crossing without a
+clear (section 2.2). The first term is margin, because the own synchronizer
+clears at once and holds its logic in reset for three cycles after release
+whatever the length.
 
 fabric_rst_n is the AXI interface's ARESETn and is shared with the slave, so
 no beat of a read issued before a fabric reset returns after it.
@@ -69,14 +128,13 @@ no beat of a read issued before a fabric reset returns after it.
 ----------------------------
 
 The crossing is the request FIFO (core to fabric), the reorder buffer (fabric
-to core) and the core side's record of lines sent. A reset of either domain
-clears the whole crossing. Each half takes the other domain's raw reset
-through a two-stage synchronizer (core_sees_fabric_reset,
-fabric_sees_core_reset), and the halves exchange one level each through
-two-stage synchronizers: clear_request (core to fabric) and clear_ack (fabric
-to core).
+to core) and the core record of lines sent. A reset of either domain clears
+the whole crossing. Each half takes the other domain's raw reset through a
+two-stage synchronizer (core_sees_fabric_reset, fabric_sees_core_reset), and
+the halves exchange one level each through two-stage synchronizers:
+clear_request (core to fabric) and clear_ack (fabric to core).
 
-Core half states.
+The core half has three states.
 
 =========  ===============================================================
 State      Behaviour
@@ -87,44 +145,61 @@ CLEAR      Reset state. clear_request = 1. Misses are not sent. Every line
            The core pointers of the request FIFO and reorder buffer are
            zeroed once the synchronized clear_ack is 1. Leaves for RELEASE
            when the record is empty, core_sees_fabric_reset = 0 and the
-           synchronized clear_ack = 1; clear_request then falls.
+           synchronized clear_ack = 1. clear_request then falls.
 RELEASE    clear_request = 0. Waits for the synchronized clear_ack = 0,
            then goes to RUN.
 RUN        Normal operation. Goes to CLEAR when core_sees_fabric_reset = 1.
 =========  ===============================================================
 
-Fabric half states.
+The fabric half has three states.
 
 =========  ===============================================================
 State      Behaviour
 =========  ===============================================================
-ACK        Reset state. clear_ack = 1. No read is issued, axi_rready = 0
-           while in reset. The fabric pointers are zeroed. A flag
-           request_seen (cleared by the fabric reset) is set when the
-           synchronized clear_request is 1. Leaves for RUN when
-           request_seen = 1, the synchronized clear_request = 0 and
-           fabric_sees_core_reset = 0; clear_ack then falls.
+ACK        Reset state. clear_ack = request_seen. No read is issued and
+           axi_rready = 0. The flag request_seen (cleared by the fabric
+           reset) is set when the synchronized clear_request is 1. The
+           fabric pointers are zeroed while request_seen = 1. Leaves for
+           RUN when request_seen = 1, the synchronized clear_request = 0
+           and fabric_sees_core_reset = 0. clear_ack then falls.
 RUN        Normal operation. Goes to DRAIN when the synchronized
            clear_request = 1 or fabric_sees_core_reset = 1.
-DRAIN      No new read is issued. axi_rready = 1 and every R beat of reads
-           already issued is accepted and dropped. When no read is
-           outstanding, goes to ACK with request_seen = 1.
+DRAIN      No new read is issued. A read address already presented on the
+           AR channel stays valid until it is accepted and counts as
+           issued. axi_rready = 1 and every R beat of reads already issued
+           is accepted and dropped. When no read is outstanding, goes to
+           ACK with request_seen = 1.
 =========  ===============================================================
 
-Pointers are zeroed only while both halves hold, so no live synchronizer sees
-a multi-bit jump. pu_req_ready stays low until the core half is in RUN and
-every slice has finished its tag walk.
+clear_ack answers clear_request. It is raised only once the fabric half has
+seen the request, and falls only after the request has fallen, so each clear
+is a full four-phase handshake. Note that a clear_ack held high through a
+fabric reset would let the core half pass CLEAR before the fabric half
+leaves its reset. The fabric half could then miss the request, and each half
+would wait for the other.
+
+No pointer register is cleared by its domain reset. The core half ignores the
+synchronized fabric pointers in CLEAR and RELEASE, and the fabric half ignores
+the synchronized core pointers in ACK and DRAIN. Pointers are zeroed only
+while both halves hold, so no live synchronizer sees a multi-bit jump.
+
+pu_req_ready is low whenever the core half is not in RUN, and after a core
+reset until every slice has finished its tag walk.
+
+2.3 Reset of one domain
+-----------------------
 
 A reset of one domain alone has this effect.
 
-- Core alone. The top's core logic and all four slices reset. The fabric
-  half drains, clears and acknowledges. After release each slice writes
-  every tag entry invalid (64 cycles). The reference table keeps its
-  contents, but its loaded flags clear.
+- Core alone. The top core logic and all four slices reset. The fabric half
+  drains, clears and acknowledges. After release each slice writes every tag
+  entry invalid (64 cycles). The reference table keeps its contents, but its
+  loaded flags clear.
 - Fabric alone. axi_arvalid and axi_rready are low during the reset, and
   reads in flight are lost with the slave's reset. The core half completes
   every line of its record that has not started its fill as an error fill,
-  in order. Hits keep flowing. New misses wait for RUN.
+  in order. Rows of blocks already accepted keep flowing, and hits among them
+  return normally. New misses and new packets wait for RUN.
 - Both together behave as core alone.
 
 3. Top-level ports
@@ -173,14 +248,30 @@ scan_out           out    12                 scan chain outputs
 =================  =====  ======  =========  ==================================
 
 Scan chains 0 to 7 run through the slices (slice nw takes 0 and 1, ne 2 and
-3, sw 4 and 5, se 6 and 7). Chains 8 to 10 are the top's core domain and
-chain 11 its fabric domain. In the RTL the scan outputs are tied low; the
-chains are stitched after placement.
+3, sw 4 and 5, se 6 and 7). Chains 8 to 10 are the top core domain and chain
+11 its fabric domain. In the RTL the scan outputs are tied low, and the chains
+are stitched after placement.
+
+3.1 Row port
+------------
+
+A transfer takes place on a rising edge of core_clk at which valid and ready
+are both 1. Every output of the request and row ports comes from a register
+near its pin. Once pu_row_valid is 1, it and the row fields hold until the
+transfer, unless a core reset intervenes.
+
+Each block returns its rows in the order of section 6.3, and the rows of all
+blocks leave in the order in which the blocks were accepted, whatever slice
+holds them. pu_row_last is set on the last row of a block. A header row has
+pu_row_header set and is not rotated. An error row has pu_row_error set and
+zero data, and keeps its header and last bits. Table writes, invalidates and
+reserved packets return no row.
 
 4. Request packet
 =================
 
-Bits [95:94] of pu_req_data give the packet kind.
+Bits [95:94] of pu_req_data give the packet kind. Bits marked reserved are
+written as zero and ignored by the block.
 
 ====  ============  =======================================================
 Kind  Name          Effect
@@ -193,6 +284,8 @@ Kind  Name          Effect
 
 4.1 Block request
 -----------------
+
+A block request carries these fields.
 
 =========  ======  ==========================================================
 Bits       Field   Description
@@ -219,6 +312,8 @@ rows count chroma rows.
 4.2 Table write
 ---------------
 
+A table write carries a word address and its contents.
+
 =========  ======  ===========================================
 Bits       Field   Description
 =========  ======  ===========================================
@@ -230,19 +325,23 @@ Bits       Field   Description
 4.3 Invalidate
 --------------
 
+An invalidate carries only a way mask.
+
 =========  =========  ===============================================
 Bits       Field      Description
 =========  =========  ===============================================
 [93:90]    way_mask   ways to invalidate, bit n is way n
+[89:0]     -          reserved, zero
 =========  =========  ===============================================
+
+An invalidate with an empty way mask clears nothing but keeps its place in
+the packet order (section 12.2).
 
 5. Reference table
 ==================
 
 The table holds 16 references of 4 words in one fakeregfile_64x64. Word n of
-reference r is at address 4r + n.
-
-Word 0.
+reference r is at address 4r + n. Word 0 holds the picture geometry.
 
 =========  ==============  ===================================================
 Bits       Field           Description
@@ -256,7 +355,7 @@ Bits       Field           Description
 [63:62]    -               reserved
 =========  ==============  ===================================================
 
-Word 1.
+Word 1 holds the compression header base.
 
 =========  ==============  ===================================================
 Bits       Field           Description
@@ -269,18 +368,17 @@ Words 2 and 3 are stored and not used.
 
 A reference is loaded once both word 0 and word 1 have been written since
 the last core reset. Each word has its own loaded flag, and a core reset
-clears both flags of every reference but not the words.
-
-A table write takes effect for every later block and no earlier one. The
-front end reads words 0 and 1 of each block into registers in consecutive
-cycles, and a table write is applied only after every earlier block has read
-its words.
+clears both flags of every reference but not the words. A word written again
+keeps its flag, so a later block uses the new word together with the other
+word as it stands.
 
 6. Clamp and split
 ==================
 
-6.1 Plane geometry
-------------------
+6.1 Plane geometry and tile modes
+---------------------------------
+
+The plane of the block sets its geometry. Divisions round down.
 
 ================  ====================  =====================
 Quantity          Luma                  Chroma
@@ -291,7 +389,10 @@ sample bytes SB   1 + wide              2 x (1 + wide)
 tile rows TR      8 x (1 + tall)        4 x (1 + tall)
 ================  ====================  =====================
 
-Divisions round down.
+A tile is 64 bytes wide in both planes. The tile mode of a reference is given
+by tall and compressed in word 0. With tall = 0 a tile holds 8 luma rows and
+4 chroma rows, with tall = 1 it holds 16 and 8. A compressed reference
+returns one header row ahead of the data rows of every tile.
 
 6.2 Clamp
 ---------
@@ -309,28 +410,52 @@ rows yc to yc + Hc - 1.
 6.3 Split
 ---------
 
-Tiles are 64 bytes wide and TR rows tall. The split walks the tiles that
-the area touches in raster order (tile rows top to bottom, tiles left to
-right). For a compressed reference each tile starts with one header row.
-Inside a tile it emits, for each area row in the tile from top to bottom,
-the 16-byte-aligned chunks that hold area bytes of that tile, from left to
-right. Each chunk is one data row.
+The split walks the tiles that the area touches in raster order (tile rows
+top to bottom, tiles left to right). For a compressed reference each tile
+starts with one header row. Inside a tile it emits, for each area row in the
+tile from top to bottom, the 16-byte-aligned chunks that hold area bytes of
+that tile, from left to right. Each chunk is one data row.
 
 pu_row_last marks the final row of the block. pu_row_header marks header
 rows.
+
+For example, a compressed luma block of 8-bit samples with tall = 0, xc = 60,
+Wc = 20, yc = 6 and Hc = 3 covers bytes 60 to 79 of rows 6 to 8 and touches
+four tiles. It returns ten rows.
+
+===  ==================  ======  =========  ===========
+Row  Tile (row, column)  Kind    Plane row  Chunk bytes
+===  ==================  ======  =========  ===========
+0    (0, 0)              header
+1    (0, 0)              data    6          48 to 63
+2    (0, 0)              data    7          48 to 63
+3    (0, 1)              header
+4    (0, 1)              data    6          64 to 79
+5    (0, 1)              data    7          64 to 79
+6    (1, 0)              header
+7    (1, 0)              data    8          48 to 63
+8    (1, 1)              header
+9    (1, 1)              data    8          64 to 79
+===  ==================  ======  =========  ===========
+
+Row 9 carries pu_row_last. The same block of a plain reference returns rows
+1, 2, 4, 5, 7 and 9 only.
 
 6.4 Byte rotation
 -----------------
 
 Each data row is rotated by r = xb0 mod 16, so that byte i of pu_row_data
 is byte (i + r) mod 16 of the 16-byte chunk. Header rows are not rotated.
+In the example above r = 12, and bytes 60 to 63 of the first chunk appear in
+bytes 0 to 3 of row 1.
 
 7. Address translation
 ======================
 
-A tile of a reference holds TL = 8 x (1 + tall) luma lines of 64 bytes,
-followed by TL / 2 chroma lines of 64 bytes, so it takes 96 x TL bytes.
-Tiles are stored in raster order.
+Luma and chroma of a reference share one base and are interleaved tile by
+tile. A tile holds TL = 8 x (1 + tall) luma lines of 64 bytes, followed by
+TL / 2 chroma lines of 64 bytes, so it takes 96 x TL bytes. Tiles are stored
+in raster order.
 
 - tiles_per_row = ceil(padded_width x (1 + wide) / 64).
 - For a chunk at byte column xb of plane row y: tile_x = xb / 64 and
@@ -341,13 +466,17 @@ Tiles are stored in raster order.
   with the chunk's bits [3:0] zero.
 - Header address = header_base + t x 32 + 16 x plane, bits [3:0] zero.
 
-All sums are 40 bits wide and wrap.
+All sums are 40 bits wide and wrap. Because a tile is a multiple of 256 bytes,
+address bits [7:6] of a data row equal the line number mod 4, and the rows of
+consecutive lines of a tile fall into consecutive slices.
 
 8. Slice
 ========
 
 8.1 Address split
 -----------------
+
+The slice, set and tag come from the row address.
 
 =========  ==========================================
 Bits       Use
@@ -394,20 +523,33 @@ scan_in           in     2      scan chain inputs
 scan_out          out    2      scan chain outputs, tied low in the RTL
 ================  =====  =====  ================================================
 
+The top sends req_offset = 0 for header rows.
+
 8.3 Cache organization
 ----------------------
 
-Each slice is four-way set associative with 64 sets of 64-byte lines. Way n
-is held in its own fakeram_256x128 at address set x 4 + row. The tags are in
-two fakeregfile_64x64, ways 0 and 1 in the first and ways 2 and 3 in the
-second, 32 bits a way: tag in [25:0], valid in [26], pending in [27], and
-[31:28] zero. A tag SRAM write uses the bit mask to touch one way.
+Each slice is four-way set associative with 64 sets of 64-byte lines (16 KB).
+Way n is held in its own fakeram_256x128 at address set x 4 + row. The tags
+are in two fakeregfile_64x64, ways 0 and 1 in the first and ways 2 and 3 in
+the second, at address set. Each way takes 32 bits, the even way in [31:0]
+and the odd way in [63:32].
+
+=========  ========  ======================================
+Bits       Field     Description
+=========  ========  ======================================
+[25:0]     tag       address bits [39:14]
+[26]       valid     the line holds data
+[27]       pending   a fill of the line is outstanding
+[31:28]    -         zero
+=========  ========  ======================================
+
+A tag SRAM write uses the bit mask to touch one way.
 
 8.4 Lookup
 ----------
 
-A row lookup reads the set's tags, compares them with its tag and then does
-one of the following.
+A row lookup reads the set's tags, compares them with its tag in all four
+ways, whatever the way mask, and then does one of the following.
 
 - Hit: a valid way holds the tag. The row reads that way.
 - Pending hit: a pending way holds the tag. The row waits for that fill.
@@ -428,11 +570,12 @@ pipeline consistent.
   hit goes straight to the read only when the queue is empty and the read
   can be performed in the next cycle.
 - A victim is chosen only among the ways of the request's way mask that are
-  neither pending nor referenced by a queued row. Among those, an invalid
-  way is taken first, then the lowest-numbered way after the one last chosen
-  in that set. If none qualifies, the lookup holds and checks again every
-  cycle.
-- An empty way mask never reaches a slice (section 12).
+  neither pending nor referenced by a queued row. Among those, the
+  lowest-numbered invalid way is taken first, then the lowest-numbered way
+  after the one last chosen in that set, counting round from way 3 to way 0.
+  Every allocation records its way as the last chosen. If none qualifies,
+  the lookup holds and checks again every cycle.
+- An empty way mask never reaches a slice (section 12.3).
 - A fill's wake-up also matches the row being written into the queue in that
   cycle.
 - Each tag SRAM has one write port. A fill's valid mark takes precedence,
@@ -457,6 +600,24 @@ its mask in all 64 sets, one set a cycle. After each reset the slice writes
 every way of every set invalid in the same way. req_ready is low during the
 walk.
 
+8.7 Slice units
+---------------
+
+The slice contains these units, each a module of its own.
+
+===============  ==============================================================
+Module           Function
+===============  ==============================================================
+rfa_slice_in     input register of the request bus
+rfa_tag          tag SRAMs, lookup, compare, victim choice and allocation
+rfa_req_queue    in-order request queue of REQ_QUEUE_DEPTH rows
+rfa_miss_out     one miss request for each allocation
+rfa_fill_in      fill beat write, valid mark and wake-up of waiting rows
+rfa_data         four data SRAMs, one a way
+rfa_rotator      byte rotation of each row by its offset
+rfa_row_out      row output register with a two-entry skid buffer
+===============  ==============================================================
+
 9. Misses, AXI and reorder buffer
 =================================
 
@@ -468,12 +629,13 @@ Gray-coded pointers.
 
 The fabric side issues one read a line (axi_arlen 3, axi_arsize 4,
 axi_arburst INCR, axi_arid 0) while a reorder-buffer line is free, and
-writes the four R beats of each line into its line in order. Beat n of line
-l is at address 4l + n of both fakeregfile_128x64, bits [63:0] in the first
-and [127:64] in the second. A line is complete after its rlast beat, and the
-line's error bit is set if any of its beats had a nonzero axi_rresp. The
-write pointer (lines, Gray-coded) is passed to the core domain; the read
-pointer (lines, Gray-coded) is passed back.
+writes the four R beats of each line into its line in order. Because every
+read has its line reserved when it is issued, axi_rready is 1 throughout RUN
+and DRAIN. Beat n of line l is at address 4l + n of both fakeregfile_128x64,
+bits [63:0] in the first and [127:64] in the second. A line is complete after
+its rlast beat, and the line's error bit is set if any of its beats had a
+nonzero axi_rresp. The write pointer (lines, Gray-coded) is passed to the
+core domain, and the read pointer (lines, Gray-coded) is passed back.
 
 rfa_fill reads each completed line in order and sends its four beats to the
 slice at the head of the record, with fill_error from the line's error bit.
@@ -481,31 +643,385 @@ slice at the head of the record, with fill_error from the line's error bit.
 10. Coefficient bus
 ===================
 
-cb_out_valid, cb_out_data and cb_out_side equal cb_in_valid, cb_in_data and
-cb_in_side exactly two core cycles earlier, in every mode and through a reset
-of either domain. The two stations are the only flops on the bus. A station
-loads data and side only when valid is 1 (clock gated), and its valid flop
-loads every cycle.
+With scan_en = 0, cb_out_valid equals cb_in_valid exactly two core cycles
+earlier, and in every cycle in which cb_out_valid is 1, cb_out_data and
+cb_out_side equal cb_in_data and cb_in_side of that earlier cycle. This
+holds through a reset of either domain. While cb_out_valid is 0, cb_out_data
+and cb_out_side keep the values of the last valid beat.
+
+The two stations are the only flops on the bus. A station loads data and side
+only when valid is 1 (clock gated), and its valid flop loads every cycle.
+The bus is not defined while scan_en is 1.
 
 11. Latency and throughput
 ==========================
 
-The hit latency is counted from the request handshake to the first row
-handshake, with the row port ready and no other traffic. It is 12 cycles
-for a data row or a header row first, against the specification's limit of
-14. With requests offered back to back and the row port ready, an all-hit
-stream returns one row per core cycle.
+The hit latency is counted in core cycles from the request handshake to the
+first row handshake, with pu_row_ready held at 1, no other packet in flight
+and the first row a hit in its slice. Every stage below is one core cycle.
 
-12. Error cases
-===============
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+0      request captured
+1      table word 0 read
+2      clamp and first row of the split, table word 1 read
+3      translate, tile-row multiply
+4      translate, 40-bit add, steer register
+5      slice input register
+6      tag read
+7      compare and way select
+8      data read of the hit way
+9      way mux and byte rotate, slice row register
+10     top row merge register
+11     row port register, pu_row_valid = 1
+12     first row handshake
+=====  ==================================================================
 
-- A block whose reference is not loaded, or whose way mask is empty, uses
-  no table word. It returns one row with pu_row_error and pu_row_last set,
-  zero data and pu_row_header clear, and makes no memory access.
+The hit latency is thus 12 cycles for a data row or a header row first, and
+its limit is 14. Word 1 (the header base) is needed only at the add. The
+far slices take no extra cycle, because the slice input register and the top
+row merge register each have a full cycle for the wire (section 16.3).
+
+The throughput is 1000 times the number of rows returned, divided by the
+number of core cycles from the first row handshake to the last one, both
+counted. It is measured on an all-hit stream of blocks of at least two rows
+each, offered back to back with pu_row_ready held at 1, and it must be at
+least 1000, which is one row per core cycle. The front end reads two table
+words a block, so a block of one row takes it two cycles.
+
+12. Ordering and error cases
+============================
+
+12.1 Table writes
+-----------------
+
+A table write takes effect for every later block and no earlier one. The
+front end reads words 0 and 1 of each block into registers in consecutive
+cycles, and a table write is applied only after every earlier block has read
+its words. A table write does not wait for the rows of earlier blocks, and it
+changes no cached line.
+
+12.2 Invalidates
+----------------
+
+An invalidate waits until every earlier row has been transferred at the row
+port and no fill is outstanding, then clears its ways in all sets of all
+slices. Later packets wait for it. The cache is not kept coherent with
+writes to the frame buffer, so a picture buffer that is written again must be
+followed by an invalidate of the ways its reference may allocate before
+blocks read it.
+
+12.3 Errors
+-----------
+
+- A block whose reference is not loaded, or whose way mask is empty, is not
+  clamped, split or translated. It returns one row with pu_row_error and
+  pu_row_last set, zero data and pu_row_header clear, and makes no memory
+  access.
+- A block on a plane of zero width or height (padded_width or padded_height
+  below 2 for chroma, or zero for luma) is handled in the same way.
 - A line whose AXI read returned an error on any beat is not cached. Every
   row that waited on it returns with pu_row_error set and zero data. A later
   access reads it again.
 - A reserved packet kind is accepted and dropped.
-- An invalidate waits until every earlier row has returned and no fill is
-  outstanding, then clears its ways in all sets of all slices. Later
-  packets wait for it.
+
+13. Memories
+============
+
+The design holds 27 SRAMs. Each is used only through its wrapper, and the
+project writes its own behavioural model of each two-port macro, because the
+kit's fakeregfile models have other ports.
+
+===============  ==================  =====  ============  ======================  ==========================================
+Group            Macro               Count  Size (um)     Clocks                  Use
+===============  ==================  =====  ============  ======================  ==========================================
+slice data       fakeram_256x128     16     16.72 x 84    core_clk                one way of a slice, 64 lines of 64 bytes
+slice tags       fakeregfile_64x64   8      8.36 x 28     core_clk                two ways of the 64 sets of a slice
+reference table  fakeregfile_64x64   1      8.36 x 28     core_clk                16 references of 4 words
+reorder buffer   fakeregfile_128x64  2      8.36 x 33.6   fabric_clk, core_clk    32 lines of 4 beats, half of every beat
+===============  ==================  =====  ============  ======================  ==========================================
+
+The reorder buffer is written on fabric_clk and read on core_clk. All SRAM
+views of the kit are typical only (section 16.5).
+
+14. Floorplan
+=============
+
+14.1 Top
+--------
+
+The top die is about 318 x 287 um. The four slices stand at its corners. A
+horizontal spine runs from the west edge to the east edge between the north
+and south slices and holds all the top logic and its three SRAMs. Between the
+two north slices, and between the two south slices, a plain vertical channel
+carries only the coefficient bus.
+
+The main sizes add up as follows.
+
+==============================  ===========================================
+Direction                       Widths (um)
+==============================  ===========================================
+west to east, 318 um            5 margin, 148 slice, 12 channel, 148 slice,
+                                5 margin
+south to north, 287 um          10 margin, 111 slice, 45 spine, 111 slice,
+                                10 margin
+==============================  ===========================================
+
+The slices are placed at about these lower-left corners.
+
+============  ============  ===========
+Instance      Corner (um)   Orientation
+============  ============  ===========
+u_slice_sw    (5, 10)       MX
+u_slice_se    (165, 10)     MX
+u_slice_nw    (5, 166)      R0
+u_slice_ne    (165, 166)    R0
+============  ============  ===========
+
+The figures are derived as follows.
+
+- Channel. The coefficient bus has 265 wires (valid, 256 data, 8 side). A
+  12 um channel holds 250 M5 and 187 M7 tracks, 437 in all, and no plain
+  channel may be wider. At each end the 265 pins need about 25 um of edge at
+  two tracks a pin, so they are spread over about 30 um centred on the
+  channel on M5 and M7.
+- North and south margins. The pins spread 9 um beyond each side of the
+  channel, and the 10 um margins give room to jog them into it.
+- Spine. It is 45 um tall so that the 128x64 SRAMs (33.6 um) stand upright
+  with their keep-outs, and so that about 680 bus wires can run along it on
+  its 937 M4 and 703 M6 tracks. These are the request and row buses of the
+  east slices, which run west, and the miss and fill buses of the west
+  slices, which run east. The planned top cells fill only about a fifth of the
+  spine, so its height is set by routing and macros, not by cell area.
+- West and east margins. The port pins on these edges sit at the spine, which
+  reaches the die edge, so the 5 um beside the slices only keeps them clear of
+  the edge.
+
+The data flow runs west to east along the spine. The request port, the front
+end, the reference table and the row merge sit at the west end. The miss
+arbiter, the crossing, the AXI port and the reorder buffer sit at the east
+end. The coefficient bus enters the north edge at the channel, crosses the
+spine at its middle and leaves the south edge. Station one sits on the north
+edge of the spine under the channel, and station two on its south edge.
+
+14.2 Slice placement and pins
+-----------------------------
+
+The north slices are placed R0 and the south slices MX, so all four keep one
+pin order. The pins of a slice stand on the edge that faces the spine and run
+west to east in this order:
+
+1. request and row buses,
+2. core_clk,
+3. miss and fill buses.
+
+The request and row pins of the west slices then face the front end, and the
+miss and fill pins of the east slices face the reorder buffer. The clock pin
+sits near the middle of the edge, so the four slice clock pins lie about
+80 um east and west of the spine centre and about 22 um above and below it.
+
+14.3 Slice
+----------
+
+The slice is about 148 x 111 um, a 4:3 outline at 53% utilization. Its size
+follows from the planned contents.
+
+=================================================  ============
+Item                                               Area (um2)
+=================================================  ============
+4 fakeram_256x128 (16.72 x 84 um)                  5,618
+2 fakeregfile_64x64 (8.36 x 28 um)                 468
+22,000 cells at about 0.12 um2 a cell, taps incl.  2,620
+total                                              8,706
+core at 53% utilization                            16,430
+4:3 outline                                        148 x 111
+=================================================  ============
+
+The four data SRAMs stand upright along the edge away from the pins, in two
+mirrored pairs. The pins of a fakeram_256x128 are all on one long edge on M4,
+and the two SRAMs of a pair face each other across a shared channel of about
+12 um, which holds the logic and hold buffers next to their pins. The tag
+SRAMs (28 um tall) stand upright in the strip beside the data SRAMs at the
+request-pin end. The logic fills the band along the pin edge and the
+channels.
+
+The height is shared as 84 um of data SRAM, about 25 um of logic band and
+about 2 um of clearance at the far edge. The tag SRAMs are too tall for the
+band, which is why they stand in the strip. Across the width, the two pairs
+take 2 x (16.72 + 12 + 16.72) = 91 um, which leaves about 57 um for the tag
+strip and the keep-outs.
+
+14.4 Utilization
+----------------
+
+Utilization is the area of standard cells (taps included, fill and decap
+excluded) plus macros, over the core area. It is measured on the placed scan
+netlist before timing repair. The slice outline is fixed at RTL freeze so that
+this figure is 53%, and until then the outline and the figure are planned.
+
+15. Power grid
+==============
+
+The slice grid has M1 and M2 rails and M5 and M6 stripes, with its VDD and
+VSS pins on M6. The top has M1 and M2 rails in the spine and a VDD and VSS
+mesh on M8 and M9 over the whole die, joined to the spine rails by stacked
+vias. Over each slice the top drops M7 straps onto every M6 pin stripe with
+multi-cut vias, sized from the slice current, because a single-cut stack from
+M9 to M6 is about 23 ohm. Signals use M2 to M6 in the slice and M2 to M7 in
+the top.
+
+The platform gives M8 and M9 no resistance, so the flow sets their layer RC
+from the kit's extraction rules before its own drop analysis. Sign-off uses
+the kit's values. The block is fed by flip-chip bumps of 16 um on a 50 um
+pitch for each rail, and the drop analysis takes the footprint of each bump
+on the M9 straps as its source points.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+======  ========
+Level   IR drop
+======  ========
+slice   1%
+top     2%
+======  ========
+
+Macro power for the drop analysis is counted with every macro active.
+
+==================  =======
+Macro               Power
+==================  =======
+fakeram_256x128     4 mW
+fakeregfile_64x64   1.5 mW
+fakeregfile_128x64  2 mW
+==================  =======
+
+At the top, each rfa_slice is a load at its full signed-off power, drawn at
+its M6 pins, and the figure comes from the slice power run. The SRAMs of one
+slice alone draw 4 x 4 + 2 x 1.5 = 19 mW, so the four slices bring at least
+76 mW before their cells, against 5.5 mW for the top's own SRAMs. The top's
+drop check must fail if any slice has no load.
+
+16. Timing budgets
+==================
+
+16.1 Corners and margins
+------------------------
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
+every mode. The derates are 5% on cells and nets, early and late, and 10% on
+the SRAMs, whose views are typical only. SLVT cells are at most 25% of the
+cells of each level.
+
+16.2 Top ports
+--------------
+
+Port delays are set against the mean clock arrival at the port registers.
+Every top port except the coefficient bus is registered within a few microns
+of its pin. Every minimum delay is 0.
+
+===================  ==========  ===========  ============
+Ports                Clock       Input max    Output max
+===================  ==========  ===========  ============
+pu_req_*, pu_row_*   core_clk    425 ps       425 ps
+axi_*                fabric_clk  690 ps       690 ps
+cb_in_*              core_clk    470 ps
+cb_out_*             core_clk                 470 ps
+===================  ==========  ===========  ============
+
+Every port is driven by BUFx4_ASAP7_75t_R and loads 4 fF.
+
+16.3 Slice ports
+----------------
+
+The slice has one set of port budgets, valid in all four positions. Every
+slice port on core_clk (req_*, row_*, miss_*, fill_* and core_rst_n) has an
+input or output delay of 400 ps max and 0 min against core_clk. Drivers and
+loads are those of the top ports.
+
+Each budget splits the 943 ps period between the slice and the top. The
+slice keeps 943 - 30 - 400 = 513 ps for the path between its pin and its
+boundary register, which needs no more than a buffer. The top uses the 400 ps
+for the wire to or from the slice, and its worst case is the farthest pair of
+top register and slice pin. Those are the registers at one end of the spine
+that serve the slices of the other half, about 200 um away in a straight line.
+With detours around the spine macros, about 300 um of buffered wire is
+allowed.
+
+===================================  ==============
+Term, slowest position               Time at SS
+===================================  ==============
+top register clock to output         about 60 ps
+300 um of buffered wire              150 to 200 ps
+top share of the skew                60 ps
+total against 400 ps                 270 to 320 ps
+===================================  ==============
+
+The same terms hold for the slice outputs, with the setup of the top register
+(about 20 ps) in place of its clock to output. Nearer positions only add to
+the margin, so the one set serves all four.
+
+16.4 Crossing
+-------------
+
+The Gray pointers of the request FIFO and the reorder buffer carry a
+set_max_delay of one core period (0.943 ns) with the hold check cut, so that
+the pointer bits arrive within one cycle of each other. The request FIFO
+entries, clear_request, clear_ack and the raw resets into the other domain
+take the same bound. An entry is read only after the pointer that covers it
+has passed its synchronizer.
+
+16.5 SRAM paths
+---------------
+
+The SRAM views are typical only, and the kit's cells are about 1.47 times
+slower at SS than at TT. An SRAM at SS would then have a clock-to-output of
+about 320 ps, against 218 ps in the view plus the 10% derate. Paths launched
+or captured by an SRAM therefore keep 80 ps of setup slack at SS beyond
+sign-off. SRAM outputs go to a register or to shallow logic, and SRAM inputs
+come from registers.
+
+16.6 Clock tree and skew
+------------------------
+
+core_clk runs from its west pin along a trunk to the spine centre, and a
+balanced tree from there feeds the top registers and the four slice clock
+pins. fabric_clk feeds only the east end of the spine from its east pin.
+
+Skew between any two registers of both levels within one clock is at most
+100 ps, at SS and at FF.
+
+=====  =======
+Level  Skew
+=====  =======
+slice  40 ps
+top    60 ps
+=====  =======
+
+The shares include the change between corners.
+
+17. Verification
+================
+
+A reference model computes, from the packets, the rows of every block and
+the lines read. The top-level testbench is written from this specification.
+It must check every row, every AR address and the coefficient bus against the
+model, and it tests the slices in place in all four positions. Its runs cover
+the collision cases of the interface document, each reset alone and together
+at the minimum length in mid-traffic, and an access in the first cycle after
+each reset. One run is a sustained workload that prints
+``FIGURE hit_rows_per_kcycle N`` and ``FIGURE hit_latency_cycles N`` as
+defined in section 11 and gives the activity for power.
+
+Two Murphi models check the protocols before their RTL. The crossing model
+has two slices, one set with two ways, two colliding lines, a reorder buffer
+of two lines and both resets. The lookup model follows the slice pipeline
+cycle by cycle with its forwarding and victim rules.
+
+The project's own scripts cover a scan shift through every chain, a
+four-state simulation after reset in which no control output is unknown, flat
+timing of both levels with extracted parasitics at SS and FF, clock skew
+across both levels, SLVT share, slice utilization and outline, and the sum of
+the two levels' drops.

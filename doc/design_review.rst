@@ -1,0 +1,200 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ============================================================================
+
+==========================
+uyuni-rfa design review
+==========================
+
+1. Review
+=========
+
+The plan was reviewed before any design work, by reading it against the
+requirements and working concrete cases through it: ordinary operation,
+limits, errors and mode changes, and the floorplan, timing and power budgets.
+Every finding below was shown with a failing case, and the plan was fixed
+before the specification was written. A second review of the fixed plan found
+DR-18 to DR-20.
+
+A finding is serious when the failing case gives wrong data, a hang or a
+missed target, and minor when it costs a cycle or margin or leaves a rule
+unclear.
+
+2. Findings
+===========
+
+The table gives each finding with its fix and the test or run that covers
+it. Bench runs are named by their plusargs, the Murphi models by their name
+under make model, and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Row A misses and is written into the queue a cycle after its compare.
+       Row B, a hit in the same slice, reaches compare in that cycle, sees an
+       empty queue and reads at once, so it leaves ahead of A and the row
+       merge swaps them. The same gap lets a miss evict a way that B needs.
+     - serious
+     - A lookup between compare and queue write counts as queued, for the
+       straight-hit test and for the victim rule (specification, 8.4).
+     - test=miss_then_hit, model lookup
+   * - DR-2
+     - With way mask {0, 1}, two misses leave both ways of set 5 pending,
+       and a third lookup of set 5 holds on the tags it read. It never sees
+       the fills complete and stops the slice. A row queued in the cycle
+       after a wake-up is never woken either.
+     - serious
+     - Every tag write is forwarded to every lookup of the set between tag
+       read and tag write, held ones included. A held lookup checks again
+       every cycle, and the wake-up also matches the row being queued.
+     - test=held_lookup, model lookup
+   * - DR-3
+     - A valid mark for set 3 way 1 and an allocation for set 9 way 0 meet
+       on one tag SRAM in one cycle. The write mask cannot merge two sets,
+       so one write is lost and a line stays pending or is allocated twice.
+     - serious
+     - The valid mark takes the port and the allocation waits a cycle. Both
+       are forwarded.
+     - test=tag_port_conflict, model lookup
+   * - DR-4
+     - Registering every top port near its pin puts a flop at each end of
+       the coefficient bus, which then takes four cycles.
+     - minor
+     - The two stations are the only flops on the bus, and its ports are
+       not registered at the pins.
+     - two-cycle check of the bus in every bench run
+   * - DR-5
+     - The slice row bus carries only data and error, and the order FIFO
+       only the slice, so nothing drives pu_row_last and pu_row_header.
+     - minor
+     - The order FIFO also holds the last and header bits of each row.
+     - both bits checked on every row in every bench run
+   * - DR-6
+     - After 40 lines both reorder-buffer pointers stand at 40. A fabric
+       reset alone zeroes only the fabric half, so the core sees 24 lines
+       that do not exist, the fabric reads stale addresses, and the halves
+       never agree again.
+     - serious
+     - A reset of either domain clears the whole crossing. Each half holds
+       its pointers until the clear handshake shows both halves cleared.
+     - test=fabric_reset in each cycle of a crossing transfer, model
+       crossing
+   * - DR-7
+     - With four reads outstanding and a slow slave, the core leaves reset at
+       read pointer 0 while the fabric still holds 37, sees lines that do
+       not exist and fills stale data. The later clear of the fabric pointer
+       from 110111 to 000000 can be sampled as 31.
+     - serious
+     - The core keeps pu_req_ready low and ignores the fabric pointers until
+       the synchronized acknowledge. Pointers are zeroed only while both
+       halves hold.
+     - test=core_reset with a slave that delays its beats, model crossing
+   * - DR-8
+     - The stations reset with the core, so coefficient beats in flight and
+       beats arriving during the reset are lost, although the bus has no
+       ready.
+     - serious
+     - The stations have no reset and pass the bus through a reset of
+       either domain.
+     - test=core_reset and test=fabric_reset with a beat every cycle
+   * - DR-9
+     - Block B of a compressed reference reads word 1 first. The next packet
+       rewrites word 0 of the same reference before B reads it, so B
+       fetches from the new picture.
+     - serious
+     - Words 0 and 1 of each block are read into registers in consecutive
+       cycles, and a table write is applied only after every earlier block
+       has read its words.
+     - test=table_order, compressed and plain tile modes
+   * - DR-10
+     - The first block of a reference after reset clamps and walks tiles on
+       unknown or stale words, so its row count and pu_row_last are unknown.
+     - serious
+     - A block of an unloaded reference, or with an empty way mask, returns
+       one error row with pu_row_last set and makes no memory access.
+     - test=first_access after each reset, four-state run after reset
+   * - DR-11
+     - A slave that is not reset with the fabric domain returns beats of old
+       reads after the release, and they are taken as new data.
+     - minor
+     - fabric_rst_n is the port's ARESETn and resets the slave too.
+     - the bench slave resets with fabric_rst_n in every run
+   * - DR-12
+     - A 10 um channel holds 208 M5 tracks, and the 265 coefficient pins
+       need about 25 um of edge at two tracks a pin.
+     - serious
+     - The channel is 12 um. The pins are spread over about 30 um centred on
+       it, on M5 and M7, and jog in within 10 um north and south margins.
+     - top floorplan and pin placement, global route with no overflow at
+       the channel ends
+   * - DR-13
+     - The platform gives M8 and M9 no resistance, so the top's drop
+       analysis stops or reads near zero. The top carries at least 129 mA of
+       macro current, and a single-cut stack from M9 to M6 is about 23 ohm.
+     - serious
+     - The flow sets the RC of M8 and M9 from the kit's extraction rules.
+       Straps and via arrays onto the slice M6 pins are sized from the slice
+       current.
+     - flow power-grid analysis at both levels, sign-off ir at both levels,
+       sum of the two levels' drops
+   * - DR-14
+     - The SRAM views are typical only. At SS an SRAM would take about
+       320 ps from clock to output, against 218 ps in the view plus the 10%
+       derate.
+     - minor
+     - Paths launched or captured by an SRAM keep 80 ps of setup slack at SS
+       beyond sign-off.
+     - routed timing reports of the SRAM paths at both levels
+   * - DR-15
+     - A tree balanced at SS over 440 um of wire to the far slice's SRAMs
+       can spread by 42 to 59 ps at FF, half the skew budget.
+     - minor
+     - A trunk to the spine centre and a balanced tree from there. The
+       budget is 40 ps in a slice and 60 ps at the top, checked at SS and FF.
+     - skew script on the flat timing run at SS and FF
+   * - DR-16
+     - The logic band under the 84 um data SRAMs is 25 um, and a
+       fakeregfile_64x64 is 28 um tall.
+     - minor
+     - The tag SRAMs stand upright in the strip beside the data SRAMs at
+       the request-pin end.
+     - slice floorplan stage and the floorplan check in CI
+   * - DR-17
+     - At 53% over the core, cells plus macros give 0.119 um2 a cell, but
+       over the macro-free area the same netlist reads 26%.
+     - minor
+     - Utilization is standard cells (taps included) plus macros over the
+       core area, on the placed scan netlist before repair.
+     - utilization script on the slice
+   * - DR-18
+     - A hit waits for its data read while the row port is stalled. A later
+       miss in the same set finds the hit's way neither pending nor queued,
+       evicts it, and the hit then reads the new line.
+     - serious
+     - A row references its way until its data read is performed, and a row
+       leaves the queue only in the cycle of its read (specification, 8.4).
+     - test=stalled_hit, model lookup
+   * - DR-19
+     - The request did not say where the reference area starts, so the filter
+       margin and the padding offset could be applied twice or not at all.
+     - serious
+     - pos_x and pos_y are the top-left sample of the reference area, with
+       the margin already subtracted, in padded-picture coordinates
+       (specification, 4.1).
+     - every block of every bench run against the model, test=clamp_edges
+   * - DR-20
+     - The top's drop check lists only its own SRAMs. The SRAMs of each
+       slice draw 4 x 4 + 2 x 1.5 = 19 mW plus its cells, 76 mW for four
+       before cells, and that current crosses the top mesh unaccounted.
+     - serious
+     - The top's sign-off configuration adds rfa_slice to the macro power at
+       its full signed-off total, drawn at its M6 pins, with the figure from
+       the slice power run. The check fails if a slice has no load.
+     - sign-off ir at the top with the slice load

@@ -38,7 +38,7 @@ size. It sets how many misses a slice can cover, not the hit rate.
 1.1 Top units
 -------------
 
-Each unit of the top is a module of its own. They are listed along the data
+Each unit of the top is a separate module. They are listed along the data
 flow.
 
 ================  ============================================================
@@ -60,7 +60,7 @@ rfa_coef_station  one station of the coefficient bus (two instances)
 ================  ============================================================
 
 The order FIFO in rfa_steer holds the slice, the last bit and the header bit
-of every row, so that rfa_row_merge can restore request order and drive
+of each row, so that rfa_row_merge can restore request order and drive
 pu_row_last and pu_row_header. SRAMs, clock gates and synchronizers are used
 only through the wrappers rfa_sram_1rw_256x128, rfa_sram_2p_64x64,
 rfa_sram_2p_128x64, rfa_clock_gate, rfa_sync and rfa_reset_sync.
@@ -98,26 +98,25 @@ Every ready and valid output is low while the synchronized reset of the logic
 behind it is asserted. The coefficient stations have no reset.
 
 Each reset must be held low for at least 6.25 ns (five fabric_clk cycles,
-about seven core_clk cycles), alone or together with the other. The length
-covers the three-stage synchronizer of its own domain and lets the two-stage
-synchronizer of the other domain see it. The drain of reads in flight is
-covered by the clear handshake, not by the length.
+about seven core_clk cycles), alone or together with the other. The drain of
+reads in flight is covered by the clear handshake, not by the length.
 
-The figure is derived in the slower clock, so that one length serves both
-resets.
+The length adds the stages of the two synchronizers that a reset passes, one
+in each domain, and counts them in the slower clock so that one figure serves
+both resets.
 
 ===========================================  ======  ==========
 Term                                         Cycles  Time
 ===========================================  ======  ==========
-own reset synchronizer, three stages         3       3.75 ns
-other domain's synchronizer, two stages      2       2.50 ns
+same domain, reset synchronizer (3 stages)   3       3.75 ns
+other domain, level synchronizer (2 stages)  2       2.50 ns
 minimum length                               5       6.25 ns
 ===========================================  ======  ==========
 
 The second term is the one that binds. A level held for two periods of the
 sampling clock is captured cleanly on at least one edge whatever the phase,
 and a reset that the other domain misses would leave the crossing without a
-clear (section 2.2). The first term is margin, because the own synchronizer
+clear (section 2.2). The first term adds margin, because the reset synchronizer
 clears at once and holds its logic in reset for three cycles after release
 whatever the length.
 
@@ -256,15 +255,14 @@ are stitched after placement.
 ------------
 
 A transfer takes place on a rising edge of core_clk at which valid and ready
-are both 1. Every output of the request and row ports comes from a register
+are both 1. Each output of the request and row ports comes from a register
 near its pin. Once pu_row_valid is 1, it and the row fields hold until the
 transfer, unless a core reset intervenes.
 
 Each block returns its rows in the order of section 6.3, and the rows of all
 blocks leave in the order in which the blocks were accepted, whatever slice
-holds them. pu_row_last is set on the last row of a block. A header row has
-pu_row_header set and is not rotated. An error row has pu_row_error set and
-zero data, and keeps its header and last bits. Table writes, invalidates and
+holds them. An error row has pu_row_error set and zero data, and keeps the
+header and last bits that the split gave it. Table writes, invalidates and
 reserved packets return no row.
 
 4. Request packet
@@ -392,7 +390,7 @@ tile rows TR      8 x (1 + tall)        4 x (1 + tall)
 A tile is 64 bytes wide in both planes. The tile mode of a reference is given
 by tall and compressed in word 0. With tall = 0 a tile holds 8 luma rows and
 4 chroma rows, with tall = 1 it holds 16 and 8. A compressed reference
-returns one header row ahead of the data rows of every tile.
+returns one header row ahead of the data rows of each tile.
 
 6.2 Clamp
 ---------
@@ -573,7 +571,7 @@ pipeline consistent.
   neither pending nor referenced by a queued row. Among those, the
   lowest-numbered invalid way is taken first, then the lowest-numbered way
   after the one last chosen in that set, counting round from way 3 to way 0.
-  Every allocation records its way as the last chosen. If none qualifies,
+  Each allocation records its way as the last chosen. If none qualifies,
   the lookup holds and checks again every cycle.
 - An empty way mask never reaches a slice (section 12.3).
 - A fill's wake-up also matches the row being written into the queue in that
@@ -603,7 +601,7 @@ walk.
 8.7 Slice units
 ---------------
 
-The slice contains these units, each a module of its own.
+The slice contains these units, each a separate module.
 
 ===============  ==============================================================
 Module           Function
@@ -629,7 +627,7 @@ Gray-coded pointers.
 
 The fabric side issues one read a line (axi_arlen 3, axi_arsize 4,
 axi_arburst INCR, axi_arid 0) while a reorder-buffer line is free, and
-writes the four R beats of each line into its line in order. Because every
+writes the four R beats of each line into its line in order. Because each
 read has its line reserved when it is issued, axi_rready is 1 throughout RUN
 and DRAIN. Beat n of line l is at address 4l + n of both fakeregfile_128x64,
 bits [63:0] in the first and [127:64] in the second. A line is complete after
@@ -644,7 +642,7 @@ slice at the head of the record, with fill_error from the line's error bit.
 ===================
 
 With scan_en = 0, cb_out_valid equals cb_in_valid exactly two core cycles
-earlier, and in every cycle in which cb_out_valid is 1, cb_out_data and
+earlier, and in each cycle in which cb_out_valid is 1, cb_out_data and
 cb_out_side equal cb_in_data and cb_in_side of that earlier cycle. This
 holds through a reset of either domain. While cb_out_valid is 0, cb_out_data
 and cb_out_side keep the values of the last valid beat.
@@ -658,7 +656,7 @@ The bus is not defined while scan_en is 1.
 
 The hit latency is counted in core cycles from the request handshake to the
 first row handshake, with pu_row_ready held at 1, no other packet in flight
-and the first row a hit in its slice. Every stage below is one core cycle.
+and the first row a hit in its slice. Each stage below takes one core cycle.
 
 =====  ==================================================================
 Cycle  Stage
@@ -730,7 +728,7 @@ blocks read it.
 ============
 
 The design holds 27 SRAMs. Each is used only through its wrapper, and the
-project writes its own behavioural model of each two-port macro, because the
+project writes a behavioural model of each two-port macro, because the
 kit's fakeregfile models have other ports.
 
 ===============  ==================  =====  ============  ======================  ==========================================
@@ -739,7 +737,7 @@ Group            Macro               Count  Size (um)     Clocks                
 slice data       fakeram_256x128     16     16.72 x 84    core_clk                one way of a slice, 64 lines of 64 bytes
 slice tags       fakeregfile_64x64   8      8.36 x 28     core_clk                two ways of the 64 sets of a slice
 reference table  fakeregfile_64x64   1      8.36 x 28     core_clk                16 references of 4 words
-reorder buffer   fakeregfile_128x64  2      8.36 x 33.6   fabric_clk, core_clk    32 lines of 4 beats, half of every beat
+reorder buffer   fakeregfile_128x64  2      8.36 x 33.6   fabric_clk, core_clk    32 lines of 4 beats, half of each beat
 ===============  ==================  =====  ============  ======================  ==========================================
 
 The reorder buffer is written on fabric_clk and read on core_clk. All SRAM
@@ -866,13 +864,13 @@ this figure is 53%, and until then the outline and the figure are planned.
 The slice grid has M1 and M2 rails and M5 and M6 stripes, with its VDD and
 VSS pins on M6. The top has M1 and M2 rails in the spine and a VDD and VSS
 mesh on M8 and M9 over the whole die, joined to the spine rails by stacked
-vias. Over each slice the top drops M7 straps onto every M6 pin stripe with
+vias. Over each slice the top drops M7 straps onto each M6 pin stripe with
 multi-cut vias, sized from the slice current, because a single-cut stack from
 M9 to M6 is about 23 ohm. Signals use M2 to M6 in the slice and M2 to M7 in
 the top.
 
 The platform gives M8 and M9 no resistance, so the flow sets their layer RC
-from the kit's extraction rules before its own drop analysis. Sign-off uses
+from the kit's extraction rules before the drop analysis of the flow. Sign-off uses
 the kit's values. The block is fed by flip-chip bumps of 16 um on a 50 um
 pitch for each rail, and the drop analysis takes the footprint of each bump
 on the M9 straps as its source points.
@@ -887,7 +885,7 @@ slice   1%
 top     2%
 ======  ========
 
-Macro power for the drop analysis is counted with every macro active.
+Macro power for the drop analysis is counted with all macros active.
 
 ==================  =======
 Macro               Power
@@ -900,8 +898,8 @@ fakeregfile_128x64  2 mW
 At the top, each rfa_slice is a load at its full signed-off power, drawn at
 its M6 pins, and the figure comes from the slice power run. The SRAMs of one
 slice alone draw 4 x 4 + 2 x 1.5 = 19 mW, so the four slices bring at least
-76 mW before their cells, against 5.5 mW for the top's own SRAMs. The top's
-drop check must fail if any slice has no load.
+76 mW before their cells, against 5.5 mW for the SRAMs of the top itself. The
+drop check of the top must fail if any slice has no load.
 
 16. Timing budgets
 ==================
@@ -911,7 +909,7 @@ drop check must fail if any slice has no load.
 
 Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast corners. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
-every mode. The derates are 5% on cells and nets, early and late, and 10% on
+both modes. The derates are 5% on cells and nets, early and late, and 10% on
 the SRAMs, whose views are typical only. SLVT cells are at most 25% of the
 cells of each level.
 
@@ -920,7 +918,7 @@ cells of each level.
 
 Port delays are set against the mean clock arrival at the port registers.
 Every top port except the coefficient bus is registered within a few microns
-of its pin. Every minimum delay is 0.
+of its pin. All minimum delays are 0.
 
 ===================  ==========  ===========  ============
 Ports                Clock       Input max    Output max
@@ -931,12 +929,12 @@ cb_in_*              core_clk    470 ps
 cb_out_*             core_clk                 470 ps
 ===================  ==========  ===========  ============
 
-Every port is driven by BUFx4_ASAP7_75t_R and loads 4 fF.
+All ports are driven by BUFx4_ASAP7_75t_R and load 4 fF.
 
 16.3 Slice ports
 ----------------
 
-The slice has one set of port budgets, valid in all four positions. Every
+The slice has one set of port budgets, valid in all four positions. Each
 slice port on core_clk (req_*, row_*, miss_*, fill_* and core_rst_n) has an
 input or output delay of 400 ps max and 0 min against core_clk. Drivers and
 loads are those of the top ports.
@@ -1005,9 +1003,9 @@ The shares include the change between corners.
 17. Verification
 ================
 
-A reference model computes, from the packets, the rows of every block and
+A reference model computes, from the packets, the rows of each block and
 the lines read. The top-level testbench is written from this specification.
-It must check every row, every AR address and the coefficient bus against the
+It must check each row, each AR address and the coefficient bus against the
 model, and it tests the slices in place in all four positions. Its runs cover
 the collision cases of the interface document, each reset alone and together
 at the minimum length in mid-traffic, and an access in the first cycle after
@@ -1020,7 +1018,7 @@ has two slices, one set with two ways, two colliding lines, a reorder buffer
 of two lines and both resets. The lookup model follows the slice pipeline
 cycle by cycle with its forwarding and victim rules.
 
-The project's own scripts cover a scan shift through every chain, a
+Scripts of the project cover a scan shift through all chains, a
 four-state simulation after reset in which no control output is unknown, flat
 timing of both levels with extracted parasitics at SS and FF, clock skew
 across both levels, SLVT share, slice utilization and outline, and the sum of

@@ -123,16 +123,16 @@ reserved, must be written as zero and are ignored.
 Kind  Packet        Bits       Field          Meaning
 ====  ============  =========  =============  ===============================
 0     block         [93:90]    ref            reference index
-                    [89]       plane          0 luma, 1 chroma
-                    [88]       wide           0 8-bit, 1 16-bit samples
-                    [87:74]    pos_x          left column of the area
-                    [73:60]    pos_y          top row of the area
-                    [59:45]    mv_x           vector, signed
-                    [44:30]    mv_y           vector, signed
-                    [29:22]    width          area width minus one
-                    [21:14]    height         area height minus one
+0                   [89]       plane          0 luma, 1 chroma
+0                   [88]       wide           0 8-bit, 1 16-bit samples
+0                   [87:74]    pos_x          left column of the area
+0                   [73:60]    pos_y          top row of the area
+0                   [59:45]    mv_x           vector, signed
+0                   [44:30]    mv_y           vector, signed
+0                   [29:22]    width          area width minus one
+0                   [21:14]    height         area height minus one
 1     table write   [93:88]    word           4 x ref + word number
-                    [63:0]     data           word contents
+1                   [63:0]     data           word contents
 2     invalidate    [93:90]    way_mask       bit n clears way n
 3     reserved                                accepted and dropped
 ====  ============  =========  =============  ===============================
@@ -183,7 +183,7 @@ unknown after power-up.
 6.1 Row types
 -------------
 
-Every row that the block returns is one of four types.
+Each row that the block returns is one of four types.
 
 =====================  ============================  =========  =====  =========
 Type                   pu_row_data                   header     error  last
@@ -195,10 +195,10 @@ error block            zero                          0          1      1
 =====================  ============================  =========  =====  =========
 
 A row of a failed line keeps the header and last bits that the split gave it.
-A header row is never last, because every
-tile that the area touches has at least one data row after its header. An
-error block is the single row returned by a block of an unloaded reference, an
-empty way mask or an empty plane (specification, section 12.3).
+A header row is never last, because each tile that the area touches has at
+least one data row after its header. An error block is the single row
+returned by a block of an unloaded reference, an empty way mask or an empty
+plane (specification, section 12.3).
 
 6.2 Order and count
 -------------------

@@ -1,0 +1,48 @@
+# ============================================================================
+# Makefile : uyuni-rfa build, test and sign-off
+# ============================================================================
+
+ROOT      := $(abspath .)
+BUILD     := build
+NUM_CORES ?= 4
+SIGNOFF   ?= signoff
+PYTHON    ?= python3
+
+export ROOT BUILD NUM_CORES
+
+.PHONY: all test ci model bench mutants early signoff clean-signoff
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Flow stages of both levels
+# ----------------------------------------------------------------------------
+
+include flow/rfa_slice/rules.mk
+include flow/uyuni_rfa/rules.mk
+
+# ----------------------------------------------------------------------------
+# Function: design, testbench and mutants at both levels
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/uyuni_rfa.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/rfa_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_slice
+
+mutants:
+	$(SIGNOFF) run signoff/uyuni_rfa.toml --only mutants --out $(BUILD)/signoff/mutants_top
+	$(SIGNOFF) run signoff/rfa_slice.toml --only mutants --out $(BUILD)/signoff/mutants_slice
+
+# ----------------------------------------------------------------------------
+# Murphi models, outside CI
+# ----------------------------------------------------------------------------
+
+model:
+	bash scripts/run_models.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test ci:
+	bash scripts/ci_checks.sh

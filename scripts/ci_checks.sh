@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh : the checks that every landing must pass
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+NUM_CORES=${NUM_CORES:-8}
+mkdir -p "$BUILD/ci"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  local log="$BUILD/ci/$name.log"
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    | /'
+  fi
+}
+
+# Function at both levels
+step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
+step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
+
+# Slice flow through global placement
+step slice_place     make slice-place NUM_CORES="$NUM_CORES"
+step slice_floorplan make check-floorplan-slice
+step slice_early     make early-slice
+
+# Top synthesis and its constraints
+step top_synth       make top-synth NUM_CORES="$NUM_CORES"
+step top_early       make early-top
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

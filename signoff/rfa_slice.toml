@@ -1,0 +1,48 @@
+# ============================================================================
+# rfa_slice.toml : sign-off configuration of the cache slice
+# ============================================================================
+
+include = "signoff/rfa_slice.limits.toml"
+design  = "designs/rfa_slice.json"
+
+[files]
+synth = "build/rfa_slice/1_synth.v"
+odb   = "build/rfa_slice/6_final.odb"
+gds   = "build/rfa_slice/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/rfa_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/rfa_slice.shift.sdc"]
+
+# Port budgets set by the top, one set for all four positions
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["req_*", "row_*", "miss_*", "fill_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Memories
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis"

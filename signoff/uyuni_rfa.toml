@@ -1,0 +1,53 @@
+# ============================================================================
+# uyuni_rfa.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/uyuni_rfa.limits.toml"
+design  = "designs/uyuni_rfa.json"
+patience = 4
+
+[files]
+synth = "build/uyuni_rfa/1_synth.v"
+odb   = "build/uyuni_rfa/6_final.odb"
+gds   = "build/uyuni_rfa/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/uyuni_rfa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/uyuni_rfa.shift.sdc"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Memories and the hardened slice
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "rfa_slice"
+lef  = "build/rfa_slice/abstract/rfa_slice.lef"
+gds  = "build/rfa_slice/6_final.gds"
+lib  = { slow = "build/rfa_slice/abstract/rfa_slice_slow.lib", fast = "build/rfa_slice/abstract/rfa_slice_fast.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis"

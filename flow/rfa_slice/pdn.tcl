@@ -1,0 +1,54 @@
+# ============================================================================
+# pdn.tcl : slice power grid
+# ============================================================================
+
+set stage_input 2_floorplan.odb
+source [file dirname [info script]]/load.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+# The top joins the slice on its M6 stripes, which are also its pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+
+# The SRAM supply rails run on M4 and meet the M5 stripes that cross them
+set sram_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
+  -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Check and save
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/3_pdn.odb

@@ -1,0 +1,63 @@
+# ============================================================================
+# abstract.tcl : slice LEF and Liberty views at one corner
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+set views  $::env(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Placed slice
+# ----------------------------------------------------------------------------
+
+read_db $::env(SLICE_DB)
+foreach library $::env(SLICE_LIBS) {
+  read_liberty $library
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The driving cell is left out because write_timing_model would add its delay
+# to every arc. Derates are left out because the top derates the view again,
+# and case analysis because the same view serves the shift mode.
+set sdc_file [open $::env(SLICE_SDC)]
+set constraints [read $sdc_file]
+close $sdc_file
+foreach command {set_driving_cell set_timing_derate set_case_analysis} {
+  set constraints [regsub -all -line "^\\s*${command}\\s(?:.*\\\\\\n)*.*\$" $constraints ""]
+}
+set abstract_sdc $views/rfa_slice_abstract_$corner.sdc
+set sdc_file [open $abstract_sdc w]
+puts $sdc_file $constraints
+close $sdc_file
+read_sdc $abstract_sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics and clocks
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# The clock is propagated only once a tree drives the registers. Before the
+# tree the port drives every register pin straight, and the view keeps ideal
+# clocks.
+set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+if {[llength [$clock_net getITerms]] < 50} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name rfa_slice_$corner -cell_name rfa_slice $views/rfa_slice_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/rfa_slice.lef
+}

@@ -1,0 +1,233 @@
+# ============================================================================
+# floorplan.tcl : top die, slices, SRAMs, stations, pins and scan flops
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+set build $::env(TOP_BUILD)
+
+read_db $build/synth/1_synth.odb
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------------
+
+set slice_master [$db findMaster rfa_slice]
+set slice_width  [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+
+# The north and south margins carry the coefficient-bus pins into the channels
+set side_margin   5.0
+set end_margin    10.0
+set channel_width 12.0
+set spine_height  45.0
+
+set die_width  [expr {2 * $side_margin + 2 * $slice_width + $channel_width}]
+set die_height [expr {2 * $end_margin + 2 * $slice_height + $spine_height}]
+
+# The core is the whole die, because the slices stand in it and the site
+# grid would pull a smaller core inside their corners.
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site asap7sc7p5t
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# North slices keep their pins on the south edge, and the south slices are
+# mirrored so that their pins face north. All four keep one pin order.
+set west_x  $side_margin
+set east_x  [expr {$side_margin + $slice_width + $channel_width}]
+set south_y $end_margin
+set north_y [expr {$die_height - $end_margin - $slice_height}]
+
+place_macro -macro_name u_slice_nw -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_slice_ne -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name u_slice_sw -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name u_slice_se -location [list $east_x $south_y] -orientation MX
+
+set spine_bottom   [microns [[[$block findInst u_slice_sw] getBBox] yMax]]
+set spine_top      [microns [[[$block findInst u_slice_nw] getBBox] yMin]]
+set spine_middle   [expr {($spine_bottom + $spine_top) / 2}]
+set channel_middle [expr {([[[$block findInst u_slice_nw] getBBox] xMax] + \
+  [[[$block findInst u_slice_ne] getBBox] xMin]) / 2.0 / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+# Rows are kept in the spine only, so no cell can land under a slice, in a
+# margin or in the channels between the slices. The channels get no placement
+# blockage, because the global placer counts every blockage against the free
+# area of the station fences and then diverges.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $spine_bottom || [microns [$box yMax]] > $spine_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# The reference table stands at the west end with its pins facing the front
+# end. The two reorder-buffer macros stand at the east end as a mirrored pair
+# whose pin edges face a shared channel. Each macro is moved onto the M9 grid
+# of pdn.tcl (a VDD and VSS pair every 10.8 um from 2.0 um) so that one pair
+# crosses it 3 um from its west edge.
+proc on_strap_pair {x} {
+  return [expr {2.0 + 10.8 * round(($x + 3.0 - 2.0) / 10.8) - 3.0}]
+}
+
+set table [lindex [insts_of_master fakeregfile_64x64] 0]
+set table_height [microns [[$table getMaster] getHeight]]
+place_macro -macro_name [$table getName] -orientation R0 \
+  -location [list [on_strap_pair [expr {$side_margin + 40.0}]] [expr {$spine_middle - $table_height / 2}]]
+
+lassign [insts_of_master fakeregfile_128x64] rob_west rob_east
+set rob_width  [microns [[$rob_west getMaster] getWidth]]
+set rob_height [microns [[$rob_west getMaster] getHeight]]
+set rob_east_x [on_strap_pair [expr {$die_width - $side_margin - 40.0 - $rob_width}]]
+set rob_west_x [on_strap_pair [expr {$rob_east_x - 10.0 - $rob_width}]]
+set rob_y      [expr {$spine_middle - $rob_height / 2}]
+place_macro -macro_name [$rob_west getName] -location [list $rob_west_x $rob_y] -orientation MY
+place_macro -macro_name [$rob_east getName] -location [list $rob_east_x $rob_y] -orientation R0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_cell TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2 -halo_width_y 2 -row_min_width 5
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Synthesis maps every flop to DFFHQN, and each is swapped here for the SDFH
+# of the same drive and threshold voltage. Names are kept for the SDC. SI is
+# left open until the chains are stitched.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach flop [insts_of_master DFFHQNx*_ASAP7_75t_*] {
+  regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} [[$flop getMaster] getName] -> variant
+  set name [$flop getName]
+  set nets {}
+  foreach term {D CLK QN} {
+    dict set nets $term [[$flop findITerm $term] getNet]
+  }
+  odb::dbInst_destroy $flop
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFH$variant] $name]
+  dict for {term net} $nets {
+    [$scan_flop findITerm $term] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Scan flops: $swapped swapped"
+
+# ----------------------------------------------------------------------------
+# Coefficient stations
+# ----------------------------------------------------------------------------
+
+# Each station is fenced in the spine right under its channel, station one
+# against the north slices and station two against the south slices. The
+# fence is sized for 50% density.
+set fence_width 24.0
+set row_height  0.27
+foreach {station edge} {u_coef_station_north north u_coef_station_south south} {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $station/* [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set rows [expr {int(ceil($area / 0.5 / $fence_width / $row_height))}]
+  set fence_height [expr {$rows * $row_height}]
+  set x0 [expr {$channel_middle - $fence_width / 2}]
+  set x1 [expr {$channel_middle + $fence_width / 2}]
+  if {$edge eq "north"} {
+    set y1 $spine_top
+    set y0 [expr {$y1 - $fence_height}]
+  } else {
+    set y0 $spine_bottom
+    set y1 [expr {$y0 + $fence_height}]
+  }
+
+  set region [odb::dbRegion_create $block $station]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $station]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Fence %s: %d cells, %.1f um2, %.1f x %.2f um" $station [llength $members] $area $fence_width $fence_height]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The prediction unit is on the west edge and AXI on the east edge, both
+# within the spine. Each end of the coefficient bus is spread over 30 um
+# centred on its channel, and the south end mirrors the north end bit for
+# bit. Scan pins sit at the south-west corner, away from the channel.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$::block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+set spine_range "[expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]"
+set bus_range   "[expr {$channel_middle - 15.0}]-[expr {$channel_middle + 15.0}]"
+
+set_io_pin_constraint -region left:$spine_range  -pin_names [port_names {pu_* core_clk core_rst_n}]
+set_io_pin_constraint -region right:$spine_range -pin_names [port_names {axi_* fabric_clk fabric_rst_n}]
+set_io_pin_constraint -region bottom:1-21        -pin_names [port_names {scan_* test_mode}]
+
+set mirrored {}
+foreach name [port_names cb_in_*] {
+  lappend mirrored $name [string map {cb_in_ cb_out_} $name]
+}
+set_io_pin_constraint -region top:$bus_range -pin_names [port_names cb_in_*]
+set_io_pin_constraint -mirrored_pins $mirrored
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+puts [format "Die %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_bottom $spine_top]
+write_db $build/2_floorplan.odb

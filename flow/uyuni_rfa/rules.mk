@@ -1,0 +1,166 @@
+# ============================================================================
+# rules.mk : top-level flow targets through placement
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_FLOW  := flow/uyuni_rfa
+TOP_BUILD ?= $(BUILD)/uyuni_rfa
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+TOP_RTL      ?= $(abspath rtl/rfa_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
+TOP_SDC_FUNC ?= flow/constraints/uyuni_rfa.func.sdc
+
+ABSTRACT_DB  ?= $(BUILD)/rfa_slice/4_place.odb
+ABSTRACT_SDC ?= flow/constraints/rfa_slice.func.sdc
+ABSTRACT_DIR ?= $(BUILD)/rfa_slice/abstract
+
+ABSTRACT_LEF      = $(ABSTRACT_DIR)/rfa_slice.lef
+ABSTRACT_SLOW_LIB = $(ABSTRACT_DIR)/rfa_slice_slow.lib
+ABSTRACT_FAST_LIB = $(ABSTRACT_DIR)/rfa_slice_fast.lib
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_VT        := LVT RVT SLVT
+
+asap7_groups = AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
+               SEQ_$(1)_$(2)_nldm_220123.lib SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+asap7_libs   = $(foreach vt,$(TOP_VT),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(call asap7_groups,$(vt),$(1))))
+
+TOP_MACRO_LIBS      := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+ABSTRACT_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+
+TOP_SLOW_LIBS = $(call asap7_libs,SS) $(TOP_MACRO_LIBS) $(abspath $(ABSTRACT_SLOW_LIB))
+TOP_FAST_LIBS = $(call asap7_libs,FF) $(TOP_MACRO_LIBS) $(abspath $(ABSTRACT_FAST_LIB))
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the
+# list goes on the command line.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+TOP_ENV = NUM_CORES=$(NUM_CORES) \
+          FLOW_HOME=$(FLOW_HOME) \
+          TOP_BUILD=$(abspath $(TOP_BUILD)) \
+          TOP_SDC_FUNC=$(abspath $(TOP_SDC_FUNC)) \
+          TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+          TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
+          TOP_DONT_USE="$(TOP_DONT_USE)" \
+          MIN_ROUTING_LAYER=M2 \
+          MAX_ROUTING_LAYER=M7
+
+TOP_OPENROAD = $(TOP_ENV) openroad -no_splash -no_init -exit
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+           WORK_HOME=$(abspath $(TOP_BUILD)) \
+           RESULTS_DIR=$(abspath $(TOP_BUILD))/synth \
+           OBJECTS_DIR=$(abspath $(TOP_BUILD))/synth/objects \
+           REPORTS_DIR=$(abspath $(TOP_BUILD))/reports \
+           LOG_DIR=$(abspath $(TOP_BUILD))/logs \
+           TOP_RTL="$(TOP_RTL)" \
+           SDC_FILE=$(abspath $(TOP_SDC_FUNC)) \
+           SLICE_LEF=$(abspath $(ABSTRACT_LEF)) \
+           SLICE_SLOW_LIB=$(abspath $(ABSTRACT_SLOW_LIB)) \
+           DONT_USE_CELLS="$(TOP_DONT_USE)" \
+           NUM_CORES=$(NUM_CORES)
+
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place \
+        top-check-floorplan top-check-floorplan-faults top-images
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+
+# One session a corner, because with both corners loaded the fast view gets
+# the slow clock-to-output.
+ABSTRACT_ENV = $(TOP_ENV) \
+               SLICE_DB=$(abspath $(ABSTRACT_DB)) \
+               SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
+               SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))
+
+$(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) &: $(ABSTRACT_DB) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(ABSTRACT_DIR) $(TOP_BUILD)/logs
+	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
+	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_slow.log $(TOP_FLOW)/abstract.tcl
+	$(ABSTRACT_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
+	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_fast.log $(TOP_FLOW)/abstract.tcl
+
+top-abstract: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# ORFS does not track its own configuration, so any change here redoes the
+# whole synthesis.
+$(TOP_BUILD)/synth/1_synth.odb: $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_FLOW)/config.mk $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB)
+	mkdir -p $(TOP_BUILD)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth/1_synth.odb
+	cp $(TOP_BUILD)/synth/1_2_yosys.v $@
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/1_synth.odb $(TOP_FLOW)/floorplan.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log $(TOP_FLOW)/floorplan.tcl
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log $(TOP_FLOW)/pdn.tcl
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC_FUNC) $(ABSTRACT_SLOW_LIB)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log $(TOP_FLOW)/place.tcl
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn:       $(TOP_BUILD)/3_pdn.odb
+top-place:     $(TOP_BUILD)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+top-check-floorplan: $(TOP_BUILD)/4_place.odb
+	$(TOP_ENV) CHECK_DB=$(abspath $<) openroad -no_splash -no_init -exit scripts/check_floorplan_top.tcl
+
+# Each copy of the placed top with one fault must fail the check
+TOP_FAULTS = orientation margin pin station channel
+
+top-check-floorplan-faults: $(TOP_BUILD)/4_place.odb
+	mkdir -p $(TOP_BUILD)/faults
+	for fault in $(TOP_FAULTS); do \
+	  $(TOP_ENV) CHECK_DB=$(abspath $<) FAULT_DIR=$(abspath $(TOP_BUILD))/faults FAULT=$$fault \
+	    openroad -no_splash -no_init -exit $(TOP_FLOW)/floorplan_faults.tcl > $(TOP_BUILD)/faults/$$fault.log 2>&1 || exit 1; \
+	  if $(TOP_ENV) CHECK_DB=$(abspath $(TOP_BUILD))/faults/$$fault.odb \
+	       openroad -no_splash -no_init -exit scripts/check_floorplan_top.tcl >> $(TOP_BUILD)/faults/$$fault.log 2>&1; then \
+	    echo "fault $$fault passed the check"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: $$(grep '^FAIL' $(TOP_BUILD)/faults/$$fault.log | head -1)"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+TOP_IMAGES ?= runs
+
+top-images: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $(TOP_BUILD))/3_pdn.odb IMAGE_KIND=floorplan \
+	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_floorplan.png \
+	  openroad -no_splash -no_init -gui -exit $(TOP_FLOW)/images.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $(TOP_BUILD))/4_place.odb IMAGE_KIND=placed \
+	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_placed.png \
+	  openroad -no_splash -no_init -gui -exit $(TOP_FLOW)/images.tcl

@@ -31,9 +31,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The first threshold voltage named gives the flops and clock buffers
+# The first threshold voltage named gives the flops and clock buffers. SLVT
+# is kept for timing repair, because ABC gave it 40% of the cells, against
+# the specification's 25%.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
+export ASAP7_USE_VT            = LVT RVT
 
 # The stock adder map and the generic ABC pass give slower logic at this clock
 export ADDER_MAP_FILE          =

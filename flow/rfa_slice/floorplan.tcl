@@ -183,3 +183,4 @@ puts "scan flops swapped: $swapped"
 # ----------------------------------------------------------------------------
 
 write_db $build/2_floorplan.odb
+puts "2_floorplan: [expr {[clock seconds] - $stage_start}] s"

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set build $::env(SLICE_BUILD)
+set stage_start [clock seconds]
 set_thread_count $::env(NUM_CORES)
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl

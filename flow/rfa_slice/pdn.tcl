@@ -51,4 +51,19 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# The grid check follows shapes only, so a supply pin left off its net is
+# counted here.
+set loose_supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose_supply_pins
+    }
+  }
+}
+if {$loose_supply_pins > 0} {
+  error "$loose_supply_pins supply pins are on no net"
+}
 write_db $build/3_pdn.odb
+puts "3_pdn: [expr {[clock seconds] - $stage_start}] s"

@@ -73,3 +73,4 @@ report_checks -from $srams -format end -group_path_count 5
 report_checks -to $srams -format end -group_path_count 5
 
 write_db $build/4_place.odb
+puts "4_place: [expr {[clock seconds] - $stage_start}] s"

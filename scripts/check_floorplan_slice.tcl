@@ -147,7 +147,7 @@ check [expr {$intruders == 0}] "$intruders cells inside the 2 um SRAM keep-outs"
 foreach channel $channels cell_area $channel_cell_area {
   lassign $channel x1 y1 x2 y2
   set density [expr {100.0 * $cell_area / (($x2 - $x1 - 2 * $halo) * double($y2 - $y1))}]
-  check [expr {$density <= 55.0}] [format "pin channel density %.0f%%, at most 50%% planned" $density]
+  check [expr {$density <= 55.0}] [format "pin channel density %.0f%%, planned 50%% and at most 55%%" $density]
 }
 
 # ----------------------------------------------------------------------------

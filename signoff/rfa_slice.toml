@@ -26,8 +26,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
-name      = ["req_*", "row_*", "miss_*", "fill_*"]
-modes     = ["func"]
+name      = ["req_*", "row_*", "miss_*", "fill_*", "core_rst_n"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 

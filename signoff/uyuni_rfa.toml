@@ -26,6 +26,29 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Shift-mode budgets, the same as the functional ones
+[[timing.port]]
+name      = ["pu_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name      = ["cb_in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["cb_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.470]
+
 # Memories and the hardened slice
 [[macro]]
 name  = "fakeregfile_64x64"

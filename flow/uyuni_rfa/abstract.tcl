@@ -60,4 +60,19 @@ write_timing_model -library_name rfa_slice_$corner -cell_name rfa_slice $views/r
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rfa_slice.lef
+
+  # The obstructions are widened to the whole outline, because the slice may
+  # route in the border outside its rows and the top must not route there.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT 0 0 %.3f %.3f ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set lef_file [open $views/rfa_slice.lef]
+  set lef [read $lef_file]
+  close $lef_file
+  set obstructions [string first "  OBS" $lef]
+  set tail [string range $lef $obstructions end]
+  regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $tail $outline tail
+  set lef_file [open $views/rfa_slice.lef w]
+  puts -nonewline $lef_file "[string range $lef 0 [expr {$obstructions - 1}]]$tail"
+  close $lef_file
 }

@@ -94,15 +94,43 @@ foreach clock {core_clk fabric_clk} {
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}
 
 # SRAM views are typical only, and these paths keep 80 ps beyond sign-off
-set srams {}
+set srams  {}
+set slices {}
 foreach inst [$block getInsts] {
-  if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeregfile* $master]} {
     lappend srams [get_cells [$inst getName]]
+  } elseif {$master eq "rfa_slice"} {
+    lappend slices [get_cells [$inst getName]]
   }
 }
 puts "Worst setup paths launched or captured by an SRAM"
-report_checks -path_delay max -from $srams -format summary
-report_checks -path_delay max -to $srams -format summary
+report_checks -path_delay max -from $srams -group_path_count 3 -format summary
+report_checks -path_delay max -to $srams -group_path_count 3 -format summary
+puts "Worst setup paths into and out of the slices"
+report_checks -path_delay max -from $slices -group_path_count 3 -format summary
+report_checks -path_delay max -to $slices -group_path_count 3 -format summary
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, so the kit's extraction values
+# are set before the drop analysis. Each slice counts 32 mW, its SRAMs (19 mW)
+# and an estimate for its cells, until its own power run gives a figure. The
+# register files count the specification's 1.5 and 2 mW.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+foreach slice $slices {
+  set_pdnsim_inst_power -inst [get_name $slice] -power 0.032
+}
+foreach sram $srams {
+  set power [expr {[get_property $sram ref_name] eq "fakeregfile_64x64" ? 0.0015 : 0.002}]
+  set_pdnsim_inst_power -inst [get_name $sram] -power $power
+}
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16
+analyze_power_grid -net VDD -source_type BUMPS
+analyze_power_grid -net VSS -source_type BUMPS
 
 # ----------------------------------------------------------------------------
 # Save

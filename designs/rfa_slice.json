@@ -63,16 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=1",
-      "+test=clamp_edges +seed=1",
-      "+test=table_order +seed=1",
-      "+test=miss_then_hit +seed=1",
-      "+test=held_lookup +seed=1",
-      "+test=tag_port_conflict +seed=1",
-      "+test=stalled_hit +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=fabric_reset +seed=1",
-      "+test=first_access +seed=1"
+      "+test=random +seed=2",
+      "+test=random +seed=3 +slow",
+      "+test=clamp_edges +seed=4",
+      "+test=table_order +seed=5",
+      "+test=miss_then_hit +seed=6",
+      "+test=held_lookup +seed=7",
+      "+test=tag_port_conflict +seed=8",
+      "+test=stalled_hit +seed=9",
+      "+test=core_reset +seed=10",
+      "+test=fabric_reset +seed=11",
+      "+test=first_access +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

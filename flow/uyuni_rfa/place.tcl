@@ -19,11 +19,19 @@ set_dont_use $::env(TOP_DONT_USE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
+# buffer_ports skips scan_en and test_mode, which the functional SDC holds at
+# 0, so their port buffers are inserted one by one.
 buffer_ports
+foreach port {scan_en test_mode} {
+  set net [[[$block findBTerm $port] getNet] getName]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -buffer_name input_$port
+}
+
 global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
 
@@ -31,7 +39,11 @@ estimate_parasitics -placement
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# scan_en and test_mode are freed for the electrical repair, so that their
+# trees are built for the shift mode, where they switch.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
@@ -84,6 +96,8 @@ puts [format "Spine utilization: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" 
 # ----------------------------------------------------------------------------
 # Slow-corner setup
 # ----------------------------------------------------------------------------
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 report_wns -max
 report_tns -max

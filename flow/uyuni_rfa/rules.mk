@@ -21,6 +21,7 @@ ABSTRACT_DIR ?= $(BUILD)/rfa_slice/abstract
 ABSTRACT_LEF      = $(ABSTRACT_DIR)/rfa_slice.lef
 ABSTRACT_SLOW_LIB = $(ABSTRACT_DIR)/rfa_slice_slow.lib
 ABSTRACT_FAST_LIB = $(ABSTRACT_DIR)/rfa_slice_fast.lib
+ABSTRACT_TYP_LIB  = $(ABSTRACT_DIR)/rfa_slice_typical.lib
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -87,14 +88,16 @@ ABSTRACT_ENV = $(TOP_ENV) \
                SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
                SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))
 
-$(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) &: $(ABSTRACT_DB) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
+$(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB) &: $(ABSTRACT_DB) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR) $(TOP_BUILD)/logs
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_slow.log $(TOP_FLOW)/abstract.tcl
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_fast.log $(TOP_FLOW)/abstract.tcl
+	$(ABSTRACT_ENV) ABSTRACT_CORNER=typical SLICE_LIBS="$(call asap7_libs,TT) $(ABSTRACT_MACRO_LIBS)" \
+	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_typical.log $(TOP_FLOW)/abstract.tcl
 
-top-abstract: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB)
+top-abstract: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -106,11 +109,9 @@ $(TOP_BUILD)/synth/1_synth.odb: $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_FLOW)/config.mk
 	mkdir -p $(TOP_BUILD)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
+	cp $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth/1_synth.odb
-	cp $(TOP_BUILD)/synth/1_2_yosys.v $@
-
-top-synth: $(TOP_BUILD)/1_synth.v
+top-synth: $(TOP_BUILD)/synth/1_synth.odb
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and placement

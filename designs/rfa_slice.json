@@ -80,7 +80,8 @@
   "model": "model/rfa_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -39,6 +39,11 @@ model = ["sim/macros/fakeram_256x128.v"]
 name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The top's reorder buffer, needed only by the testbench around the slice
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

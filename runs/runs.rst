@@ -1,0 +1,18 @@
+.. ============================================================================
+.. runs.rst : table of flow runs
+.. ============================================================================
+
+=========
+Flow runs
+=========
+
+Each row is one run that decided something. Timing is setup at the SS corner
+with placement parasitics and ideal clocks unless the stage says otherwise.
+Hold, overflow and DRC count are given once the stage that measures them has
+run.
+
+====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
+Run   Level      Stage         WNS (ps)    TNS (ps)  Hold  Overflow  DRC    Area            Commit
+====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
+001   rfa_slice  placement     +70.4       0         -     -         -      48.9 % util.    8192eb2
+====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========

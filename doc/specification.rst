@@ -19,21 +19,24 @@ AXI4 port in 64-byte bursts on the fabric clock, and their data return through
 a 32-line reorder buffer. The entropy decoder's coefficient bus passes through
 the block in exactly two cycles.
 
-The design has two levels. Cell counts are planning estimates, and the whole
-design comes to about 104,000 cells and 27 SRAMs.
+The design has two levels and 27 SRAMs. The planned cell counts are
+estimates, and the synthesized count of the slice is taken from run 001
+(six SRAMs included).
 
-==========  ===========  ============  ==========================================  ======
-Level       Module       Own cells     Memories                                    Placed
-==========  ===========  ============  ==========================================  ======
-slice       rfa_slice    22,000        4 fakeram_256x128, 2 fakeregfile_64x64      4
-top         uyuni_rfa    16,000        1 fakeregfile_64x64, 2 fakeregfile_128x64   1
-==========  ===========  ============  ==========================================  ======
+==========  ===========  ============  ============  ==========================================  ======
+Level       Module       Cells, plan   Run 001       Memories                                    Placed
+==========  ===========  ============  ============  ==========================================  ======
+slice       rfa_slice    22,000        11,359        4 fakeram_256x128, 2 fakeregfile_64x64      4
+top         uyuni_rfa    16,000                      1 fakeregfile_64x64, 2 fakeregfile_128x64   1
+==========  ===========  ============  ============  ==========================================  ======
 
 The slice instances are u_slice_nw, u_slice_ne, u_slice_sw and u_slice_se.
 They are built from one module with no parameter override. The depth of the
-slice request queue (REQ_QUEUE_DEPTH in rfa_pkg) is 16 and may be set between
-8 and 24 after the first synthesis to bring the slice nearest its planned
-size. It sets how many misses a slice can cover, not the hit rate.
+slice request queue (REQ_QUEUE_DEPTH in rfa_pkg) is 24. It sets how many
+misses a slice can cover, not the hit rate. Run 001 synthesized the slice at
+depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
+planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
+planned size.
 
 1.1 Top units
 -------------
@@ -44,24 +47,28 @@ flow.
 ================  ============================================================
 Module            Function
 ================  ============================================================
-rfa_req_in        request register and packet decode
-rfa_ref_table     reference table and its loaded flags
-rfa_clamp         clamp of the reference area to the padded picture
-rfa_split         tile-by-tile walk of the area, header rows included
-rfa_translate     data and header address, tile-row multiply then 40-bit add
-rfa_steer         slice choice, slice request, order FIFO entry
-rfa_row_merge     rows from the slices in request order
+rfa_req_in        request register with a spare entry, packet decode
+rfa_ref_table     reference table, its read schedule and loaded flags
+rfa_clamp         request sums and clamp of the area to the padded picture
+rfa_split         tile-by-tile walk of the area, tile-row multiply
+rfa_translate     data and header address, carry-save index then 40-bit add
+rfa_steer         slice request register with a skid entry, invalidates
+rfa_order_fifo    slice and row code of each row in flight (64 entries)
+rfa_row_merge     rows from the slices in request order, row port register
+rfa_clear_core    core half of the crossing clear handshake
+rfa_clear_fabric  fabric half of the crossing clear handshake
 rfa_miss_arb      misses from the four slices in turn, record of lines sent
-rfa_req_cdc       core-to-fabric FIFO of line addresses
-rfa_axi_rd        AR issue and R beat write
+rfa_req_cdc       core-to-fabric FIFO of line addresses (8 entries)
+rfa_axi_rd        AR issue and R beat register
 rfa_rob           32-line reorder buffer
 rfa_fill          fills from completed lines to the slice that missed
 rfa_coef_station  one station of the coefficient bus (two instances)
 ================  ============================================================
 
-The order FIFO in rfa_steer holds the slice, the last bit and the header bit
-of each row, so that rfa_row_merge can restore request order and drive
-pu_row_last and pu_row_header. SRAMs, clock gates and synchronizers are used
+The order FIFO holds the slice of each row and a code for data row, last
+data row, header row or error row, so that rfa_row_merge can restore request
+order and drive pu_row_last and pu_row_header. Error rows never reach a slice
+and are formed by rfa_row_merge itself. SRAMs, clock gates and synchronizers are used
 only through the wrappers rfa_sram_1rw_256x128, rfa_sram_2p_64x64,
 rfa_sram_2p_128x64, rfa_clock_gate, rfa_sync and rfa_reset_sync.
 
@@ -142,13 +149,19 @@ CLEAR      Reset state. clear_request = 1. Misses are not sent. Every line
            in the record whose fill has not started is completed as an
            error fill, in order. A fill already started completes normally.
            The core pointers of the request FIFO and reorder buffer are
-           zeroed once the synchronized clear_ack is 1. Leaves for RELEASE
-           when the record is empty, core_sees_fabric_reset = 0 and the
-           synchronized clear_ack = 1. clear_request then falls.
-RELEASE    clear_request = 0. Waits for the synchronized clear_ack = 0,
-           then goes to RUN.
-RUN        Normal operation. Goes to CLEAR when core_sees_fabric_reset = 1.
+           zeroed while the synchronized clear_ack is 1 and the record is
+           empty. Leaves for RELEASE when the record is empty,
+           core_sees_fabric_reset = 0 and the synchronized clear_ack = 1.
+           clear_request then falls.
+RELEASE    clear_request = 0. No fill starts. Waits for the synchronized
+           clear_ack = 0, then goes to RUN.
+RUN        Normal operation. Fills from the reorder buffer start only in
+           this state. Goes to CLEAR when core_sees_fabric_reset = 1.
 =========  ===============================================================
+
+A core reset empties the record of lines sent and stops the fill sequencer.
+The pointers wait for the record to empty because a fill that has started
+still reads its line and moves the read pointer at its end.
 
 The fabric half has three states.
 
@@ -156,19 +169,23 @@ The fabric half has three states.
 State      Behaviour
 =========  ===============================================================
 ACK        Reset state. clear_ack = request_seen. No read is issued and
-           axi_rready = 0. The flag request_seen (cleared by the fabric
-           reset) is set when the synchronized clear_request is 1. The
-           fabric pointers are zeroed while request_seen = 1. Leaves for
-           RUN when request_seen = 1, the synchronized clear_request = 0
-           and fabric_sees_core_reset = 0. clear_ack then falls.
+           axi_rready = 0. The fabric pointers are zeroed while
+           request_seen = 1. Leaves for RUN when request_seen = 1, the
+           synchronized clear_request = 0 and fabric_sees_core_reset = 0.
+           clear_ack then falls.
 RUN        Normal operation. Goes to DRAIN when the synchronized
            clear_request = 1 or fabric_sees_core_reset = 1.
 DRAIN      No new read is issued. A read address already presented on the
            AR channel stays valid until it is accepted and counts as
-           issued. axi_rready = 1 and every R beat of reads already issued
-           is accepted and dropped. When no read is outstanding, goes to
-           ACK with request_seen = 1.
+           issued. axi_rready = 1, and every R beat of reads already
+           issued is accepted and written into the reorder buffer. These
+           lines are never filled, because the core half is in CLEAR. When
+           no read is outstanding, goes to ACK with request_seen = 1.
 =========  ===============================================================
+
+The flag request_seen is cleared only by the fabric reset. It is set by the
+synchronized clear_request = 1 in any state and on the way from DRAIN to ACK,
+and it has an effect only in ACK.
 
 clear_ack answers clear_request. It is raised only once the fabric half has
 seen the request, and falls only after the request has fallen, so each clear
@@ -182,8 +199,9 @@ synchronized fabric pointers in CLEAR and RELEASE, and the fabric half ignores
 the synchronized core pointers in ACK and DRAIN. Pointers are zeroed only
 while both halves hold, so no live synchronizer sees a multi-bit jump.
 
-pu_req_ready is low whenever the core half is not in RUN, and after a core
-reset until every slice has finished its tag walk.
+pu_req_ready is low whenever the core half is not in RUN, which includes the
+clear after a fabric reset alone, and after a core reset until every slice
+has finished its tag walk.
 
 2.3 Reset of one domain
 -----------------------
@@ -194,8 +212,9 @@ A reset of one domain alone has this effect.
   drains, clears and acknowledges. After release each slice writes every tag
   entry invalid (64 cycles). The reference table keeps its contents, but its
   loaded flags clear.
-- Fabric alone. axi_arvalid and axi_rready are low during the reset, and
-  reads in flight are lost with the slave's reset. The core half completes
+- Fabric alone. axi_arvalid and axi_rready are gated by the synchronized
+  fabric reset, which asserts at once, so both are low from the start of the
+  reset. Reads in flight are lost with the slave's reset. The core half completes
   every line of its record that has not started its fill as an error fill,
   in order. Rows of blocks already accepted keep flowing, and hits among them
   return normally. New misses and new packets wait for RUN.
@@ -489,8 +508,10 @@ Bits       Use
 8.2 Slice ports
 ---------------
 
-Every slice output is driven by a register, and every slice input goes to a
-register, so no combinational path crosses the slice.
+Every slice output is driven by a register. Every slice input goes to a
+register, except row_ready and miss_ready, which each pass about one gate to
+the load enable of their output register, well inside the input budget of
+section 16.3.
 
 ================  =====  =====  ================================================
 Port              Dir    Width  Description
@@ -521,7 +542,8 @@ scan_in           in     2      scan chain inputs
 scan_out          out    2      scan chain outputs, tied low in the RTL
 ================  =====  =====  ================================================
 
-The top sends req_offset = 0 for header rows.
+The top sends req_offset = 0 for header rows. row_data and miss_line have no
+reset and are unknown until the first valid row or miss.
 
 8.3 Cache organization
 ----------------------
@@ -541,62 +563,104 @@ Bits       Field     Description
 [31:28]    -         zero
 =========  ========  ======================================
 
-A tag SRAM write uses the bit mask to touch one way.
+A tag SRAM write uses the bit mask to touch only the ways it writes.
 
 8.4 Lookup
 ----------
 
-A row lookup reads the set's tags, compares them with its tag in all four
-ways, whatever the way mask, and then does one of the following.
+A request passes the slice in the stages below, one core cycle each when
+nothing stalls it. Counting the request handshake as cycle 0, the row
+register shows row_valid in cycle 6.
 
-- Hit: a valid way holds the tag. The row reads that way.
-- Pending hit: a pending way holds the tag. The row waits for that fill.
+=====  ==========  =============  ==============================================
+Cycle  Stage       Module         Work
+=====  ==========  =============  ==============================================
+1      input       rfa_slice_in   input register, tag read issued
+2      fetch       rfa_tag        tag words with the tag writes forwarded
+3      compare     rfa_tag        hit, pending hit or victim, queue write
+4      queue       rfa_req_queue  queue entry 0 issues the data read
+5      read        rfa_data       data SRAM output, way select and rotation
+6      row output  rfa_row_out    row register, row_valid = 1
+=====  ==========  =============  ==============================================
+
+The compare stage compares the tag with all four ways of the set, whatever
+the way mask, and then does one of the following.
+
+- Hit: a valid way holds the tag. The row is queued ready to read that way.
+- Pending hit: a pending way holds the tag. The row is queued to wait for
+  that fill.
 - Miss: the row allocates a victim way, writes its tag as pending, sends one
-  miss for the line and waits for the fill.
+  miss for the line and is queued to wait for the fill.
 
-Rows leave the slice in the order they arrived. These rules keep the
+Every row is written into the request queue, and queue entry 0 issues the
+data read, so rows leave the slice in the order they arrived. A hit that
+finds the queue empty also takes the six cycles above. These rules keep the
 pipeline consistent.
 
-- Every tag write (allocation or valid mark) is forwarded to every lookup of
-  that set between tag read and tag write, including held lookups.
-- A lookup between compare and queue write counts as queued, both for the
-  test that lets a hit with an empty queue go straight to the data read and
-  for the victim rule.
-- A row counts as referencing its way until its data SRAM read has been
-  performed, whether it was queued or went straight to the read. A row
-  leaves the queue only in the cycle in which its read is performed, and a
-  hit goes straight to the read only when the queue is empty and the read
-  can be performed in the next cycle.
+- The fetch stage merges into the words it read the tag writes of the read's
+  own edge and of the current cycle. A lookup held in the compare stage
+  merges the current tag write into its copy every cycle. Every compare thus
+  sees every tag write performed in its cycle.
+- Only a hit or a pending hit lets the next lookup enter the compare stage
+  directly behind it. A miss or an invalidate keeps the next lookup out until
+  it leaves, and the compare stage then stays empty for one or two cycles
+  while the fetch stage reads its set again.
+- A row leaves the queue in exactly the cycle in which its data SRAM read is
+  performed. The read of entry 0 waits while the row waits for its fill,
+  while the row output has no room, and while a fill beat is written into
+  the same data SRAM, because a fill write takes precedence over a read.
+- A row references its way from its queue write until its read. The ways
+  referenced by queued rows are registered a cycle ahead for the lookup that
+  enters the compare stage, with the row written into the queue in that
+  cycle added. A row that has just left the queue therefore blocks eviction
+  of its way for one more cycle, which only delays a victim.
 - A victim is chosen only among the ways of the request's way mask that are
-  neither pending nor referenced by a queued row. Among those, the
-  lowest-numbered invalid way is taken first, then the lowest-numbered way
-  after the one last chosen in that set, counting round from way 3 to way 0.
-  Each allocation records its way as the last chosen. If none qualifies,
-  the lookup holds and checks again every cycle.
+  neither pending nor referenced. Among those, the lowest-numbered invalid
+  way is taken first. Otherwise the first way after the one last chosen in
+  that set is taken, counting round from way 3 to way 0, so the last chosen
+  way itself comes last. If none qualifies, the lookup holds and checks
+  again every cycle.
+- The last way chosen is kept for each set (64 x 2 bits) and has no reset.
+  It is used only when no candidate way is invalid, and by then an
+  allocation in that set has written it.
+- A miss allocates only when the queue has room, the miss output has room
+  (its skid entry is empty) and no fill completes in that cycle.
+- One tag-update register serves both tag SRAMs and makes one write a
+  cycle. A fill's valid mark takes it first, then a walk step, then an
+  allocation. A valid mark therefore delays an allocation or a walk step on
+  either tag SRAM by a cycle.
+- A fill's wake-up matches every queued row on its set and way, and a
+  pending hit in the compare stage in the same cycle, which is queued awake.
 - An empty way mask never reaches a slice (section 12.3).
-- A fill's wake-up also matches the row being written into the queue in that
-  cycle.
-- Each tag SRAM has one write port. A fill's valid mark takes precedence,
-  and an allocation that meets one on the same tag SRAM waits a cycle.
-- A fill write to a data SRAM takes precedence over a read of the same SRAM.
 
 8.5 Fills
 ---------
 
 Fills arrive in the order of the slice's misses, as four beats of 16 bytes,
-row 0 first, with fill_last on the fourth. Each beat is written into the
-victim way. After the fourth beat the tag is marked valid (pending cleared)
-and every row waiting on the line is woken. If fill_error is set, the tag is
-left invalid (valid and pending cleared), and the waiting rows return with
-row_error and zero data.
+row 0 first, with fill_last on the fourth. The slice records the set and way
+of each allocation in miss order. The record is REQ_QUEUE_DEPTH entries deep,
+because every outstanding allocation keeps its own row in the queue until
+its fill completes.
+
+Each beat is registered and written into the victim way at address
+set x 4 + beat number, the beat number being counted in the slice. The beat
+that carries fill_last completes the line. The tag is then marked valid
+(pending cleared) and every row waiting on the line is woken.
+
+If fill_error is set, the beats are written all the same, the tag is left
+invalid (valid and pending cleared), and the waiting rows are marked failed.
+A failed row takes its read slot like any other row. Its read data are
+discarded, and it leaves with row_error and zero data.
 
 8.6 Invalidate and tag walk
 ---------------------------
 
-An invalidate from the top writes valid = 0 and pending = 0 for the ways in
-its mask in all 64 sets, one set a cycle. After each reset the slice writes
-every way of every set invalid in the same way. req_ready is low during the
-walk.
+After each reset the slice writes a zero word into every way of every set,
+one set a cycle, which clears the tag, valid, pending and reserved bits. An
+invalidate from the top writes valid = 0 and pending = 0 for the ways in its
+mask in all 64 sets, one set a cycle, and leaves the tags. A fill completion
+delays a walk step by a cycle. req_ready is low during the reset walk, and
+from the cycle after an invalidate is accepted until its walk ends.
 
 8.7 Slice units
 ---------------
@@ -606,24 +670,25 @@ The slice contains these units, each a separate module.
 ===============  ==============================================================
 Module           Function
 ===============  ==============================================================
-rfa_slice_in     input register of the request bus
-rfa_tag          tag SRAMs, lookup, compare, victim choice and allocation
+rfa_slice_in     input register of the request bus with one skid entry
+rfa_tag          tag SRAMs, fetch and compare stages, victim choice, tag walk
 rfa_req_queue    in-order request queue of REQ_QUEUE_DEPTH rows
-rfa_miss_out     one miss request for each allocation
-rfa_fill_in      fill beat write, valid mark and wake-up of waiting rows
-rfa_data         four data SRAMs, one a way
-rfa_rotator      byte rotation of each row by its offset
+rfa_miss_out     miss output register with one skid entry
+rfa_fill_in      fill beat register, record of allocations, line completion
+rfa_data         four data SRAMs, one a way, and the read stage
+rfa_rotator      way select and byte rotation of each row by its offset
 rfa_row_out      row output register with a two-entry skid buffer
 ===============  ==============================================================
 
 9. Misses, AXI and reorder buffer
 =================================
 
-The miss arbiter takes misses from the four slices in turn, forms the
-address {miss_line, slice, 6'b0} and records the slice of each line in issue
-order. At most 32 lines are outstanding between the arbiter and the fills.
-The request FIFO carries address bits [39:6] to the fabric domain with
-Gray-coded pointers.
+The miss arbiter holds one miss of each slice and takes them in turn, forms
+the address {miss_line, slice, 6'b0} and records the slice of each line in
+issue order. Misses are taken and sent only while the core half is in RUN.
+At most 32 lines are in the record, from their issue to the end of their
+fills. The request FIFO (8 entries) carries address bits [39:6] to the
+fabric domain with Gray-coded pointers.
 
 The fabric side issues one read a line (axi_arlen 3, axi_arsize 4,
 axi_arburst INCR, axi_arid 0) while a reorder-buffer line is free, and
@@ -637,6 +702,8 @@ core domain, and the read pointer (lines, Gray-coded) is passed back.
 
 rfa_fill reads each completed line in order and sends its four beats to the
 slice at the head of the record, with fill_error from the line's error bit.
+It leaves one idle cycle between lines, so fills take at most four beats in
+five cycles.
 
 10. Coefficient bus
 ===================
@@ -656,37 +723,46 @@ The bus is not defined while scan_en is 1.
 
 The hit latency is counted in core cycles from the request handshake to the
 first row handshake, with pu_row_ready held at 1, no other packet in flight
-and the first row a hit in its slice. Each stage below takes one core cycle.
+and the first row a hit in its slice. Its limit is 14. The pipeline below
+gives 13 for a data row or a header row first, and the workload run measures
+13 (bench_hit_latency_cycles). Each stage takes one core cycle.
 
-=====  ==================================================================
-Cycle  Stage
-=====  ==================================================================
-0      request captured
-1      table word 0 read
-2      clamp and first row of the split, table word 1 read
-3      translate, tile-row multiply
-4      translate, 40-bit add, steer register
-5      slice input register
-6      tag read
-7      compare and way select
-8      data read of the hit way
-9      way mux and byte rotate, slice row register
-10     top row merge register
-11     row port register, pu_row_valid = 1
-12     first row handshake
-=====  ==================================================================
+=======  ==============  ======================================================
+Cycle    Module          Stage
+=======  ==============  ======================================================
+0        rfa_req_in      request handshake, packet register loaded
+1        rfa_ref_table   table read of word 0 issued from registers
+                         (request stage of rfa_clamp: x and y sums)
+2        rfa_clamp       table word 0 reaches the clamp, block register loaded
+3        rfa_split       clamp selects resolved, first row of the split,
+                         tile-row multiply in two halves
+4        rfa_translate   carry-save sum of the multiply halves and tile column
+5        rfa_translate   40-bit add into the slice request register of
+                         rfa_steer
+6        rfa_slice_in    slice request handshake, slice input register loaded
+7 to 12  rfa_slice       stages of section 8.4, row_valid = 1 in cycle 12
+12       rfa_row_merge   row merge register loaded, which is the pu_row
+                         register
+13       rfa_row_merge   pu_row_valid = 1, first row handshake
+=======  ==============  ======================================================
 
-The hit latency is thus 12 cycles for a data row or a header row first, and
-its limit is 14. Word 1 (the header base) is needed only at the add. The
-far slices take no extra cycle, because the slice input register and the top
-row merge register each have a full cycle for the wire (section 16.3).
+Word 1 (the header base) is read in cycle 2, registered in cycle 3 and needed
+in cycle 4. The far slices take no extra cycle, because the slice input
+register and the row merge register each have a full cycle for the wire
+(section 16.3).
+
+The request register has a spare entry. A block stays in the request
+register until the table shows its word 0, and while it waits the table
+reads word 0 and word 1 in turn. One block is therefore taken every two
+cycles at most, while table writes and other packets can follow every cycle.
 
 The throughput is 1000 times the number of rows returned, divided by the
 number of core cycles from the first row handshake to the last one, both
 counted. It is measured on an all-hit stream of blocks of at least two rows
 each, offered back to back with pu_row_ready held at 1, and it must be at
-least 1000, which is one row per core cycle. The front end reads two table
-words a block, so a block of one row takes it two cycles.
+least 1000, which is one row per core cycle. The workload run measures 1000
+(bench_hit_rows_per_kcycle). A block of one row takes the front end two
+cycles.
 
 12. Ordering and error cases
 ============================
@@ -694,18 +770,22 @@ words a block, so a block of one row takes it two cycles.
 12.1 Table writes
 -----------------
 
-A table write takes effect for every later block and no earlier one. The
-front end reads words 0 and 1 of each block into registers in consecutive
-cycles, and a table write is applied only after every earlier block has read
-its words. A table write does not wait for the rows of earlier blocks, and it
+A table write takes effect for every later block and no earlier one. Word 0
+of a block is registered as the block leaves the request register, and word
+1 in the next cycle. A table write is applied when it reaches the head of the
+request register, which is after every earlier block has read both its
+words. A table write does not wait for the rows of earlier blocks, and it
 changes no cached line.
 
 12.2 Invalidates
 ----------------
 
-An invalidate waits until every earlier row has been transferred at the row
-port and no fill is outstanding, then clears its ways in all sets of all
-slices. Later packets wait for it. The cache is not kept coherent with
+An invalidate waits in the request register until every earlier row has
+left its slice, no miss is held or recorded, and the front end and the slice
+request register are empty. It then clears its ways in all sets of all
+slices. Later packets wait behind it, and each slice takes no request until
+its walk ends. Up to two earlier rows can still be held at the row port when
+the clear starts, and they carry the data read before it. The cache is not kept coherent with
 writes to the frame buffer, so a picture buffer that is written again must be
 followed by an invalidate of the ways its reference may allocate before
 blocks read it.
@@ -749,49 +829,59 @@ views of the kit are typical only (section 16.5).
 14.1 Top
 --------
 
-The top die is about 318 x 287 um. The four slices stand at its corners. A
+The top die is 318.352 x 285.32 um. The four slices stand at its corners. A
 horizontal spine runs from the west edge to the east edge between the north
 and south slices and holds all the top logic and its three SRAMs. Between the
 two north slices, and between the two south slices, a plain vertical channel
-carries only the coefficient bus.
+carries only the coefficient bus. The die size follows from the slice
+outline, so it changes when the slice outline is fixed (section 14.4).
 
 The main sizes add up as follows.
 
 ==============================  ===========================================
 Direction                       Widths (um)
 ==============================  ===========================================
-west to east, 318 um            5 margin, 148 slice, 12 channel, 148 slice,
-                                5 margin
-south to north, 287 um          10 margin, 111 slice, 45 spine, 111 slice,
-                                10 margin
+west to east, 318.352 um        5 margin, 148.176 slice, 12 channel,
+                                148.176 slice, 5 margin
+south to north, 285.32 um       10 margin, 110.16 slice, 45 spine,
+                                110.16 slice, 10 margin
 ==============================  ===========================================
 
-The slices are placed at about these lower-left corners.
+The slices and SRAMs are placed at these lower-left corners, which the
+floorplan snaps to the site and row grid. The spine spans y = 120.16 to
+165.16 um, and the channel is centred on x = 159.216 um.
 
-============  ============  ===========
-Instance      Corner (um)   Orientation
-============  ============  ===========
-u_slice_sw    (5, 10)       MX
-u_slice_se    (165, 10)     MX
-u_slice_nw    (5, 166)      R0
-u_slice_ne    (165, 166)    R0
-============  ============  ===========
+================================  ==================  ===========
+Instance                          Corner (um)         Orientation
+================================  ==================  ===========
+u_slice_sw                        (5.04, 10.0)        MX
+u_slice_se                        (165.216, 10.0)     MX
+u_slice_nw                        (5.04, 165.16)      R0
+u_slice_ne                        (165.216, 165.16)   R0
+u_ref_table (fakeregfile_64x64)   (42.2, 128.688)     R0
+u_rob high half                   (247.4, 125.904)    MY
+u_rob low half                    (269.0, 125.904)    R0
+================================  ==================  ===========
+
+The SRAMs stand upright in the spine. Their x positions put a VDD and VSS
+pair of the M9 grid across each of them (section 15), and the two halves of
+the reorder buffer face each other across a shared pin channel.
 
 The figures are derived as follows.
 
 - Channel. The coefficient bus has 265 wires (valid, 256 data, 8 side). A
   12 um channel holds 250 M5 and 187 M7 tracks, 437 in all, and no plain
   channel may be wider. At each end the 265 pins need about 25 um of edge at
-  two tracks a pin, so they are spread over about 30 um centred on the
-  channel on M5 and M7.
-- North and south margins. The pins spread 9 um beyond each side of the
-  channel, and the 10 um margins give room to jog them into it.
+  two tracks a pin, so they are placed within 30 um centred on the channel
+  on M5 and M7.
+- North and south margins. The pins spread beyond each side of the channel,
+  and the 10 um margins give room to jog them into it.
 - Spine. It is 45 um tall so that the 128x64 SRAMs (33.6 um) stand upright
   with their keep-outs, and so that about 680 bus wires can run along it on
-  its 937 M4 and 703 M6 tracks. These are the request and row buses of the
-  east slices, which run west, and the miss and fill buses of the west
-  slices, which run east. The planned top cells fill only about a fifth of the
-  spine, so its height is set by routing and macros, not by cell area.
+  its M4 and M6 tracks. These are the request and row buses of the east
+  slices, which run west, and the miss and fill buses of the west slices,
+  which run east. Rows exist only in the spine, so no cell can be placed
+  under a slice, in a margin or in a channel.
 - West and east margins. The port pins on these edges sit at the spine, which
   reaches the die edge, so the 5 um beside the slices only keeps them clear of
   the edge.
@@ -800,29 +890,37 @@ The data flow runs west to east along the spine. The request port, the front
 end, the reference table and the row merge sit at the west end. The miss
 arbiter, the crossing, the AXI port and the reorder buffer sit at the east
 end. The coefficient bus enters the north edge at the channel, crosses the
-spine at its middle and leaves the south edge. Station one sits on the north
-edge of the spine under the channel, and station two on its south edge.
+spine at its middle and leaves the south edge. Each station is fenced in a
+region of 24 x 9.72 um centred on the channel, station one against the north
+edge of the spine (y = 155.44 to 165.16 um) and station two against its south
+edge (y = 120.16 to 129.88 um). The fence is sized for 50 % density.
 
 14.2 Slice placement and pins
 -----------------------------
 
 The north slices are placed R0 and the south slices MX, so all four keep one
-pin order. The pins of a slice stand on the edge that faces the spine and run
-west to east in this order:
+pin order. The pins of a slice stand on M5 on the edge that faces the spine,
+0.288 um apart, in the groups below. The x positions are measured from the
+west edge of the slice.
 
-1. request and row buses,
-2. core_clk,
-3. miss and fill buses.
+==============================================  ==================
+Group                                           x (um)
+==============================================  ==================
+request and row buses                           2.17 to 52.57
+scan_in, core_rst_n, scan_en, core_clk,         73.88 to 75.90
+test_mode, scan_out (core_clk at 75.04)
+miss and fill buses                             80.22 to 127.45
+==============================================  ==================
 
 The request and row pins of the west slices then face the front end, and the
 miss and fill pins of the east slices face the reorder buffer. The clock pin
 sits near the middle of the edge, so the four slice clock pins lie about
-80 um east and west of the spine centre and about 22 um above and below it.
+80 um east and west of the spine centre and 22.5 um above and below it.
 
 14.3 Slice
 ----------
 
-The slice is about 148 x 111 um, a 4:3 outline at 53% utilization. Its size
+The slice outline is planned as a 4:3 outline at 53 % utilization. Its size
 follows from the planned contents.
 
 =================================================  ============
@@ -836,38 +934,51 @@ core at 53% utilization                            16,430
 4:3 outline                                        148 x 111
 =================================================  ============
 
-The four data SRAMs stand upright along the edge away from the pins, in two
-mirrored pairs. The pins of a fakeram_256x128 are all on one long edge on M4,
-and the two SRAMs of a pair face each other across a shared channel of about
-12 um, which holds the logic and hold buffers next to their pins. The tag
-SRAMs (28 um tall) stand upright in the strip beside the data SRAMs at the
-request-pin end. The logic fills the band along the pin edge and the
+The trial outline is 148.176 x 110.16 um with the core inset 1.08 um on
+every side. The width is a multiple of the site and M5 pitch (0.432 um) and
+the height a multiple of the row and M4 pitch (2.16 um), so the mirrored
+copies at the top stay on grid.
+
+The four data SRAMs stand upright against the north edge of the core, away
+from the pins, in two mirrored pairs. The pins of a fakeram_256x128 are all
+on one long edge on M4, and the two SRAMs of a pair face each other across a
+shared channel of 12 um, which holds the logic and hold buffers next to their
+pins. Global placement holds these channels at 50 % density to leave room
+for the hold buffers. The tag SRAMs (28 um tall) stand upright one above the
+other at the west end, beside the data SRAMs at the request-pin end, with
+their pins facing east. The logic fills the band along the pin edge and the
 channels.
 
-The height is shared as 84 um of data SRAM, about 25 um of logic band and
-about 2 um of clearance at the far edge. The tag SRAMs are too tall for the
-band, which is why they stand in the strip. Across the width, the two pairs
-take 2 x (16.72 + 12 + 16.72) = 91 um, which leaves about 57 um for the tag
-strip and the keep-outs.
+The height is shared as 84 um of data SRAM, about 24 um of logic band and
+the core inset. The tag SRAMs are too tall for the band, which is why they
+stand at the end. Across the width, the two pairs take
+2 x (16.72 + 12 + 16.72) = 91 um, which leaves about 55 um for the tag
+column, the keep-outs and the gap between the pairs.
 
 14.4 Utilization
 ----------------
 
 Utilization is the area of standard cells (taps included, fill and decap
 excluded) plus macros, over the core area. It is measured on the placed scan
-netlist before timing repair. The slice outline is fixed at RTL freeze so that
-this figure is 53%, and until then the outline and the figure are planned.
+netlist before timing repair. The target is 53 %.
+
+On the trial outline run 001 gave 48.9 % (1,629 um2 of cells and 6,086 um2
+of SRAMs over 15,770 um2 of core), below the target because the netlist is
+about half the planned size. The outline is fixed at RTL freeze so that the
+figure is 53 %, and it will then shrink to about 14,600 um2 of core. The top
+is built for slices 110.16 um high until then.
 
 15. Power grid
 ==============
 
 The slice grid has M1 and M2 rails and M5 and M6 stripes, with its VDD and
-VSS pins on M6. The top has M1 and M2 rails in the spine and a VDD and VSS
-mesh on M8 and M9 over the whole die, joined to the spine rails by stacked
-vias. Over each slice the top drops M7 straps onto each M6 pin stripe with
-multi-cut vias, sized from the slice current, because a single-cut stack from
-M9 to M6 is about 23 ohm. Signals use M2 to M6 in the slice and M2 to M7 in
-the top.
+VSS pins on M6. The top has M1 and M2 rails in the spine and VDD and VSS
+straps on M9 over the whole die (a pair every 10.8 um), joined to the spine
+rails by stacked vias. M8 runs only over the macros. Over each slice, M7
+straps cross every M6 pin stripe with a via array, and M8 straps join them
+to M9, because a single-cut stack from M9 to M6 is about 23 ohm. The top's
+register files get M5 and M6 straps joined to the M9 pair that crosses each
+of them. Signals use M2 to M6 in the slice and M2 to M7 in the top.
 
 The platform gives M8 and M9 no resistance, so the flow sets their layer RC
 from the kit's extraction rules before the drop analysis of the flow. Sign-off uses
@@ -1005,21 +1116,139 @@ The shares include the change between corners.
 
 A reference model computes, from the packets, the rows of each block and
 the lines read. The top-level testbench is written from this specification.
-It must check each row, each AR address and the coefficient bus against the
-model, and it tests the slices in place in all four positions. Its runs cover
-the collision cases of the interface document, each reset alone and together
-at the minimum length in mid-traffic, and an access in the first cycle after
-each reset. One run is a sustained workload that prints
-``FIGURE hit_rows_per_kcycle N`` and ``FIGURE hit_latency_cycles N`` as
-defined in section 11 and gives the activity for power.
+It checks each row, each AR address and the coefficient bus against the
+model, and it tests the slices in place in all four positions. Each run is
+named by its plusargs and has its own seed.
 
-Two Murphi models check the protocols before their RTL. The crossing model
-has two slices, one set with two ways, two colliding lines, a reorder buffer
-of two lines and both resets. The lookup model follows the slice pipeline
-cycle by cycle with its forwarding and victim rules.
+======================  =========================================================
+Run                     Cases
+======================  =========================================================
+test=workload           sustained hits and misses, prints the latency and
+                        throughput figures of section 11, activity for power
+test=random             random packets of every kind, a fast and a slow slave
+                        (+slow fills the reorder buffer)
+test=clamp_edges        error blocks, position rule, clamp limits, read errors
+test=table_order        table writes, invalidates and reserved packets between
+                        blocks
+test=miss_then_hit      miss then hit in one slice, a second row on a line in
+                        each cycle of its miss
+test=held_lookup        third miss to a set of two pending ways
+test=tag_port_conflict  fill against allocation on one tag SRAM
+test=stalled_hit        queued hit against an eviction, long back-pressure
+test=core_reset         core resets in traffic, with reads outstanding, and in
+                        each cycle of a miss crossing
+test=fabric_reset       fabric resets in traffic, hits through a long fabric
+                        reset, and resets in each cycle of a miss crossing
+test=first_access       a packet in the first ready cycle after each reset, both
+                        resets together and overlapping
+======================  =========================================================
+
+The reset runs use the minimum reset length of section 2.1. The workload run
+prints ``FIGURE hit_rows_per_kcycle N`` and ``FIGURE hit_latency_cycles N``.
 
 Scripts of the project cover a scan shift through all chains, a
 four-state simulation after reset in which no control output is unknown, flat
 timing of both levels with extracted parasitics at SS and FF, clock skew
 across both levels, SLVT share, slice utilization and outline, and the sum of
 the two levels' drops.
+
+18. Model checking
+==================
+
+Two Murphi models check the crossing clear protocol and the slice lookup
+pipeline. ``make model`` (scripts/run_models.sh) generates each verifier with
+rumur, compiles it with ``cc -O2 -mcx16`` and runs it on two threads with a
+limit of five minutes. A model passes when the verifier reports no error.
+
+The models have these sizes and abstractions.
+
+========  ====================================================================
+Model     Scope
+========  ====================================================================
+crossing  Two slices, each with one set of two ways, two lines that collide
+          in it, a request FIFO and reorder buffer of two lines, and both
+          resets at any time. A synchronizer is a snapshot of the other
+          half's levels and Gray pointers, taken at any time. The four R
+          beats of a line collapse into one completion with an error flag, a
+          lookup is one atomic step, and at most two rows are outstanding.
+lookup    One set of two ways in one tag SRAM, three tags, way masks {0},
+          {1} and {0,1}, a queue of two entries and three output slots. Each
+          rule is one core cycle. A line has two beats instead of four, at
+          most three rows are in flight, and the tag read is folded into the
+          compare. Beats of other sets take the data and tag write ports
+          between the lines of the set. Invalidates are not modelled.
+========  ====================================================================
+
+Both models pass on the models of commit d884951.
+
+========  ==========  ======  ======
+Model     States      Time    Result
+========  ==========  ======  ======
+crossing  3,078,074   108 s   pass
+lookup    877,668     102 s   pass
+========  ==========  ======  ======
+
+The first rules of this specification failed in the models with the
+counterexamples below. Each was fixed in the rule named, and each is
+replayed by a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 38 18
+
+   * - ID
+     - Counterexample
+     - Fix
+     - Bench run
+   * - C-1
+     - The fabric reset zeroed the fabric pointers while the core half was in
+       RUN, so the core's synchronizer saw the pointers jump.
+     - No pointer has a domain reset, and pointers are zeroed only while
+       both halves hold (section 2.2).
+     - test=fabric_reset
+   * - C-2
+     - A fill already started finished after the core half had zeroed its
+       pointers and moved the zeroed read pointer.
+     - The core half zeroes its pointers only once the record is empty
+       (section 2.2).
+     - test=fabric_reset
+   * - C-3
+     - clear_ack was high in the fabric reset state and released the core
+       half before the fabric half had seen clear_request. Each half then
+       waited for the other.
+     - clear_ack is request_seen in ACK, and the fabric reset clears
+       request_seen (section 2.2).
+     - test=fabric_reset, test=first_access
+   * - L-1
+     - A pending hit held before its queue write missed the wake-up of its
+       fill.
+     - The wake-up also matches every row between compare and queue write,
+       written in that cycle or held. In the RTL the held lookup merges the
+       tag writes every cycle and sees the valid mark (section 8.4).
+     - test=miss_then_hit, test=held_lookup
+   * - L-2
+     - A compare did not see a tag write performed in its own cycle.
+     - The compare sees every tag write performed in its cycle
+       (section 8.4).
+     - test=tag_port_conflict, test=held_lookup
+
+These rules of the specification were first set down in the models: a core
+reset empties the record of lines sent, new fills start only in RUN, and
+request_seen has an effect only in ACK. The models differ from the RTL in
+these points.
+
+- In the crossing model request_seen is set only in ACK. The RTL also sets
+  it on a clear_request seen in RUN, which has no effect before ACK.
+- The crossing model lets pu_req_ready stay high through a fabric reset
+  alone, which is more permissive than the RTL.
+- The lookup model has a queue-write stage and a straight path from the
+  compare to the read for a hit that finds both empty. The RTL writes every
+  row into the queue from the compare stage.
+- The lookup model allocates a miss only when its one miss register is free
+  or its miss leaves in that cycle. The RTL miss output adds a skid entry,
+  which keeps the misses in allocation order.
+- In the lookup model a failed row passes its read slot without an SRAM
+  read. In the RTL it performs the read, which may wait for a fill write,
+  and discards the data.
+- In the lookup model a way stops being referenced in the cycle of its read.
+  In the RTL it is referenced for one more cycle.

@@ -154,7 +154,9 @@ pu_req_ready is 0 in these cases:
   its clear has ended,
 - when internal queues are full.
 
-A packet once accepted is carried out, unless a core reset follows.
+A packet once accepted is carried out, unless a core reset follows. Table
+writes, invalidates and reserved packets can be accepted every cycle, and
+blocks at most one every two cycles (specification, section 11).
 
 5. Registers
 ============
@@ -258,11 +260,11 @@ Port             Core reset (or both)       Fabric reset alone           After t
 pu_req_ready     0                          0                            1 when able to accept
 pu_row_valid     0, rows in flight lost     rows of accepted blocks      normal
                                             continue
-axi_arvalid      an AR already presented    0                            normal
-                 stays until accepted, no
+axi_arvalid      an AR already presented    0 from the start of the      normal
+                 stays until accepted, no   reset
                  new AR
-axi_rready       1 until every read is      0                            1
-                 drained, then 0
+axi_rready       1 until every read is      0 from the start of the      1
+                 drained, then 0            reset
 cb_out_*         unaffected                 unaffected                   unaffected
 ===============  =========================  ===========================  ===========================
 
@@ -326,12 +328,13 @@ free. "Slice" means the slice chosen by address bits [7:6].
        line without a second read.
    * - 10
      - A fill beat and a row read on one data SRAM in one cycle.
-     - The fill is written first and the read follows a cycle later. Data are
-       not affected.
+     - The fill beat is written first, and the read waits for a cycle without
+       a fill write to that SRAM. Data are not affected.
    * - 11
-     - A fill's valid mark and an allocation on one tag SRAM in one cycle.
-     - The valid mark is written first and the allocation a cycle later. Both
-       take effect.
+     - A fill's valid mark and an allocation or tag walk step in one slice in
+       one cycle, on either tag SRAM.
+     - The valid mark is written first and the allocation or walk step a
+       cycle later. Both take effect.
    * - 12
      - A table write after a block of the same reference.
      - The block uses the words as they stood when it was accepted, and every
@@ -350,14 +353,16 @@ free. "Slice" means the slice chosen by address bits [7:6].
        word 1.
    * - 16
      - An invalidate after blocks whose rows are still in flight.
-     - The invalidate waits until those rows are transferred and no fill is
-       outstanding, then clears its ways in all sets of all slices. The
-       earlier rows carry the data read before the clear. Later packets take
-       effect after the clear, and their lines in the cleared ways are read
-       again.
+     - The invalidate waits until those rows have left their slices and no
+       miss is outstanding, then clears its ways in all sets of all slices.
+       The earlier rows carry the data read before the clear. Later packets
+       take effect after the clear, and their lines in the cleared ways are
+       read again.
    * - 17
      - An invalidate while pu_row_ready is held at 0.
-     - The invalidate waits for as long as the earlier rows are held.
+     - The invalidate waits as long as an earlier row is held in a slice.
+       Only the last two earlier rows can be waiting at the row port when it
+       takes effect.
    * - 18
      - An invalidate of ways that hold lines of several references.
      - The ways are cleared for all of them. The cache is not coherent with

@@ -9,7 +9,7 @@ uyuni-rfa integration notes
 1. Design
 =========
 
-uyuni_rfa is delivered as one hard block of about 318 x 287 um in ASAP7,
+uyuni_rfa is delivered as one hard block of 318.352 x 285.32 um in ASAP7,
 holding four placements of the hardened slice rfa_slice and the top logic in
 a spine between them. The SoC places one block for each decoder core. The
 block uses every metal layer up to M9, so no chip wire crosses it. Its
@@ -42,21 +42,22 @@ and the README says so.
 ===================
 
 The pins are grouped by side. The west and east pins stand within the height
-of the spine (about 121 to 166 um from the south edge), where the logic that
-serves them sits.
+of the spine (120.16 to 165.16 um from the south edge), where the logic that
+serves them sits. The outline and pin places below come from the trial
+floorplan, and the die shrinks with the slice outline at RTL freeze.
 
-=====  ====================================================  ===============================
-Side   Ports                                                 Place
-=====  ====================================================  ===============================
-west   pu_req_*, pu_row_*, core_clk, core_rst_n              spine height
-east   axi_*, fabric_clk, fabric_rst_n                       spine height
-north  cb_in_*                                               about 30 um centred on x = 159
-south  cb_out_*                                              about 30 um centred on x = 159
-south  scan_en, test_mode, scan_in, scan_out                 beside cb_out_*
-=====  ====================================================  ===============================
+=====  ==========================================  ==================================
+Side   Ports                                       Place (um)
+=====  ==========================================  ==================================
+west   pu_req_*, pu_row_*, core_clk, core_rst_n    y = 125.8 to 164.1, M4 and M6
+east   axi_*, fabric_clk, fabric_rst_n             y = 140.4 to 158.9, M4
+north  cb_in_*                                     x = 148.7 to 174.1, M5 and M7
+south  cb_out_*                                    x = 148.7 to 174.1, M5 and M7
+south  scan_en, test_mode, scan_in, scan_out       x = 1.0 to 21.0, M5 and M7
+=====  ==========================================  ==================================
 
-The coefficient pins are on M5 and M7, and those of the two ends stand at the
-same x, so the bus runs straight through the block. The pin assignment gives
+Each cb_out_* pin stands at the same x and on the same layer as its cb_in_*
+pin, so the bus runs straight through the block. The pin assignment gives
 the exact place of every pin.
 
 4. Clocks
@@ -88,28 +89,29 @@ each reference again. pu_req_ready shows when the block accepts packets.
 ===========================
 
 The two stations of the coefficient bus stand in the spine, under the
-channels between the slices.
+channels between the slices. Each is fenced in a region of 24 x 9.72 um.
 
-=========  ============================  =======================================
-Station    Place (um)                    Contents
-=========  ============================  =======================================
-one        north edge of the spine,      valid flop, 264 data and side flops
-           about (159, 166)
-two        south edge of the spine,      valid flop, 264 data and side flops
-           about (159, 121)
-=========  ============================  =======================================
+=========  ==================================  =================================
+Station    Fence (um)                          Contents
+=========  ==================================  =================================
+one        x = 147.2 to 171.2,                 valid flop, 264 data and side
+           y = 155.44 to 165.16                flops
+two        x = 147.2 to 171.2,                 valid flop, 264 data and side
+           y = 120.16 to 129.88                flops
+=========  ==================================  =================================
 
 Each station loads its valid flop every cycle and its data and side flops,
 through a clock gate, only when valid is 1. The stations have no reset. The
 wire from the north pin to station one and from station two to the south pin
-runs about 121 um in the channel. The bus owner keeps the budgets of
+runs about 120 um in the channel. The bus owner keeps the budgets of
 cb_in_* and cb_out_* in the specification, section 16.2. The bus has no
 ready and is not defined while scan_en is 1.
 
 7. Power
 ========
 
-VDD and VSS are on the block's M8 and M9 mesh. The block expects flip-chip
+VDD and VSS are on the block's M9 straps, a pair every 10.8 um over the
+whole die. The block expects flip-chip
 bumps of 16 um on a 50 um pitch for each rail, and its static drop of at most
 3% per rail is counted from the bump footprints on the M9 straps. The chip's
 drop ahead of the bumps comes on top.
@@ -130,8 +132,10 @@ until the runs that measure them are recorded.
 =============================  ================================================
 Figure                         Basis
 =============================  ================================================
-cell counts                    planning estimate, 22,000 a slice, 16,000 top
-slice outline and utilization  planned until RTL freeze
+cell counts                    slice 11,359 from synthesis (run 001), top
+                               planned at 16,000
+slice outline and utilization  trial outline at 48.9 % (run 001), fixed at
+                               RTL freeze
 SRAM timing                    typical-only views with 80 ps of extra margin
 macro power for IR drop        4, 1.5 and 2 mW per macro, all active
 slice load at the top          slice power run on the bench workload

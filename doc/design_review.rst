@@ -42,8 +42,10 @@ under make model, and flow runs by their stage.
        empty queue and reads at once, so it leaves ahead of A and the row
        merge swaps them. The same gap lets a miss evict a way that B needs.
      - serious
-     - A lookup between compare and queue write counts as queued, for the
-       straight-hit test and for the victim rule (specification, 8.4).
+     - Every row is written into the queue from the compare stage and
+       queue entry 0 issues the read, so no hit can pass a miss. The row
+       written in the compare cycle counts as referenced for the victim
+       choice of the next lookup (specification, 8.4).
      - test=miss_then_hit, model lookup
    * - DR-2
      - With way mask {0, 1}, two misses leave both ways of set 5 pending,
@@ -51,17 +53,18 @@ under make model, and flow runs by their stage.
        the fills complete and stops the slice. A row queued in the cycle
        after a wake-up is never woken either.
      - serious
-     - Every tag write is forwarded to every lookup of the set between tag
-       read and tag write, held ones included. A held lookup checks again
-       every cycle, and the wake-up also matches the row being queued.
-     - test=held_lookup, model lookup
+     - Every tag write is merged into the fetch stage and, every cycle, into
+       a lookup held in the compare stage, which checks again. The wake-up
+       also matches the pending hit in the compare stage (specification,
+       8.4).
+     - test=held_lookup, test=miss_then_hit, model lookup
    * - DR-3
      - A valid mark for set 3 way 1 and an allocation for set 9 way 0 meet
        on one tag SRAM in one cycle. The write mask cannot merge two sets,
        so one write is lost and a line stays pending or is allocated twice.
      - serious
-     - The valid mark takes the port and the allocation waits a cycle. Both
-       are forwarded.
+     - One tag-update register serves both tag SRAMs. The valid mark takes
+       it, and an allocation or walk step waits a cycle. Both are forwarded.
      - test=tag_port_conflict, model lookup
    * - DR-4
      - Registering every top port near its pin puts a flop at each end of

@@ -68,9 +68,11 @@ rfa_coef_station  one station of the coefficient bus (two instances)
 The order FIFO holds the slice of each row and a code for data row, last
 data row, header row or error row, so that rfa_row_merge can restore request
 order and drive pu_row_last and pu_row_header. Error rows never reach a slice
-and are formed by rfa_row_merge itself. SRAMs, clock gates and synchronizers are used
-only through the wrappers rfa_sram_1rw_256x128, rfa_sram_2p_64x64,
-rfa_sram_2p_128x64, rfa_clock_gate, rfa_sync and rfa_reset_sync.
+and are formed by rfa_row_merge itself.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+rfa_sram_1rw_256x128, rfa_sram_2p_64x64, rfa_sram_2p_128x64, rfa_clock_gate,
+rfa_sync and rfa_reset_sync.
 
 2. Clocks, resets and modes
 ===========================
@@ -214,9 +216,9 @@ A reset of one domain alone has this effect.
   loaded flags clear.
 - Fabric alone. axi_arvalid and axi_rready are gated by the synchronized
   fabric reset, which asserts at once, so both are low from the start of the
-  reset. Reads in flight are lost with the slave's reset. The core half completes
-  every line of its record that has not started its fill as an error fill,
-  in order. Rows of blocks already accepted keep flowing, and hits among them
+  reset. Reads in flight are lost with the slave's reset. The core half
+  completes every line of its record that has not started its fill as an
+  error fill, in order. Rows of blocks already accepted keep flowing, and hits among them
   return normally. New misses and new packets wait for RUN.
 - Both together behave as core alone.
 
@@ -1131,16 +1133,20 @@ test=clamp_edges        error blocks, position rule, clamp limits, read errors
 test=table_order        table writes, invalidates and reserved packets between
                         blocks
 test=miss_then_hit      miss then hit in one slice, a second row on a line in
-                        each cycle of its miss
-test=held_lookup        third miss to a set of two pending ways
+                        each cycle of its miss, consecutive rows of one line
+test=held_lookup        third miss to a set of two pending ways, more rows of
+                        one missing line than the queue holds
 test=tag_port_conflict  fill against allocation on one tag SRAM
-test=stalled_hit        queued hit against an eviction, long back-pressure
-test=core_reset         core resets in traffic, with reads outstanding, and in
-                        each cycle of a miss crossing
+test=stalled_hit        queued hit against an eviction, at every queue depth,
+                        long back-pressure
+test=core_reset         core resets in traffic, with reads outstanding, in
+                        each cycle of a miss crossing and during a held lookup
 test=fabric_reset       fabric resets in traffic, hits through a long fabric
-                        reset, and resets in each cycle of a miss crossing
+                        reset, resets in each cycle of a miss crossing and of
+                        a read and its fill
 test=first_access       a packet in the first ready cycle after each reset, both
-                        resets together and overlapping
+                        resets together and overlapping, single and paired
+                        minimum fabric resets
 ======================  =========================================================
 
 The reset runs use the minimum reset length of section 2.1. The workload run

@@ -42,4 +42,4 @@ setup TNS at SS              0
 The worst paths start at ``u_req_queue/head_way`` and end in the queue's
 entry registers. The utilization is below the planned 53 % because the
 netlist is smaller than planned. The outline is fixed at RTL freeze, and a
-smaller 4:3 outline of about 14,100 um2 of core is then needed.
+smaller 4:3 outline of about 14,600 um2 of core (7,715 um2 of cells and SRAMs at 53 %) is then needed.

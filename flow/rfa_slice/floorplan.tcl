@@ -45,7 +45,6 @@ set data_height 84.0
 set tag_height  28.0
 set tag_width   8.36
 set channel     12.0
-set halo        2.0
 
 # Macro origins sit on a 2.16 um grid in y, so the SRAM pins on M4 meet the
 # tracks, and on the site grid in x.
@@ -70,7 +69,7 @@ foreach name $data_srams index {0 1 2 3} {
   if {$index % 2 == 0} {
     place_macro -macro_name $name -location [list $left $data_y] -orientation MY
   } else {
-    set x [expr {$left + $data_width + $channel}]
+    set x [snap [expr {$left + $data_width + $channel}] 0.054]
     place_macro -macro_name $name -location [list $x $data_y] -orientation R0
   }
 }
@@ -87,6 +86,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+check_macros
 
 # ----------------------------------------------------------------------------
 # Hold buffer room

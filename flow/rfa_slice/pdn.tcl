@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
-  -voltage_domains CORE -halo {2 2 2 2}
+  -voltage_domains CORE -halo [lrepeat 4 $halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -6,6 +6,13 @@ set stage_input 3_pdn.odb
 source [file dirname [info script]]/load.tcl
 
 # ----------------------------------------------------------------------------
+# Input checks
+# ----------------------------------------------------------------------------
+
+check_macros
+check_constrained
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -19,27 +26,6 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
-
-# Standard cells with taps, and SRAMs, over the core area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-puts [format "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -72,5 +58,58 @@ set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 report_checks -from $srams -format end -group_path_count 5
 report_checks -to $srams -format end -group_path_count 5
 
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+# Standard cells with taps, and SRAMs, over the core area
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+set flops 0
+foreach register [all_registers -edge_triggered -cells] {
+  if {![string match fake* [get_property $register ref_name]]} {
+    incr flops
+  }
+}
+
+set summary [list \
+  "rfa_slice after placement, SS corner, placement parasitics, [file tail $sdc_file]" "" \
+  [format "%-16s %9d" "standard cells" $cells] \
+  [format "%-16s %9d" "flops" $flops] \
+  [format "%-16s %9.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+  [format "%-16s %9.0f um2" "cell area" $cell_area] \
+  [format "%-16s %9.0f um2" "SRAM area" $macro_area] \
+  [format "%-16s %9.1f ps" "setup slack" [expr {1e12 * [sta::worst_slack_cmd max]}]] \
+  [format "%-16s %9.1f ps" "setup TNS" [expr {1e12 * [sta::total_negative_slack_cmd max]}]] \
+  "" [format "%9s  %-48s %s" "slack ps" "startpoint" "endpoint"]]
+foreach path [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+  lappend summary [format "%9.1f  %-48s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+puts [join $summary \n]
+file mkdir $build/reports
+set report [open $build/reports/4_place_summary.txt w]
+puts $report [join $summary \n]
+close $report
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+check_macros
 write_db $build/4_place.odb
 puts "4_place: [expr {[clock seconds] - $stage_start}] s"

@@ -2,11 +2,14 @@
 # rules.mk : cache slice flow from synthesis through placement
 # ============================================================================
 
-SLICE_BUILD  := $(BUILD)/rfa_slice
-SLICE_FLOW   := $(ROOT)/flow/rfa_slice
-SLICE_CONFIG := $(SLICE_FLOW)/config.mk
-SLICE_SDC    := $(ROOT)/flow/constraints/rfa_slice.func.sdc
-SLICE_RTL    := $(ROOT)/rtl/rfa_pkg.sv $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/slice/*.sv)
+SLICE_BUILD     := $(BUILD)/rfa_slice
+SLICE_STAMPS    := $(SLICE_BUILD)/stamps
+SLICE_FLOW      := $(ROOT)/flow/rfa_slice
+SLICE_CONFIG    := $(SLICE_FLOW)/config.mk
+SLICE_SDC_FUNC  := $(ROOT)/flow/constraints/rfa_slice.func.sdc
+SLICE_SDC_SHIFT := $(ROOT)/flow/constraints/rfa_slice.shift.sdc
+SLICE_RTL       := $(ROOT)/rtl/rfa_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
+                   $(sort $(wildcard $(ROOT)/rtl/slice/*.sv))
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the
 # list is given on the command line.
@@ -21,12 +24,34 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(abspath $(SLICE_BUILD))/reports \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
-# $(1) is the script, $(2) the log. A failed stage shows the end of its log.
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of every file a stage reads, and of $(1), its
+# settings. The stamp is remade on every run but rewritten only when the
+# hashes differ, so a stage that depends on it is redone on a change of
+# content and never on a change of date alone.
+define slice_stamp
+	@mkdir -p $(SLICE_STAMPS)
+	@sha256sum $(filter-out slice-content,$^) > $@.new
+	@echo '$(1)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: slice-content
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# $(1) is the script, $(2) the log and $(3) the SDC. A failed stage shows
+# the end of its log and leaves no output behind.
 define slice_stage
 	mkdir -p $(SLICE_BUILD)/logs
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) ROOT=$(abspath $(ROOT)) NUM_CORES=$(NUM_CORES) \
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_SDC=$(3) ROOT=$(abspath $(ROOT)) NUM_CORES=$(NUM_CORES) \
 	  openroad -no_init -exit $(SLICE_FLOW)/$(1).tcl \
-	  > $(SLICE_BUILD)/logs/$(2).log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/$(2).log; exit 1)
+	  > $(SLICE_BUILD)/logs/$(2).log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/$(2).log; rm -f $@; exit 1)
 endef
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place
@@ -34,32 +59,53 @@ endef
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/3_pdn.odb
-slice-place: $(SLICE_BUILD)/4_place.odb
+slice-place: $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/reports/4_place_shift.txt
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# ORFS does not track its own configuration, so a change here redoes the
-# whole synthesis.
-$(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC)
-	mkdir -p $(SLICE_BUILD)
+$(SLICE_STAMPS)/1_synth.sha: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp,DONT_USE_CELLS=$(SLICE_DONT_USE))
+
+# ORFS does not track its own configuration, so it starts from clean
+$(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/1_synth.sha
 	$(SLICE_ORFS) clean_synth
 	$(SLICE_ORFS) synth
-	cp $(SLICE_BUILD)/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
+	cp $(SLICE_BUILD)/1_2_yosys.v $@
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and placement
 # ----------------------------------------------------------------------------
 
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/load.tcl $(SLICE_SDC)
-	$(call slice_stage,floorplan,2_floorplan)
+$(SLICE_STAMPS)/2_floorplan.sha: $(SLICE_BUILD)/1_synth.v $(SLICE_FLOW)/floorplan.tcl \
+                                 $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
 
-$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_FLOW)/pdn.tcl $(SLICE_FLOW)/load.tcl
-	$(call slice_stage,pdn,3_pdn)
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_STAMPS)/2_floorplan.sha
+	$(call slice_stage,floorplan,2_floorplan,$(SLICE_SDC_FUNC))
 
-$(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/load.tcl
-	$(call slice_stage,place,4_place)
+$(SLICE_STAMPS)/3_pdn.sha: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_FLOW)/pdn.tcl \
+                           $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_STAMPS)/3_pdn.sha
+	$(call slice_stage,pdn,3_pdn,$(SLICE_SDC_FUNC))
+
+$(SLICE_STAMPS)/4_place.sha: $(SLICE_BUILD)/3_pdn.odb $(SLICE_FLOW)/place.tcl \
+                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/4_place.odb: $(SLICE_STAMPS)/4_place.sha
+	$(call slice_stage,place,4_place,$(SLICE_SDC_FUNC))
+
+# The shift constraints are read once, on the placed slice, to check them
+$(SLICE_STAMPS)/4_place_shift.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/shift.tcl \
+                                   $(SLICE_FLOW)/load.tcl $(SLICE_SDC_SHIFT) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/reports/4_place_shift.txt: $(SLICE_STAMPS)/4_place_shift.sha
+	$(call slice_stage,shift,4_place_shift,$(SLICE_SDC_SHIFT))
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -83,3 +129,56 @@ check-floorplan-slice-selftest: $(SLICE_BUILD)/4_place.odb
 	  grep -q "^FAIL .*$$fault" $(SLICE_BUILD)/logs/selftest_check.log || { echo "missed: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan_slice found every fault"
+
+# ----------------------------------------------------------------------------
+# Flow self-test
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-flow-selftest
+
+SLICE_SELFTEST := $(SLICE_BUILD)/selftest
+
+# $(1) is the case, $(2) the stage script, $(3) its database folder, $(4)
+# its SDC and $(5) the messages expected. The case passes only if the stage
+# fails and its log holds every message.
+define slice_must_fail
+	if SLICE_BUILD=$(abspath $(3)) SLICE_SDC=$(abspath $(4)) ROOT=$(abspath $(ROOT)) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit $(SLICE_FLOW)/$(2).tcl > $(SLICE_SELFTEST)/$(1).log 2>&1; then \
+	  echo "$(1): $(2).tcl passed a bad input"; exit 1; \
+	fi
+	for message in $(5); do \
+	  grep -q "$$message" $(SLICE_SELFTEST)/$(1).log || { echo "$(1): $(2).tcl failed without '$$message'"; exit 1; }; \
+	done
+	@echo "$(1): $(2).tcl failed as expected"
+endef
+
+# $(1) is the fault, $(2) the database it is made from
+define slice_fault
+	mkdir -p $(SLICE_SELFTEST)/$(1)
+	FAULT=$(1) FAULT_INPUT=$(abspath $(SLICE_BUILD))/$(2) FAULT_OUTPUT=$(abspath $(SLICE_SELFTEST))/$(1)/$(2) \
+	  openroad -no_init -exit $(SLICE_FLOW)/faults.tcl > $(SLICE_SELFTEST)/$(1)_fault.log 2>&1
+endef
+
+slice-flow-selftest: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/3_pdn.odb $(SLICE_BUILD)/4_place.odb
+	rm -rf $(SLICE_SELFTEST)
+	mkdir -p $(SLICE_SELFTEST)/good
+	cp $(SLICE_BUILD)/3_pdn.odb $(SLICE_BUILD)/4_place.odb $(SLICE_SELFTEST)/good
+
+	sed 's/get_ports scan_en]/get_ports scan_enable]/' $(SLICE_SDC_FUNC) > $(SLICE_SELFTEST)/misspelled.func.sdc
+	$(call slice_must_fail,misspelled_func,place,$(SLICE_SELFTEST)/good,$(SLICE_SELFTEST)/misspelled.func.sdc,"STA-0366" "constraints match nothing")
+
+	sed 's/get_ports test_mode]/get_ports test_mod]/' $(SLICE_SDC_SHIFT) > $(SLICE_SELFTEST)/misspelled.shift.sdc
+	$(call slice_must_fail,misspelled_shift,shift,$(SLICE_SELFTEST)/good,$(SLICE_SELFTEST)/misspelled.shift.sdc,"STA-0366" "constraints match nothing")
+
+	sed 's/{core_rst_n req_/{req_/' $(SLICE_SDC_FUNC) > $(SLICE_SELFTEST)/no_input_delay.func.sdc
+	$(call slice_must_fail,no_input_delay,place,$(SLICE_SELFTEST)/good,$(SLICE_SELFTEST)/no_input_delay.func.sdc,"missing set_input_delay")
+
+	sed 's/{req_\* row_\* miss_\* scan_out\*}/{req_* miss_* scan_out*}/' $(SLICE_SDC_FUNC) > $(SLICE_SELFTEST)/no_output_delay.func.sdc
+	$(call slice_must_fail,no_output_delay,place,$(SLICE_SELFTEST)/good,$(SLICE_SELFTEST)/no_output_delay.func.sdc,"unconstrained endpoints")
+
+	$(call slice_fault,macros,3_pdn.odb)
+	$(call slice_must_fail,macros,place,$(SLICE_SELFTEST)/macros,$(SLICE_SDC_FUNC),"overlaps" "off the placement grid" "outside the core" "not placed" "illegal macro")
+
+	$(call slice_fault,supply,2_floorplan.odb)
+	$(call slice_must_fail,supply,pdn,$(SLICE_SELFTEST)/supply,$(SLICE_SDC_FUNC),"supply pins are on no net")
+	@echo "slice flow self-test: every bad input stopped its stage"

@@ -70,8 +70,8 @@ proc check_constrained {} {
 set halo 2.0
 
 # Every SRAM must be placed inside the core, clear of the halo of every
-# other SRAM, with its origin on a site and on a row. Its origin must also
-# sit on an M4 track, because its pins are on M4 at the track pitch.
+# other SRAM, with its origin on a site and on a row. The origin must also
+# be a multiple of the M4 pitch, which puts the SRAM pins on M4 tracks.
 proc check_macros {} {
   global block dbu halo
   set core [$block getCoreArea]

@@ -10,7 +10,7 @@ PYTHON    ?= python3
 
 export ROOT BUILD NUM_CORES
 
-.PHONY: all test ci model bench mutants early signoff clean-signoff
+.PHONY: all test ci model bench mutants slice-flow-selftest
 
 all: test
 
@@ -32,6 +32,18 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/uyuni_rfa.toml --only mutants --out $(BUILD)/signoff/mutants_top
 	$(SIGNOFF) run signoff/rfa_slice.toml --only mutants --out $(BUILD)/signoff/mutants_slice
+
+# ----------------------------------------------------------------------------
+# Early constraint checks: the slice placed, the top synthesized
+# ----------------------------------------------------------------------------
+
+.PHONY: early-slice early-top
+
+early-slice: $(BUILD)/rfa_slice/4_place.odb
+	$(SIGNOFF) run signoff/rfa_slice.toml --early $(BUILD)/rfa_slice/4_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early_slice
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/uyuni_rfa.toml --early $(BUILD)/uyuni_rfa/1_synth.v -j $(NUM_CORES) --out $(BUILD)/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI

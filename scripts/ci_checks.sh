@@ -36,12 +36,14 @@ step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench
 
 # Slice flow through global placement
 step slice_place     make slice-place NUM_CORES="$NUM_CORES"
-step slice_floorplan make check-floorplan-slice
-step slice_early     make early-slice
+step slice_selftest  make slice-flow-selftest NUM_CORES="$NUM_CORES"
+step slice_floorplan make check-floorplan-slice NUM_CORES="$NUM_CORES"
+step slice_fp_self   make check-floorplan-slice-selftest NUM_CORES="$NUM_CORES"
+step slice_early     make early-slice NUM_CORES="$NUM_CORES"
 
 # Top synthesis and its constraints
 step top_synth       make top-synth NUM_CORES="$NUM_CORES"
-step top_early       make early-top
+step top_early       make early-top NUM_CORES="$NUM_CORES"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

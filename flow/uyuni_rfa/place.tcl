@@ -12,8 +12,10 @@ foreach library $::env(TOP_SLOW_LIBS) {
 read_db $build/3_pdn.odb
 read_sdc $::env(TOP_SDC_FUNC)
 
+# The routing layers are left to the routing stages, because once they are
+# set repair_design sizes with their layer RC while the placement estimate
+# keeps the platform's wire RC, and long nets stay over the slew limit.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(TOP_DONT_USE)
 
 set block [ord::get_db_block]
@@ -40,9 +42,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # scan_en and test_mode are freed for the electrical repair, so that their
-# trees are built for the shift mode, where they switch.
+# trees are built for the shift mode, where they switch. The fill buses run
+# up to 200 um from the spine's east end to the west slices' pins. Without a
+# length limit and a slew margin, repair_design leaves their drivers at the
+# slew limit, and legalization then pushes them over it.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length 150 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
@@ -50,6 +55,14 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -max_passes 4
+
+# Synthesis leaves about a third of the cells in SLVT, against a limit of a
+# quarter. Cells on the half of the paths with the most slack go back to a
+# slower threshold voltage, and the slews are repaired again after it.
+repair_timing -recover_power 50
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 150 -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring
 
@@ -72,6 +85,7 @@ estimate_parasitics -placement
 
 set cell_count 0
 set flop_count 0
+set slvt_count 0
 set cell_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -79,6 +93,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cell_count
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_count
+  }
   if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
     incr flop_count
   }
@@ -89,7 +106,8 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
-puts [format "Placed cells: %d, of which flops %d" $cell_count $flop_count]
+puts [format "Placed cells: %d, of which flops %d and SLVT %d (%.1f%%)" $cell_count $flop_count \
+  $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
 puts [format "Spine utilization: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" \
   $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 

@@ -21,7 +21,6 @@ set_dont_use $::env(TOP_DONT_USE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -49,6 +49,25 @@ name      = ["cb_out_*"]
 modes     = ["shift"]
 output_ns = [0.0, 0.470]
 
+# Scan ports: a quarter of the faster clock's period in func, of the
+# shift period in shift; resets pass the test-mode mux in shift
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.236]
+output_ns = [0.0, 0.236]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+[[timing.port]]
+name      = ["core_rst_n", "fabric_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.250]
+
 # Memories and the hardened slice
 [[macro]]
 name  = "fakeregfile_64x64"
@@ -66,7 +85,7 @@ model = ["sim/macros/fakeram_256x128.v"]
 name = "rfa_slice"
 lef  = "build/rfa_slice/abstract/rfa_slice.lef"
 gds  = "build/rfa_slice/6_final.gds"
-lib  = { slow = "build/rfa_slice/abstract/rfa_slice_slow.lib", fast = "build/rfa_slice/abstract/rfa_slice_fast.lib" }
+lib  = { slow = "build/rfa_slice/abstract/rfa_slice_slow.lib", typical = "build/rfa_slice/abstract/rfa_slice_typical.lib", fast = "build/rfa_slice/abstract/rfa_slice_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -27,7 +27,7 @@ rfa_pkg. The planned size was an estimate; the slice logic that the
 specification asks for needs about half of it. No logic is added to reach
 the planned figure.
 
-Placement of the depth-24 netlist on the trial outline (148.176 x 110.16 um,
+Placement of the depth-24 netlist (commit 2377c57) on the trial outline (148.176 x 110.16 um,
 ``make slice-place``, NUM_CORES 4, 1 min 47 s) gave the figures below.
 
 ===========================  ==============

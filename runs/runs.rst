@@ -14,6 +14,6 @@ run.
 ====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
 Run   Level      Stage         WNS (ps)    TNS (ps)  Hold  Overflow  DRC    Area            Commit
 ====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
-001   rfa_slice  placement     +70.4       0         -     -         -      48.9 % util.    8192eb2
+001   rfa_slice  placement     +70.4       0         -     -         -      48.9 % util.    2377c57
 002   uyuni_rfa  placement     +5.6        0         -     -         -      21.4 % spine    4891ed7
 ====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========

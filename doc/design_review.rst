@@ -197,7 +197,10 @@ under make model, and flow runs by their stage.
        slice draw 4 x 4 + 2 x 1.5 = 19 mW plus its cells, 76 mW for four
        before cells, and that current crosses the top mesh unaccounted.
      - serious
-     - The top's sign-off configuration adds rfa_slice to the macro power at
-       its full signed-off total, drawn at its M6 pins, with the figure from
-       the slice power run. The check fails if a slice has no load.
-     - sign-off ir at the top with the slice load
+     - Each slice is loaded at its full signed-off total, drawn at its M6
+       pins. The sign-off command takes a hardened block at its own run's
+       power, and the top's configuration names the figure once the slice's
+       power run exists. Until then the flow's own drop analysis loads each
+       slice at an estimated 32 mW (run 002). A slice with no load is an
+       error.
+     - sign-off ir at the top with the slice load (not run yet)

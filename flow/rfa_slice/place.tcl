@@ -28,11 +28,21 @@ foreach blockage [$block getBlockages] {
 }
 
 # ----------------------------------------------------------------------------
-# Electrical repair
+# Port buffers and electrical repair
 # ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en and test_mode at 0, and buffer_ports and
+# repair_design both skip a constant net. Both ports are freed until the
+# repair is done, so that the scan_en tree is built for the shift mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Port buffers are inserted after global placement, so that each one stays
+# at its pin and the top sees one buffer input instead of the whole net.
+buffer_ports -inputs
 
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -86,10 +96,28 @@ foreach register [all_registers -edge_triggered -cells] {
   }
 }
 
+# Input ports whose only load is a buffer, and that buffer's farthest
+# distance from its pin
+set buffered 0
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+  set loads [[$bterm getNet] getITerms]
+  if {[$bterm getIoType] ne "INPUT" || [llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+  incr buffered
+}
+
 set summary [list \
   "rfa_slice after placement, SS corner, placement parasitics, [file tail $sdc_file]" "" \
   [format "%-16s %9d" "standard cells" $cells] \
   [format "%-16s %9d" "flops" $flops] \
+  [format "%-16s %9d" "input buffers" $buffered] \
+  [format "%-16s %9.1f um" "farthest buffer" $farthest] \
   [format "%-16s %9.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
   [format "%-16s %9.0f um2" "cell area" $cell_area] \
   [format "%-16s %9.0f um2" "SRAM area" $macro_area] \

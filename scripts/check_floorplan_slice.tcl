@@ -209,8 +209,16 @@ check [expr {$lowest eq "M2" && $highest eq "M6"}] "signal routing $lowest to $h
 # Scan flops
 # ----------------------------------------------------------------------------
 
-# After the swap every flop is a scan flop with SE on scan_en
-set scan_enable [[$block findBTerm scan_en] getNet]
+# After the swap every flop is a scan flop with SE on scan_en, straight from
+# the port or through the buffer tree that placement builds on it
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend enable_nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
 set plain {}
 set scan_flops 0
 set loose 0
@@ -218,7 +226,7 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDF* $master_name]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable || [[$inst findITerm SI] getNet] eq "NULL"} {
+    if {[[$inst findITerm SE] getNet] ni $enable_nets || [[$inst findITerm SI] getNet] eq "NULL"} {
       incr loose
     }
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {

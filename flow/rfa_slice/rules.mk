@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk : cache slice flow from synthesis through placement
+# rules.mk : cache slice flow from synthesis to the final layout
 # ============================================================================
 
 SLICE_BUILD     := $(BUILD)/rfa_slice
@@ -106,6 +106,24 @@ $(SLICE_STAMPS)/4_place_shift.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/shif
 
 $(SLICE_BUILD)/reports/4_place_shift.txt: $(SLICE_STAMPS)/4_place_shift.sha
 	$(call slice_stage,shift,4_place_shift,$(SLICE_SDC_SHIFT))
+
+# ----------------------------------------------------------------------------
+# Scan, clock tree and routing
+# ----------------------------------------------------------------------------
+
+# These stages stay out of slice-place, where CI stops
+.PHONY: slice-scan slice-cts slice-route
+
+slice-scan: $(SLICE_BUILD)/5_scan.odb
+slice-cts: $(SLICE_BUILD)/6_cts.odb
+slice-route: $(SLICE_BUILD)/7_route.odb
+
+$(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl \
+                            $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/5_scan.odb: $(SLICE_STAMPS)/5_scan.sha
+	$(call slice_stage,scan,5_scan,$(SLICE_SDC_FUNC))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -20,6 +20,7 @@ all: test
 
 include flow/rfa_slice/rules.mk
 include flow/uyuni_rfa/rules.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Function: design, testbench and mutants at both levels

@@ -34,9 +34,8 @@ step() {
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
 step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
-# Four-state reset run and the project's check self-tests
+# Four-state reset run
 step fourstate       make check-fourstate
-step checks_self     make checks-selftest NUM_CORES="$NUM_CORES"
 
 # Slice flow through global placement
 step slice_place     make slice-place NUM_CORES="$NUM_CORES"
@@ -45,6 +44,7 @@ step slice_floorplan make check-floorplan-slice NUM_CORES="$NUM_CORES"
 step slice_fp_self   make check-floorplan-slice-selftest NUM_CORES="$NUM_CORES"
 step slice_early     make early-slice NUM_CORES="$NUM_CORES"
 step slice_slvt      make check-slvt-slice NUM_CORES="$NUM_CORES"
+step checks_self     make checks-selftest NUM_CORES="$NUM_CORES"
 
 # Top synthesis and its constraints
 step top_synth       make top-synth NUM_CORES="$NUM_CORES"

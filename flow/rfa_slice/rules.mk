@@ -125,6 +125,13 @@ $(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl \
 $(SLICE_BUILD)/5_scan.odb: $(SLICE_STAMPS)/5_scan.sha
 	$(call slice_stage,scan,5_scan,$(SLICE_SDC_FUNC))
 
+$(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl \
+                           $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/6_cts.odb: $(SLICE_STAMPS)/6_cts.sha
+	$(call slice_stage,cts,6_cts,$(SLICE_SDC_FUNC))
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------

@@ -1,0 +1,170 @@
+# ============================================================================
+# cts.tcl : slice clock tree and timing repair at both corners
+# ============================================================================
+
+set stage_input 5_scan.odb
+source [file dirname [info script]]/corners.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks
+# them well apart from the flops. Their clock pins are taken off core_clk
+# for the build and hung on the register tree afterwards.
+set clock_net [[$block findBTerm core_clk] getNet]
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clock_pins $iterm
+  }
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Small clusters and a buffer every 25 um keep the leaves off long branches
+# around the SRAMs. With the default clusters (20 sinks within 50 um) the
+# flop arrivals spread over 77 ps at SS, and with these over 27 ps.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 25
+set_propagated_clock [all_clocks]
+
+# Leaf buffers are those that drive flop clock pins
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_buffers $inst
+      break
+    }
+  }
+}
+if {[llength $leaf_buffers] == 0} {
+  error "the clock tree has no leaf buffers"
+}
+
+# Each SRAM gets a copy of the leaf buffer nearest to its clock pins, fed by
+# the same net and placed halfway to the pins, so that it is clocked at the
+# depth of the flops. Sharing a leaf net made the SRAMs 60 ps late.
+set sram_pins_by_inst {}
+foreach iterm $sram_clock_pins {
+  dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+set clock_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {sram pins} $sram_pins_by_inst {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s fed beside %s, %.1f um away" $sram [$nearest getName] [expr {$best / double($dbu)}]]
+  incr index
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC is read again, so the port delays count from the mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+set spread_before [list [clock_spread slow] [clock_spread fast]]
+set setup_before [corner_slack slow max]
+set hold_before [list [corner_slack slow min] [corner_slack fast min]]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup
+
+# scan_en is freed for hold repair, so that the shift paths are repaired
+# too. Hold is repaired to 10 ps beyond the uncertainty, the margin that
+# flat timing at the top takes away.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_clock_skew -setup
+report_clock_skew -hold
+
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set name [lindex [split [$inst getName] /] end]
+  if {[string match hold* $name]} {
+    incr hold_buffers
+  } elseif {[string match clkbuf* $name]} {
+    incr clock_buffers
+  }
+}
+
+write_summary 6_cts_summary.txt [list \
+  "rfa_slice after the clock tree, placement parasitics, [file tail $sdc_file]" "" \
+  [format "%-26s %9s %9s" "" "SS" "FF"] \
+  [format "%-26s %9.1f %9.1f ps" "clock spread, tree only" {*}$spread_before] \
+  [format "%-26s %9.1f %9.1f ps" "clock spread" [clock_spread slow] [clock_spread fast]] \
+  [format "%-26s %9.1f %9s ps" "setup slack before repair" $setup_before "-"] \
+  [format "%-26s %9.1f %9.1f ps" "hold slack before repair" {*}$hold_before] \
+  [format "%-26s %9.1f %9.1f ps" "setup slack" [corner_slack slow max] [corner_slack fast max]] \
+  [format "%-26s %9.1f %9.1f ps" "hold slack" [corner_slack slow min] [corner_slack fast min]] \
+  "" \
+  [format "%-26s %9d" "clock buffers" $clock_buffers] \
+  [format "%-26s %9d" "hold buffers" $hold_buffers] \
+  [format "%-26s %9.1f %%" "SLVT share" [slvt_share]] \
+  [format "%-26s %9d s" "run time" [expr {[clock seconds] - $stage_start}]]]
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db $build/6_cts.odb
+puts "6_cts: [expr {[clock seconds] - $stage_start}] s"

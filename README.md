@@ -36,8 +36,8 @@ typical-only SRAM views or on the slice's abstract are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS | 0.943 ns | slice WNS +70.4 ps, top WNS +5.6 ps (placed) | 001 2377c57, 002 4891ed7 |
-| Fabric clock at SS | 1.25 ns | top WNS +139.7 ps (placed) | 002 4891ed7 |
+| Core clock at SS | 0.943 ns | slice WNS +70.4 ps, top WNS +33.1 ps (placed) | 001 2377c57, 003 86edc74 |
+| Fabric clock at SS | 1.25 ns | top WNS +151.0 ps (placed) | 003 86edc74 |
 | Hold at FF | met | not measured (no clock tree) | |
 | Skew across both levels | 100 ps | not measured (no clock tree) | |
 | Hit latency | at most 14 cycles | 13 cycles | bench, test=workload |
@@ -45,7 +45,7 @@ typical-only SRAM views or on the slice's abstract are estimates.
 | Slice outline | 4:3 at 53 % | 148.176 x 110.16 um trial outline at 48.9 % | 001 2377c57 |
 | Channels between slices | at most 12 um | 12 um, held by the top floorplan check | 002 4891ed7 |
 | Routing layers | slice M6, top M7 | set in both flows, not routed yet | |
-| SLVT share | at most 25 % | slice 1 of 13,818 cells, top 21.3 % (placed) | 001, 002 |
+| SLVT share | at most 25 % | slice 0.0 %, top 23.2 % of logic cells (placed, `scripts/slvt_share.tcl`) | 003 86edc74 |
 | Static IR drop | 3 % per rail | not measured by sign-off; flow estimate 1.24 % at the top | 002 4891ed7 |
 | Slice cells (estimate) | about 22,000 | 11,359 at REQ_QUEUE_DEPTH 24 | 001 |
 | Top cells (estimate) | about 16,000 | 15,276 own cells at synthesis | 002 |

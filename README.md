@@ -36,13 +36,13 @@ typical-only SRAM views or on the slice's abstract are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS | 0.943 ns | slice WNS +70.4 ps, top WNS +33.1 ps (placed) | 001 2377c57, 003 86edc74 |
+| Core clock at SS | 0.943 ns | slice WNS +48.4 ps, top WNS +33.1 ps (placed) | 004 71703cb, 003 86edc74 |
 | Fabric clock at SS | 1.25 ns | top WNS +151.0 ps (placed) | 003 86edc74 |
 | Hold at FF | met | not measured (no clock tree) | |
 | Skew across both levels | 100 ps | not measured (no clock tree) | |
 | Hit latency | at most 14 cycles | 13 cycles | bench, test=workload |
 | Hit throughput | 1000 rows per kcycle | 1000 | bench, test=workload |
-| Slice outline | 4:3 at 53 % | 148.176 x 110.16 um trial outline at 48.9 % | 001 2377c57 |
+| Slice outline | 4:3 at 53 % | 148.176 x 110.16 um trial outline at 49.1 % | 004 71703cb |
 | Channels between slices | at most 12 um | 12 um, held by the top floorplan check | 002 4891ed7 |
 | Routing layers | slice M6, top M7 | set in both flows, not routed yet | |
 | SLVT share | at most 25 % | slice 0.0 %, top 23.2 % of logic cells (placed, `scripts/slvt_share.tcl`) | 003 86edc74 |

@@ -165,3 +165,54 @@ top-images: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $(TOP_BUILD))/4_place.odb IMAGE_KIND=placed \
 	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_placed.png \
 	  openroad -no_splash -no_init -gui -exit $(TOP_FLOW)/images.tcl
+
+# ----------------------------------------------------------------------------
+# Slice views with its clock tree
+# ----------------------------------------------------------------------------
+
+# The slice back end runs on its own targets. Its database is named by an
+# absolute path, so the top takes it as it stands and never starts a slice
+# stage. These views carry the insertion delay of the slice tree at its
+# core_clk pin, which the top tree balances to.
+TREE_ABSTRACT_DB  ?= $(abspath $(BUILD))/rfa_slice/6_cts.odb
+TREE_ABSTRACT_DIR ?= $(TOP_BUILD)/slice_tree
+
+TREE_SLOW_LIB = $(TREE_ABSTRACT_DIR)/rfa_slice_slow.lib
+TREE_FAST_LIB = $(TREE_ABSTRACT_DIR)/rfa_slice_fast.lib
+
+TREE_ENV = $(TOP_ENV) \
+           SLICE_DB=$(TREE_ABSTRACT_DB) \
+           SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
+           SLICE_VIEWS=$(abspath $(TREE_ABSTRACT_DIR))
+
+$(TREE_SLOW_LIB) $(TREE_FAST_LIB) &: $(TREE_ABSTRACT_DB) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(TREE_ABSTRACT_DIR) $(TOP_BUILD)/logs
+	$(TREE_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
+	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/slice_tree_slow.log $(TOP_FLOW)/abstract.tcl
+	$(TREE_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
+	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/slice_tree_fast.log $(TOP_FLOW)/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# These stages stay out of top-place. A failed stage leaves no database
+# behind, so make runs it again.
+.PHONY: top-cts top-route
+
+BACKEND_ENV = $(TOP_ENV) \
+              TOP_SLOW_LIBS="$(call asap7_libs,SS) $(TOP_MACRO_LIBS) $(abspath $(TREE_SLOW_LIB))" \
+              TOP_FAST_LIBS="$(call asap7_libs,FF) $(TOP_MACRO_LIBS) $(abspath $(TREE_FAST_LIB))"
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl \
+                        $(TOP_SDC_FUNC) $(TREE_SLOW_LIB) $(TREE_FAST_LIB)
+	$(BACKEND_ENV) openroad -no_splash -no_init -exit $(TOP_FLOW)/cts.tcl \
+	  > $(TOP_BUILD)/logs/5_cts.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/5_cts.log; rm -f $@; exit 1)
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl \
+                          $(TOP_SDC_FUNC) $(TREE_SLOW_LIB) $(TREE_FAST_LIB)
+	$(BACKEND_ENV) openroad -no_splash -no_init -exit $(TOP_FLOW)/route.tcl \
+	  > $(TOP_BUILD)/logs/6_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_route.log; rm -f $@; exit 1)
+
+top-cts:   $(TOP_BUILD)/5_cts.odb
+top-route: $(TOP_BUILD)/6_route.odb

@@ -1,0 +1,228 @@
+# ============================================================================
+# cts.tcl : top clock trees and timing repair at both corners
+# ============================================================================
+
+set stage_input 4_place.odb
+source [file dirname [info script]]/corners.tcl
+
+# ----------------------------------------------------------------------------
+# Register file clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the register files on the macro tree with the
+# slices, which would clock them well apart from the top registers. Their
+# clock pins are taken off the clock nets for the build and hung on the
+# register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "rfa_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend sram_clock_pins $iterm [$net getName]
+    }
+  }
+}
+foreach {iterm net} $sram_clock_pins {
+  $iterm disconnect
+}
+puts "Register file clock pins set aside: [expr {[llength $sram_clock_pins] / 2}]"
+
+# Flops clocked straight from each clock port, whose leaf buffers can feed
+# the register files of that clock
+set direct_flops {}
+foreach clock {core_clk fabric_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict set direct_flops [[$iterm getInst] getName] $clock
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tree builder runs a buffered trunk from each clock pin to the centre
+# of its sinks. For core_clk that is the spine centre, from where the tree
+# fans out to the top registers and, on its macro branch, to the four slice
+# clock pins. The macro branch is balanced to the insertion delay that the
+# slice views give at their clock pin. fabric_clk has its sinks at the east
+# end only.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 25
+set_propagated_clock [all_clocks]
+
+# Trunk of core_clk, traced back from one of its flops to the pin, up to the
+# first buffer that drives more than one load
+set flop [lindex [dict keys [dict filter $direct_flops value core_clk]] 0]
+set path {}
+set driver [[[$block findInst $flop] findITerm CLK] getNet]
+while {[set output [$driver getFirstOutput]] ne "NULL"} {
+  set path [linsert $path 0 [$output getInst]]
+  set driver [[[$output getInst] findITerm A] getNet]
+}
+set trunk {}
+foreach buffer $path {
+  lappend trunk $buffer
+  if {[llength [[[$buffer findITerm Y] getNet] getITerms]] > 2} break
+}
+lassign [[lindex $trunk end] getLocation] trunk_x trunk_y
+puts [format "core_clk: %d buffers from the pin to %s, the trunk %d of them up to (%.1f, %.1f) um" \
+  [llength $path] $flop [llength $trunk] [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]]
+
+# Leaf buffers drive the clock pins of flops that were clocked straight from
+# a port
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  foreach iterm [$output getITerms] {
+    set flop [[$iterm getInst] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $direct_flops $flop]} {
+      dict lappend leaf_buffers [dict get $direct_flops $flop] $inst
+      break
+    }
+  }
+}
+
+# Each register file gets, for each clock, a copy of the nearest leaf buffer
+# of that clock, fed by the same net and placed halfway to its pins, so that
+# it is clocked at the depth of the flops.
+set pins_by_sink {}
+foreach {iterm net} $sram_clock_pins {
+  dict lappend pins_by_sink [list [[$iterm getInst] getName] $net] $iterm
+}
+set clock_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {sink pins} $pins_by_sink {
+  lassign $sink sram clock
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach buffer [dict get $leaf_buffers $clock] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on %s fed beside %s, %.1f um away" $sram $clock [$nearest getName] [expr {$best / double($dbu)}]]
+  incr index
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC is read again, so the port delays count from the mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set corners {slow fast}
+set clocks {core_clk fabric_clk}
+set figures {}
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures tree $clock $corner [clock_spread $clock $corner {top sram slice}]
+    dict set figures setup_before $clock $corner [clock_slack $clock $corner max]
+    dict set figures hold_before $clock $corner [clock_slack $clock $corner min]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 100
+
+# Hold is repaired to 10 ps beyond the uncertainty, the margin that flat
+# timing of both levels takes away
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner $corners {
+  report_clock_skew -setup -corner $corner -include_internal_latency
+  report_clock_skew -hold -corner $corner -include_internal_latency
+  report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+}
+
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures top $clock $corner [clock_spread $clock $corner top]
+    dict set figures both $clock $corner [clock_spread $clock $corner {top sram slice}]
+    dict set figures setup $clock $corner [clock_slack $clock $corner max]
+    dict set figures hold $clock $corner [clock_slack $clock $corner min]
+  }
+}
+
+set lines [list "uyuni_rfa after the clock trees, placement parasitics" "" \
+  [format "%-36s %8s %8s" "" "SS" "FF"] \
+  [format "%-36s %8.1f %8.1f ps" "slice insertion delay" {*}[dict values $slice_insertion]]]
+foreach clock $clocks {
+  lappend lines "" $clock
+  foreach {key label} {
+    top          "spread over the top registers"
+    tree         "spread over both levels, tree only"
+    both         "spread over both levels"
+    setup_before "setup slack before repair"
+    hold_before  "hold slack before repair"
+    setup        "setup slack"
+    hold         "hold slack"
+  } {
+    lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
+  }
+}
+
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set name [lindex [split [$inst getName] /] end]
+  if {[string match hold* $name]} {
+    incr hold_buffers
+  } elseif {[string match clkbuf* $name] || [string match sram_clock_buffer* $name]} {
+    incr clock_buffers
+  }
+}
+lappend lines "" \
+  [format "%-36s %8d" "clock buffers" $clock_buffers] \
+  [format "%-36s %8d" "hold buffers" $hold_buffers] \
+  [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
+write_summary 5_cts_summary.txt $lines
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db $build/5_cts.odb

@@ -1,0 +1,132 @@
+# ============================================================================
+# route.tcl : top routing, fill and extracted timing
+# ============================================================================
+
+set stage_input 5_cts.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only the power grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The router stops with an error when overflow remains after its
+# congestion iterations, so a layout that will not route ends here.
+utl::teeStringBegin
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/reports/6_route_congestion.rpt
+set global_route_log [utl::teeStringEnd]
+set overflow "none"
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_route_log -> overflow
+
+estimate_parasitics -global_routing
+set corners {slow fast}
+set clocks {core_clk fabric_clk}
+set figures {}
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures setup_global $clock $corner [clock_slack $clock $corner max]
+    dict set figures hold_global $clock $corner [clock_slack $clock $corner min]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The ASAP7 LEFs carry no antenna rules and the kit has no diode cell, so
+# the check is run and nothing can be repaired
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The iterations are capped at 20, against the tool's 64, so a run that
+# does not converge stops with its violations reported.
+detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 20 -verbose 1
+
+set violations 0
+if {[file exists $build/reports/6_route_drc.rpt]} {
+  set drc [open $build/reports/6_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Each threshold voltage has its own implant, so every flavor needs fill
+# cells of its own
+set fill_masters {}
+foreach flavor {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, and the SPEF is read for each
+# corner because a single read leaves the fast corner unannotated
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/6_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner $corners {
+  report_clock_skew -setup -corner $corner -include_internal_latency
+  report_clock_skew -hold -corner $corner -include_internal_latency
+  report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+}
+
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures both $clock $corner [clock_spread $clock $corner {top sram slice}]
+    dict set figures setup $clock $corner [clock_slack $clock $corner max]
+    dict set figures hold $clock $corner [clock_slack $clock $corner min]
+  }
+}
+
+set lines [list "uyuni_rfa after detailed routing" "" \
+  [format "%-36s %8s" "global route overflow" $overflow] \
+  [format "%-36s %8d" "DRC violations" $violations] "" \
+  [format "%-36s %8s %8s" "" "SS" "FF"]]
+foreach clock $clocks {
+  lappend lines $clock
+  foreach {key label} {
+    setup_global "setup slack, global route"
+    hold_global  "hold slack, global route"
+    setup        "setup slack, extracted"
+    hold         "hold slack, extracted"
+    both         "spread over both levels, extracted"
+  } {
+    lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
+  }
+}
+lappend lines "" [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
+write_summary 6_route_summary.txt $lines
+
+if {$violations > 0} {
+  error "detailed routing left $violations violations after 20 iterations"
+}
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db $build/6_route.odb

@@ -64,11 +64,12 @@ proc corner_slack {corner side} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Spread of the clock arrival over the registers and SRAMs at one corner,
-# in ps, each arrival taken midway between its early and late values
-proc clock_spread {corner} {
+# Spread of the clock arrival at one corner in ps, over the flops and the
+# SRAMs or, with skip set to the SRAM masters, over the flops alone. Each
+# arrival is taken midway between its early and late values.
+proc clock_spread {corner {skip {}}} {
   set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {clock pins} [::clock_arrival::latencies $skip] {
     dict for {pin corners} $pins {
       if {[dict exists $corners $corner]} {
         lappend arrivals [dict get $corners $corner]

@@ -105,7 +105,6 @@ estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_skew -hold
-set spread_before [list [clock_spread slow] [clock_spread fast]]
 set setup_before [corner_slack slow max]
 set hold_before [list [corner_slack slow min] [corner_slack fast min]]
 
@@ -136,6 +135,7 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
 report_clock_skew -setup
 report_clock_skew -hold
 
+set srams {fakeram_256x128 fakeregfile_64x64}
 set hold_buffers 0
 set clock_buffers 0
 foreach inst [$block getInsts] {
@@ -150,8 +150,8 @@ foreach inst [$block getInsts] {
 write_summary 6_cts_summary.txt [list \
   "rfa_slice after the clock tree, placement parasitics, [file tail $sdc_file]" "" \
   [format "%-26s %9s %9s" "" "SS" "FF"] \
-  [format "%-26s %9.1f %9.1f ps" "clock spread, tree only" {*}$spread_before] \
-  [format "%-26s %9.1f %9.1f ps" "clock spread" [clock_spread slow] [clock_spread fast]] \
+  [format "%-26s %9.1f %9.1f ps" "clock spread, flops" [clock_spread slow $srams] [clock_spread fast $srams]] \
+  [format "%-26s %9.1f %9.1f ps" "clock spread, with SRAMs" [clock_spread slow] [clock_spread fast]] \
   [format "%-26s %9.1f %9s ps" "setup slack before repair" $setup_before "-"] \
   [format "%-26s %9.1f %9.1f ps" "hold slack before repair" {*}$hold_before] \
   [format "%-26s %9.1f %9.1f ps" "setup slack" [corner_slack slow max] [corner_slack fast max]] \

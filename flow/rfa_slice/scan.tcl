@@ -183,7 +183,7 @@ foreach ordered $chains chain {0 1} {
   set length 0
   set last ""
   foreach flop $ordered {
-    puts $report [format "%-5d %-8d %s" $chain $position [$flop getName]]
+    puts $report [format "%-5d %-8d %s" $chain $position [string map {\\ ""} [$flop getName]]]
     lassign [$flop getLocation] x y
     if {$last ne ""} {
       set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]

@@ -1131,7 +1131,8 @@ test=random             random packets of every kind, a fast and a slow slave
                         (+slow fills the reorder buffer)
 test=clamp_edges        error blocks, position rule, clamp limits, read errors
 test=table_order        table writes, invalidates and reserved packets between
-                        blocks
+                        blocks, invalidates behind held rows and outstanding
+                        fills
 test=miss_then_hit      miss then hit in one slice, a second row on a line in
                         each cycle of its miss, consecutive rows of one line
 test=held_lookup        third miss to a set of two pending ways, more rows of

@@ -30,7 +30,8 @@ puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
 
 # Small clusters and a buffer every 25 um keep the leaves off long branches
 # around the SRAMs. With the default clusters (20 sinks within 50 um) the
-# flop arrivals spread over 77 ps at SS, and with these over 27 ps.
+# arrivals at the flops and SRAMs spread over 77 ps at SS, and with these
+# over 49 ps.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 25

@@ -116,7 +116,8 @@ $(SLICE_BUILD)/reports/4_place_shift.txt: $(SLICE_STAMPS)/4_place_shift.sha
 
 slice-scan: $(SLICE_BUILD)/5_scan.odb
 slice-cts: $(SLICE_BUILD)/6_cts.odb
-slice-route: $(SLICE_BUILD)/7_route.odb
+slice-route: $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/reports/7_route_func.txt \
+             $(SLICE_BUILD)/reports/7_route_shift.txt
 
 $(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl \
                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
@@ -131,6 +132,46 @@ $(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl \
 
 $(SLICE_BUILD)/6_cts.odb: $(SLICE_STAMPS)/6_cts.sha
 	$(call slice_stage,cts,6_cts,$(SLICE_SDC_FUNC))
+
+$(SLICE_STAMPS)/7_route.sha: $(SLICE_BUILD)/6_cts.odb $(SLICE_FLOW)/route.tcl \
+                             $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/7_route.odb: $(SLICE_STAMPS)/7_route.sha
+	$(call slice_stage,route,7_route,$(SLICE_SDC_FUNC))
+
+# Routed timing is reported in both modes from the extracted parasitics
+$(SLICE_STAMPS)/7_route_func.sha: $(SLICE_BUILD)/7_route.odb $(SLICE_FLOW)/timing.tcl \
+                                  $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/reports/7_route_func.txt: $(SLICE_STAMPS)/7_route_func.sha
+	$(call slice_stage,timing,7_route_func,$(SLICE_SDC_FUNC))
+
+$(SLICE_STAMPS)/7_route_shift.sha: $(SLICE_BUILD)/7_route.odb $(SLICE_FLOW)/timing.tcl \
+                                   $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_SHIFT) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/reports/7_route_shift.txt: $(SLICE_STAMPS)/7_route_shift.sha
+	$(call slice_stage,timing,7_route_shift,$(SLICE_SDC_SHIFT))
+
+# The GDS is streamed by ORFS from the final DEF. Its LEF and GDS lists
+# name every threshold voltage, because repair and fill use all three.
+SLICE_GDS_ORFS = $(SLICE_ORFS) ASAP7_USE_VT="LVT RVT SLVT"
+
+.PHONY: slice-gds slice-image
+
+slice-gds: $(SLICE_BUILD)/6_final.gds
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/7_route.odb
+	$(SLICE_GDS_ORFS) $(abspath $(SLICE_BUILD))/objects/klayout_tech.lef
+	$(SLICE_GDS_ORFS) do-klayout
+	$(SLICE_GDS_ORFS) do-gds-merged GDS_MERGED_FILE=$(abspath $@) > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/logs/6_final_gds.log; rm -f $@; exit 1)
+
+slice-image: $(SLICE_BUILD)/7_route.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath runs)/rfa_slice_routed.png \
+	  openroad -no_splash -no_init -gui -exit $(SLICE_FLOW)/image.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan check

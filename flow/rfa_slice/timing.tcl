@@ -1,0 +1,29 @@
+# ============================================================================
+# timing.tcl : routed slice timing in one mode, extracted
+# ============================================================================
+
+set stage_input 7_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+set mode [lindex [split [file tail $sdc_file] .] 1]
+
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+
+# SRAM paths must keep 80 ps of setup slack at SS, because the views are
+# typical
+set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+set from_srams [lindex [find_timing_paths -corner slow -path_delay max -from $srams] 0]
+set to_srams [lindex [find_timing_paths -corner slow -path_delay max -to $srams] 0]
+
+write_summary 7_route_$mode.txt [list \
+  "rfa_slice after detailed routing, extracted, [file tail $sdc_file]" "" \
+  [format "%-24s %9s %9s" "" "SS" "FF"] \
+  [format "%-24s %9.1f %9.1f ps" "setup slack" [corner_slack slow max] [corner_slack fast max]] \
+  [format "%-24s %9.1f %9.1f ps" "hold slack" [corner_slack slow min] [corner_slack fast min]] \
+  [format "%-24s %9.1f %9s ps" "setup slack from SRAMs" [get_property $from_srams slack] "-"] \
+  [format "%-24s %9.1f %9s ps" "setup slack into SRAMs" [get_property $to_srams slack] "-"]]

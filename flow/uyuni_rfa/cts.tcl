@@ -44,34 +44,15 @@ foreach clock {core_clk fabric_clk} {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The tree builder runs a buffered trunk from each clock pin to the centre
-# of its sinks. For core_clk that is the spine centre, from where the tree
-# fans out to the top registers and, on its macro branch, to the four slice
-# clock pins. The macro branch is balanced to the insertion delay that the
-# slice views give at their clock pin. fabric_clk has its sinks at the east
-# end only.
+# The tree builder takes each clock from its pin to the centre of its sinks
+# and builds a balanced tree from there. core_clk gets one tree for the top
+# registers and one for the four slice clock pins, which starts at the spine
+# centre and is balanced to the insertion delay that the slice views give at
+# their clock pin. fabric_clk has its sinks at the east end only.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 25
 set_propagated_clock [all_clocks]
-
-# Trunk of core_clk, traced back from one of its flops to the pin, up to the
-# first buffer that drives more than one load
-set flop [lindex [dict keys [dict filter $direct_flops value core_clk]] 0]
-set path {}
-set driver [[[$block findInst $flop] findITerm CLK] getNet]
-while {[set output [$driver getFirstOutput]] ne "NULL"} {
-  set path [linsert $path 0 [$output getInst]]
-  set driver [[[$output getInst] findITerm A] getNet]
-}
-set trunk {}
-foreach buffer $path {
-  lappend trunk $buffer
-  if {[llength [[[$buffer findITerm Y] getNet] getITerms]] > 2} break
-}
-lassign [[lindex $trunk end] getLocation] trunk_x trunk_y
-puts [format "core_clk: %d buffers from the pin to %s, the trunk %d of them up to (%.1f, %.1f) um" \
-  [llength $path] $flop [llength $trunk] [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]]
 
 # Leaf buffers drive the clock pins of flops that were clocked straight from
 # a port
@@ -202,6 +183,29 @@ foreach clock $clocks {
     hold         "hold slack"
   } {
     lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
+  }
+}
+
+# Buffers from the clock pin to a sink, with their places in um
+proc clock_path {iterm} {
+  set stops {}
+  set net [$iterm getNet]
+  while {[set output [$net getFirstOutput]] ne "NULL"} {
+    set inst [$output getInst]
+    lassign [$inst getLocation] x y
+    set stops [linsert $stops 0 [format "%s (%.1f, %.1f)" [$inst getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [join $stops " > "]
+}
+
+foreach clock $clocks {
+  set flop [lindex [dict keys [dict filter $direct_flops value $clock]] 0]
+  puts "$clock to $flop: [clock_path [[$block findInst $flop] findITerm CLK]]"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rfa_slice"} {
+    puts "core_clk to [$inst getName]: [clock_path [$inst findITerm core_clk]]"
   }
 }
 

@@ -33,6 +33,8 @@ foreach clock $clocks {
     dict set figures setup_global $clock $corner [clock_slack $clock $corner max]
     dict set figures hold_global $clock $corner [clock_slack $clock $corner min]
   }
+  puts [format "%s at global route: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $clock \
+    [dict get $figures setup_global $clock slow] {*}[dict values [dict get $figures hold_global $clock]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -49,7 +51,7 @@ check_antennas
 
 # The iterations are capped at 20, against the tool's 64, so a run that
 # does not converge stops with its violations reported.
-detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 set violations 0
 if {[file exists $build/reports/6_route_drc.rpt]} {

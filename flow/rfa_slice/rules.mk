@@ -166,8 +166,9 @@ slice-gds: $(SLICE_BUILD)/6_final.gds
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/7_route.odb
 	$(SLICE_GDS_ORFS) $(abspath $(SLICE_BUILD))/objects/klayout_tech.lef
 	$(SLICE_GDS_ORFS) do-klayout
-	$(SLICE_GDS_ORFS) do-gds-merged GDS_MERGED_FILE=$(abspath $@) > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 \
-	  || (tail -20 $(SLICE_BUILD)/logs/6_final_gds.log; rm -f $@; exit 1)
+	$(SLICE_GDS_ORFS) do-gds-merged > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1)
+	cp $(SLICE_BUILD)/6_1_merged.gds $@
 
 slice-image: $(SLICE_BUILD)/7_route.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath runs)/rfa_slice_routed.png \

@@ -17,13 +17,14 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
 # SRAM paths must keep 80 ps of setup slack at SS, because the views are
 # typical
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
-set from_srams [lindex [find_timing_paths -corner slow -path_delay max -from $srams] 0]
-set to_srams [lindex [find_timing_paths -corner slow -path_delay max -to $srams] 0]
+# A path found is freed by the next search, so its slack is taken at once
+set from_srams [get_property [lindex [find_timing_paths -corner slow -path_delay max -from $srams] 0] slack]
+set to_srams [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $srams] 0] slack]
 
 write_summary 7_route_$mode.txt [list \
   "rfa_slice after detailed routing, extracted, [file tail $sdc_file]" "" \
   [format "%-24s %9s %9s" "" "SS" "FF"] \
   [format "%-24s %9.1f %9.1f ps" "setup slack" [corner_slack slow max] [corner_slack fast max]] \
   [format "%-24s %9.1f %9.1f ps" "hold slack" [corner_slack slow min] [corner_slack fast min]] \
-  [format "%-24s %9.1f %9s ps" "setup slack from SRAMs" [get_property $from_srams slack] "-"] \
-  [format "%-24s %9.1f %9s ps" "setup slack into SRAMs" [get_property $to_srams slack] "-"]]
+  [format "%-24s %9.1f %9s ps" "setup slack from SRAMs" $from_srams "-"] \
+  [format "%-24s %9.1f %9s ps" "setup slack into SRAMs" $to_srams "-"]]

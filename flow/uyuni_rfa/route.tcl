@@ -38,6 +38,29 @@ foreach clock $clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# The routed estimate reads setup and hold worse than the placement estimate
+# of the clock tree stage, so both are repaired again before detailed
+# routing. The nets that legalization moves are then routed again.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures setup_repaired $clock $corner [clock_slack $clock $corner max]
+    dict set figures hold_repaired $clock $corner [clock_slack $clock $corner min]
+  }
+  puts [format "%s repaired at global route: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $clock \
+    [dict get $figures setup_repaired $clock slow] {*}[dict values [dict get $figures hold_repaired $clock]]]
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
@@ -111,11 +134,13 @@ set lines [list "uyuni_rfa after detailed routing" "" \
 foreach clock $clocks {
   lappend lines $clock
   foreach {key label} {
-    setup_global "setup slack, global route"
-    hold_global  "hold slack, global route"
-    setup        "setup slack, extracted"
-    hold         "hold slack, extracted"
-    both         "spread over both levels, extracted"
+    setup_global   "setup slack, global route"
+    hold_global    "hold slack, global route"
+    setup_repaired "setup slack, repaired"
+    hold_repaired  "hold slack, repaired"
+    setup          "setup slack, extracted"
+    hold           "hold slack, extracted"
+    both           "spread over both levels, extracted"
   } {
     lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
   }

@@ -30,6 +30,19 @@ name      = ["req_*", "row_*", "miss_*", "fill_*", "core_rst_n"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# Scan ports: the top's shift budget plus its route to the slice
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.500]
+output_ns = [0.0, 1.500]
+
 # Memories
 [[macro]]
 name  = "fakeram_256x128"
@@ -43,6 +56,12 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode belongs to the slice's scan interface; the slice takes its reset from a top register and has no test mux that reads it"
 
 # Scan
 [[inserted]]

@@ -2,9 +2,9 @@
 .. 003_top_path_cut.rst : top placement after the request-path cut
 .. ============================================================================
 
-=============================================
+==============================================
 Run 003: top placed after the request-path cut
-=============================================
+==============================================
 
 Run 002 left one core path at +5.6 ps: ``u_miss_arb/record_write`` through
 the miss record compare, the steer's invalidate decision and two gate levels

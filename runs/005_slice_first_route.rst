@@ -2,9 +2,9 @@
 .. 005_slice_first_route.rst : first pass of the slice's back end
 .. ============================================================================
 
-=====================================
+=======================================
 Run 005: slice scanned, clocked, routed
-=====================================
+=======================================
 
 The slice of run 004 was taken through the project's back-end stages
 (``make slice-scan slice-cts slice-route slice-gds``, NUM_CORES 4, commits

@@ -19,5 +19,5 @@ Run   Level      Stage         WNS (ps)    TNS (ps)  Hold  Overflow  DRC    Area
 003   uyuni_rfa  placement     +33.1       0         -     -         -      20.8 % spine    86edc74
 004   rfa_slice  placement     +48.4       0         -     -         -      49.1 % util.    71703cb
 005   rfa_slice  detail route  +51.3       0         +2.8  0         0      49.1 % util.    de42edb
-006   rfa_slice  sign-off      +51.3       0         +2.8  0         10,845 49.7 % util.    de42edb
+006   rfa_slice  sign-off      +51.3       0         +2.8  0         5,963  49.7 % util.    de42edb
 ====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========

@@ -23,9 +23,11 @@ The picture is the top placed on the slices' abstracts (run 002).
 
 ## Status
 
-The design is placed at both levels and is **not signed off**. Clock trees,
-routing, GDS and the whole sign-off runs have not been done yet. Every check
-that needs the routed layout stands in [signoff/pending](signoff/pending).
+The design is **not signed off**. The slice is scanned, clocked and routed,
+and its first whole sign-off run (run 006) passes 23 checks; routing, DRC, LVS
+and the static drop are open. The top is placed and has its clock tree; its
+detailed routing does not converge yet, so it has no sign-off run. Every open
+item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and measured results
 
@@ -38,15 +40,15 @@ typical-only SRAM views or on the slice's abstract are estimates.
 |---|---|---|---|
 | Core clock at SS | 0.943 ns | slice WNS +48.4 ps, top WNS +33.1 ps (placed) | 004 71703cb, 003 86edc74 |
 | Fabric clock at SS | 1.25 ns | top WNS +151.0 ps (placed) | 003 86edc74 |
-| Hold at FF | met | not measured (no clock tree) | |
-| Skew across both levels | 100 ps | not measured (no clock tree) | |
+| Hold at FF | met | slice +2.8 ps (sign-off); top +9.6 ps after its clock tree (flow, placement parasitics) | 006 de42edb, top-cts 38737d9 |
+| Skew across both levels | 100 ps | slice 30.5 ps (sign-off); both levels 48.3 ps at SS, 30.2 ps at FF in the top's clock-tree stage | 006, top-cts 38737d9 |
 | Hit latency | at most 14 cycles | 13 cycles | bench, test=workload |
 | Hit throughput | 1000 rows per kcycle | 1000 | bench, test=workload |
 | Slice outline | 4:3 at 53 % | 148.176 x 110.16 um trial outline at 49.1 % | 004 71703cb |
 | Channels between slices | at most 12 um | 12 um, held by the top floorplan check | 002 4891ed7 |
-| Routing layers | slice M6, top M7 | set in both flows, not routed yet | |
+| Routing layers | slice M6, top M7 | slice routed on M2 to M6; top not routed | 005 |
 | SLVT share | at most 25 % | slice 0.0 %, top 23.2 % of logic cells (placed, `scripts/slvt_share.tcl`) | 003 86edc74 |
-| Static IR drop | 3 % per rail | not measured by sign-off; flow estimate 1.24 % at the top | 002 4891ed7 |
+| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 1.13 % (sign-off, over its share); top 1.24 % flow estimate | 006, 002 |
 | Slice cells (estimate) | about 22,000 | 11,359 at REQ_QUEUE_DEPTH 24 | 001 |
 | Top cells (estimate) | about 16,000 | 15,276 own cells at synthesis | 002 |
 

@@ -30,9 +30,9 @@ step() {
   fi
 }
 
-# Function at both levels
-step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
-step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
+# Function and coverage at both levels
+step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
+step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
 # Four-state reset run
 step fourstate       make check-fourstate

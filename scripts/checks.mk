@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : reset, threshold voltage and utilization checks
+# checks.mk : the project's own checks of both levels
 # ============================================================================
 
 BUILD          ?= build
@@ -7,8 +7,15 @@ CHECKS_BUILD   := $(BUILD)/checks
 CHECK_SLICE_DB ?= $(BUILD)/rfa_slice/4_place.odb
 CHECK_TOP_DB   ?= $(BUILD)/uyuni_rfa/4_place.odb
 
+SLICE_NETLIST  ?= $(BUILD)/rfa_slice/6_final.v
+SLICE_CHAINS   ?= $(BUILD)/rfa_slice/reports/scan_chains.txt
+TOP_NETLIST    ?= $(BUILD)/uyuni_rfa/6_final.v
+TOP_CHAINS     ?= $(BUILD)/uyuni_rfa/reports/scan_chains.txt
+
 .PHONY: check-fourstate check-slvt-slice check-slvt-top check-utilization-slice
+.PHONY: check-scan-slice check-scan-top
 .PHONY: checks-selftest check-fourstate-selftest check-slvt-selftest check-utilization-selftest
+.PHONY: check-scan-selftest
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -26,11 +33,18 @@ check-slvt-top: $(CHECK_TOP_DB)
 check-utilization-slice: $(CHECK_SLICE_DB)
 	CHECK_DB=$< openroad -no_init -exit scripts/utilization.tcl
 
+check-scan-slice:
+	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_slice $(SLICE_NETLIST) $(SLICE_CHAINS)
+
+check-scan-top:
+	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_top $(TOP_NETLIST) $(TOP_CHAINS) $(SLICE_NETLIST) $(SLICE_CHAINS)
+
 # ----------------------------------------------------------------------------
 # Self-tests
 # ----------------------------------------------------------------------------
 
-checks-selftest: check-fourstate-selftest check-slvt-selftest check-utilization-selftest
+checks-selftest: check-fourstate-selftest check-slvt-selftest check-utilization-selftest \
+                 check-scan-selftest
 
 # The core clear state loses its reset in a copy of the RTL, so pu_req_ready
 # stays unknown. Sources that Icarus cannot read must fail as well.
@@ -75,3 +89,23 @@ check-utilization-selftest:
 	  openroad -no_init -exit scripts/utilization.tcl > $(UTILIZATION_SELFTEST)/missing.log 2>&1
 	grep -q "^FAIL  no database" $(UTILIZATION_SELFTEST)/missing.log
 	@echo "utilization failed on a missing database"
+
+# A slice netlist with one scan input left open, and a chain report that
+# claims one flop more than chain 0 has, must both fail
+SCAN_SELFTEST := $(CHECKS_BUILD)/scan_selftest
+
+check-scan-selftest:
+	rm -rf $(SCAN_SELFTEST)
+	bash tests/cases/break_scan_link.sh $(SLICE_NETLIST) $(SLICE_CHAINS) 0 400 $(SCAN_SELFTEST)/open/6_final.v
+	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/open $(SCAN_SELFTEST)/open/6_final.v $(SLICE_CHAINS) \
+	  > $(SCAN_SELFTEST)/open.log 2>&1
+	grep -q "^FAIL: chain [0-9]* is broken" $(SCAN_SELFTEST)/open.log
+	awk '{ print } $$1 == "0" { last = $$2 } END { print 0, last + 1, "added_flop" }' $(SLICE_CHAINS) \
+	  > $(SCAN_SELFTEST)/longer_chains.txt
+	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/longer $(SLICE_NETLIST) $(SCAN_SELFTEST)/longer_chains.txt \
+	  > $(SCAN_SELFTEST)/longer.log 2>&1
+	grep -q "^FAIL: chain 0 shifts through [0-9]* flops, expected" $(SCAN_SELFTEST)/longer.log
+	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/missing $(SCAN_SELFTEST)/missing.v $(SLICE_CHAINS) \
+	  > $(SCAN_SELFTEST)/missing.log 2>&1
+	grep -q "^FAIL: no netlist" $(SCAN_SELFTEST)/missing.log
+	@echo "scan_shift failed on an open scan input, a chain one flop short and a missing netlist"

@@ -38,6 +38,10 @@ depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
 planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
+The RTL is frozen. From the freeze on, the files under rtl/ and the package
+change only through an ECO, and the slice outline (section 14.3) is fixed
+with it.
+
 1.1 Top units
 -------------
 
@@ -922,8 +926,8 @@ sits near the middle of the edge, so the four slice clock pins lie about
 14.3 Slice
 ----------
 
-The slice outline is planned as a 4:3 outline at 53 % utilization. Its size
-follows from the planned contents.
+The slice outline is a 4:3 rectangle at 53 % utilization, fixed at RTL
+freeze. The plan sized it from the planned contents.
 
 =================================================  ============
 Item                                               Area (um2)
@@ -936,10 +940,12 @@ core at 53% utilization                            16,430
 4:3 outline                                        148 x 111
 =================================================  ============
 
-The trial outline is 148.176 x 110.16 um with the core inset 1.08 um on
-every side. The width is a multiple of the site and M5 pitch (0.432 um) and
-the height a multiple of the row and M4 pitch (2.16 um), so the mirrored
-copies at the top stay on grid.
+The frozen netlist is about half the planned size, so the outline is smaller.
+It is 141.264 x 105.84 um (14,951 um2) with the core inset 0.81 um (three
+rows) on every side, which leaves 14,554 um2 of core. The width is a multiple
+of the site and M5 pitch (0.432 um) and the height a multiple of the row and
+M4 pitch (2.16 um), so the mirrored copies at the top stay on grid. The
+aspect ratio is 1.3347.
 
 The four data SRAMs stand upright against the north edge of the core, away
 from the pins, in two mirrored pairs. The pins of a fakeram_256x128 are all
@@ -951,10 +957,10 @@ other at the west end, beside the data SRAMs at the request-pin end, with
 their pins facing east. The logic fills the band along the pin edge and the
 channels.
 
-The height is shared as 84 um of data SRAM, about 24 um of logic band and
+The height is shared as 84 um of data SRAM, about 19 um of logic band and
 the core inset. The tag SRAMs are too tall for the band, which is why they
 stand at the end. Across the width, the two pairs take
-2 x (16.72 + 12 + 16.72) = 91 um, which leaves about 55 um for the tag
+2 x (16.72 + 12 + 16.72) = 91 um, which leaves about 49 um for the tag
 column, the keep-outs and the gap between the pairs.
 
 14.4 Utilization
@@ -964,17 +970,18 @@ Utilization is the area of standard cells (taps included, fill and decap
 excluded) plus macros, over the core area. It is measured on the placed scan
 netlist before timing repair. The target is 53 %.
 
-On the trial outline run 001 gave 48.9 % (1,629 um2 of cells and 6,086 um2
-of SRAMs over 15,770 um2 of core), below the target because the netlist is
-about half the planned size. The outline is fixed at RTL freeze so that the
-figure is 53 %, and it will then shrink to about 14,600 um2 of core. The top
-is built for slices 110.16 um high until then.
+On the trial outline of 148.176 x 110.16 um, run 001 gave 48.9 % (1,629 um2
+of cells and 6,086 um2 of SRAMs over 15,770 um2 of core). On the frozen
+outline the placed scan netlist of run 007 measures 53.2 % (1,658 um2 of
+cells and 6,086 um2 of SRAMs over 14,554 um2 of core).
 
 15. Power grid
 ==============
 
 The slice grid has M1 and M2 rails and M5 and M6 stripes, with its VDD and
-VSS pins on M6. The top has M1 and M2 rails in the spine and VDD and VSS
+VSS pins on M6. Over each tag SRAM the M5 stripes are five times as dense
+(a pair every 1.08 um), because the 8.36 um macro met only two of the core
+stripes and its drop was 1.13 % in run 006. The top has M1 and M2 rails in the spine and VDD and VSS
 straps on M9 over the whole die (a pair every 10.8 um), joined to the spine
 rails by stacked vias. M8 runs only over the macros. Over each slice, M7
 straps cross every M6 pin stripe with a via array, and M8 straps join them

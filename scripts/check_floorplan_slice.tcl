@@ -29,8 +29,8 @@ proc microns {value} {
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-check [expr {abs($die_width - 148) < 1.0 && abs($die_height - 111) < 1.0}] \
-  [format "outline %.3f x %.3f um, planned 148 x 111" $die_width $die_height]
+check [expr {abs($die_width - 141.264) < 0.001 && abs($die_height - 105.84) < 0.001}] \
+  [format "outline %.3f x %.3f um, frozen at 141.264 x 105.84" $die_width $die_height]
 
 # ----------------------------------------------------------------------------
 # Utilization

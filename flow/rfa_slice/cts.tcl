@@ -28,13 +28,13 @@ puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Small clusters and a buffer every 25 um keep the leaves off long branches
-# around the SRAMs. With the default clusters (20 sinks within 50 um) the
-# arrivals at the flops and SRAMs spread over 77 ps at SS, and with these
-# over 49 ps.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -distance_between_buffers 25
+# Clusters of up to 30 sinks within 60 um, a buffer every 50 um and
+# balanced levels. On the final outline, smaller clusters (16 within 30 um,
+# a buffer every 25 um) spread the flops' arrivals over 62 ps at SS, and
+# these over 33 ps.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -balance_levels \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 50
 set_propagated_clock [all_clocks]
 
 # Leaf buffers are those that drive flop clock pins
@@ -54,12 +54,13 @@ if {[llength $leaf_buffers] == 0} {
   error "the clock tree has no leaf buffers"
 }
 
-# Each SRAM gets a copy of the leaf buffer nearest to its clock pins, fed by
-# the same net and placed halfway to the pins, so that it is clocked at the
-# depth of the flops. Sharing a leaf net made the SRAMs 60 ps late.
+# Each SRAM clock pin gets a copy of the leaf buffer nearest to it, fed by
+# the same net and placed halfway to the pin, so that it is clocked at the
+# depth of the flops. Sharing a leaf net made the SRAMs 60 ps late, and one
+# buffer for both pins of a tag SRAM (25 fF each) 20 ps late.
 set sram_pins_by_inst {}
 foreach iterm $sram_clock_pins {
-  dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm
+  dict lappend sram_pins_by_inst "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
 }
 set clock_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
 set index 0
@@ -116,10 +117,10 @@ set hold_before [list [corner_slack slow min] [corner_slack fast min]]
 repair_timing -setup
 
 # scan_en is freed for hold repair, so that the shift paths are repaired
-# too. Hold is repaired to 10 ps beyond the uncertainty, the margin that
-# flat timing at the top takes away.
+# too. Hold is repaired to 20 ps beyond the uncertainty, because with 10 ps
+# the routed slice kept only 2.8 ps at FF, less than flat timing takes away.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -33,15 +33,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The SRAM supply rails run on M4 and meet the M5 stripes that cross them
-set sram_masters {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sram_masters [[$inst getMaster] getName]
-  }
-}
-define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
+define_pdn_grid -name data_sram -macro -cells fakeram_256x128 \
   -voltage_domains CORE -halo [lrepeat 4 $halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid data_sram -layers {M4 M5}
+
+# A tag SRAM is only 8.36 um wide, so the core stripes cross it twice and
+# its drop was 1.13%. It gets its own M5 stripes at a fifth of the pitch.
+define_pdn_grid -name tag_sram -macro -cells fakeregfile_64x64 \
+  -voltage_domains CORE -halo [lrepeat 4 $halo]
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}
 
 pdngen
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : slice routing, fill, extraction and final views
+# route.tcl : slice routing, fill and extraction
 # ============================================================================
 
 set stage_input 6_cts.odb
@@ -32,7 +32,7 @@ set hold_global [list [corner_slack slow min] [corner_slack fast min]]
 global_route -start_incremental
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion.rpt
@@ -80,15 +80,18 @@ if {[file exists $build/reports/7_route_drc.rpt]} {
   close $drc
 }
 
+# extract_parasitics drops the router's patches, so the layout is saved first
+write_db $build/7_route.odb
+
 # ----------------------------------------------------------------------------
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_spef $build/7_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/7_route.spef
 }
 
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
@@ -114,13 +117,4 @@ write_summary 7_route_summary.txt [list \
   [format "%-28s %9.1f %%" "SLVT share" [slvt_share]] \
   [format "%-28s %9d s" "run time" [expr {[clock seconds] - $stage_start}]]]
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
-
-write_db $build/7_route.odb
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-write_sdc $build/6_final.sdc
 puts "7_route: [expr {[clock seconds] - $stage_start}] s"

@@ -108,16 +108,17 @@ $(SLICE_BUILD)/reports/4_place_shift.txt: $(SLICE_STAMPS)/4_place_shift.sha
 	$(call slice_stage,shift,4_place_shift,$(SLICE_SDC_SHIFT))
 
 # ----------------------------------------------------------------------------
-# Scan, clock tree and routing
+# Scan, clock tree, routing and ECO
 # ----------------------------------------------------------------------------
 
 # These stages stay out of slice-place, where CI stops
-.PHONY: slice-scan slice-cts slice-route
+.PHONY: slice-scan slice-cts slice-route slice-eco
 
 slice-scan: $(SLICE_BUILD)/5_scan.odb
 slice-cts: $(SLICE_BUILD)/6_cts.odb
-slice-route: $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/reports/7_route_func.txt \
-             $(SLICE_BUILD)/reports/7_route_shift.txt
+slice-route: $(SLICE_BUILD)/7_route.odb
+slice-eco: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/8_final_func.txt \
+           $(SLICE_BUILD)/reports/8_final_shift.txt
 
 $(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl \
                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
@@ -140,20 +141,29 @@ $(SLICE_STAMPS)/7_route.sha: $(SLICE_BUILD)/6_cts.odb $(SLICE_FLOW)/route.tcl \
 $(SLICE_BUILD)/7_route.odb: $(SLICE_STAMPS)/7_route.sha
 	$(call slice_stage,route,7_route,$(SLICE_SDC_FUNC))
 
-# Routed timing is reported in both modes from the extracted parasitics
-$(SLICE_STAMPS)/7_route_func.sha: $(SLICE_BUILD)/7_route.odb $(SLICE_FLOW)/timing.tcl \
+# The ECO stage repairs what the routed slice misses and writes the final
+# database, netlist and parasitics
+$(SLICE_STAMPS)/8_eco.sha: $(SLICE_BUILD)/7_route.odb $(SLICE_FLOW)/eco.tcl \
+                           $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
+	$(call slice_stamp)
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/8_eco.sha
+	$(call slice_stage,eco,8_eco,$(SLICE_SDC_FUNC))
+
+# Final timing is reported in both modes from the extracted parasitics
+$(SLICE_STAMPS)/8_final_func.sha: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/timing.tcl \
                                   $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
 	$(call slice_stamp)
 
-$(SLICE_BUILD)/reports/7_route_func.txt: $(SLICE_STAMPS)/7_route_func.sha
-	$(call slice_stage,timing,7_route_func,$(SLICE_SDC_FUNC))
+$(SLICE_BUILD)/reports/8_final_func.txt: $(SLICE_STAMPS)/8_final_func.sha
+	$(call slice_stage,timing,8_final_func,$(SLICE_SDC_FUNC))
 
-$(SLICE_STAMPS)/7_route_shift.sha: $(SLICE_BUILD)/7_route.odb $(SLICE_FLOW)/timing.tcl \
+$(SLICE_STAMPS)/8_final_shift.sha: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/timing.tcl \
                                    $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_SHIFT) slice-content
 	$(call slice_stamp)
 
-$(SLICE_BUILD)/reports/7_route_shift.txt: $(SLICE_STAMPS)/7_route_shift.sha
-	$(call slice_stage,timing,7_route_shift,$(SLICE_SDC_SHIFT))
+$(SLICE_BUILD)/reports/8_final_shift.txt: $(SLICE_STAMPS)/8_final_shift.sha
+	$(call slice_stage,timing,8_final_shift,$(SLICE_SDC_SHIFT))
 
 # The GDS is streamed by ORFS from the final DEF. Its LEF and GDS lists
 # name every threshold voltage, because repair and fill use all three.
@@ -163,14 +173,14 @@ SLICE_GDS_ORFS = $(SLICE_ORFS) ASAP7_USE_VT="LVT RVT SLVT"
 
 slice-gds: $(SLICE_BUILD)/6_final.gds
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/7_route.odb
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb
 	$(SLICE_GDS_ORFS) $(abspath $(SLICE_BUILD))/objects/klayout_tech.lef
 	$(SLICE_GDS_ORFS) do-klayout
 	$(SLICE_GDS_ORFS) do-gds-merged > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1)
 	cp $(SLICE_BUILD)/6_1_merged.gds $@
 
-slice-image: $(SLICE_BUILD)/7_route.odb
+slice-image: $(SLICE_BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath runs)/rfa_slice_routed.png \
 	  openroad -no_splash -no_init -gui -exit $(SLICE_FLOW)/image.tcl
 

@@ -2,7 +2,7 @@
 # timing.tcl : routed slice timing in one mode, extracted
 # ============================================================================
 
-set stage_input 7_route.odb
+set stage_input 6_final.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 
@@ -21,8 +21,8 @@ set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 set from_srams [get_property [lindex [find_timing_paths -corner slow -path_delay max -from $srams] 0] slack]
 set to_srams [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $srams] 0] slack]
 
-write_summary 7_route_$mode.txt [list \
-  "rfa_slice after detailed routing, extracted, [file tail $sdc_file]" "" \
+write_summary 8_final_$mode.txt [list \
+  "rfa_slice final, extracted, [file tail $sdc_file]" "" \
   [format "%-24s %9s %9s" "" "SS" "FF"] \
   [format "%-24s %9.1f %9.1f ps" "setup slack" [corner_slack slow max] [corner_slack fast max]] \
   [format "%-24s %9.1f %9.1f ps" "hold slack" [corner_slack slow min] [corner_slack fast min]] \

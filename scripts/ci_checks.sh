@@ -44,6 +44,7 @@ step slice_floorplan make check-floorplan-slice NUM_CORES="$NUM_CORES"
 step slice_fp_self   make check-floorplan-slice-selftest NUM_CORES="$NUM_CORES"
 step slice_early     make early-slice NUM_CORES="$NUM_CORES"
 step slice_slvt      make check-slvt-slice NUM_CORES="$NUM_CORES"
+step slice_util      make check-utilization-slice NUM_CORES="$NUM_CORES"
 step checks_self     make checks-selftest NUM_CORES="$NUM_CORES"
 
 # Top synthesis and its constraints

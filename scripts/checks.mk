@@ -3,6 +3,8 @@
 # ============================================================================
 
 BUILD          ?= build
+NUM_CORES      ?= 4
+PYTHON         ?= python3
 CHECKS_BUILD   := $(BUILD)/checks
 CHECK_SLICE_DB ?= $(BUILD)/rfa_slice/4_place.odb
 CHECK_TOP_DB   ?= $(BUILD)/uyuni_rfa/4_place.odb
@@ -11,11 +13,19 @@ SLICE_NETLIST  ?= $(BUILD)/rfa_slice/6_final.v
 SLICE_CHAINS   ?= $(BUILD)/rfa_slice/reports/scan_chains.txt
 TOP_NETLIST    ?= $(BUILD)/uyuni_rfa/6_final.v
 TOP_CHAINS     ?= $(BUILD)/uyuni_rfa/reports/scan_chains.txt
+SLICE_SPEF     ?= $(BUILD)/rfa_slice/6_final.spef
+TOP_SPEF       ?= $(BUILD)/uyuni_rfa/6_final.spef
+SLICE_SIGNOFF  ?= $(BUILD)/signoff/rfa_slice
+TOP_SIGNOFF    ?= $(BUILD)/signoff/uyuni_rfa
+BUDGET_DB      ?= $(CHECK_TOP_DB)
+BUDGET_VIEW    ?= $(BUILD)/rfa_slice/abstract/rfa_slice_slow.lib
+BUDGET_SPEF    ?=
 
 .PHONY: check-fourstate check-slvt-slice check-slvt-top check-utilization-slice
-.PHONY: check-scan-slice check-scan-top
+.PHONY: check-scan-slice check-scan-top check-flat check-skew check-ir-sum check-channels check-budgets
 .PHONY: checks-selftest check-fourstate-selftest check-slvt-selftest check-utilization-selftest
-.PHONY: check-scan-selftest
+.PHONY: check-scan-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest
+.PHONY: check-channels-selftest check-budgets-selftest
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -39,12 +49,55 @@ check-scan-slice:
 check-scan-top:
 	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_top $(TOP_NETLIST) $(TOP_CHAINS) $(SLICE_NETLIST) $(SLICE_CHAINS)
 
+FLAT_BUILD      := $(CHECKS_BUILD)/flat
+FLAT_STA         = sta -threads $(NUM_CORES) -no_init -no_splash -exit scripts/flat_timing.tcl
+FLAT_TOP_INPUTS  = FLAT_NETLIST=$(TOP_NETLIST) FLAT_SPEF=$(TOP_SPEF) FLAT_TOP=uyuni_rfa \
+                   SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF)
+
+# Each mode and corner is a session of its own, and a session that cannot
+# run stops the rest
+check-flat:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_BUILD)/timing_$${mode}_$$corner.log; \
+	  $(FLAT_TOP_INPUTS) FLAT_SDC=flow/constraints/uyuni_rfa.$$mode.sdc FLAT_CORNER=$$corner FLAT_REPORT=timing \
+	    $(FLAT_STA) > $$log 2>&1 || failed=1; \
+	  grep -v '^Warning' $$log; \
+	  grep -q 'read flat' $$log || exit 1; \
+	done; exit $$failed
+
+check-skew:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; for corner in slow fast; do \
+	  log=$(FLAT_BUILD)/skew_$$corner.log; \
+	  $(FLAT_TOP_INPUTS) FLAT_SDC=flow/constraints/uyuni_rfa.func.sdc FLAT_CORNER=$$corner FLAT_REPORT=skew \
+	    $(FLAT_STA) > $$log 2>&1 || failed=1; \
+	  grep -v '^Warning' $$log; \
+	  grep -q 'read flat' $$log || exit 1; \
+	done; exit $$failed
+
+check-ir-sum:
+	$(PYTHON) scripts/ir_sum.py $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
+
+check-channels:
+	CHECK_DB=$(CHECK_TOP_DB) openroad -no_init -exit scripts/channels.tcl
+
+# The slice view must be the one the top database was built with. For the
+# routed top, set BUDGET_DB, BUDGET_SPEF and BUDGET_VIEW.
+BUDGETS = SLICE_LIB=$(BUDGET_VIEW) TOP_SPEF=$(BUDGET_SPEF) NUM_CORES=$(NUM_CORES) \
+          TOP_SDC=flow/constraints/uyuni_rfa.func.sdc
+
+check-budgets:
+	CHECK_DB=$(BUDGET_DB) SLICE_SDC=flow/constraints/rfa_slice.func.sdc $(BUDGETS) \
+	  openroad -no_init -exit scripts/port_budgets.tcl
+
 # ----------------------------------------------------------------------------
 # Self-tests
 # ----------------------------------------------------------------------------
 
 checks-selftest: check-fourstate-selftest check-slvt-selftest check-utilization-selftest \
-                 check-scan-selftest
+                 check-scan-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest \
+                 check-channels-selftest check-budgets-selftest
 
 # The core clear state loses its reset in a copy of the RTL, so pu_req_ready
 # stays unknown. Sources that Icarus cannot read must fail as well.
@@ -108,4 +161,89 @@ check-scan-selftest:
 	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/missing $(SCAN_SELFTEST)/missing.v $(SLICE_CHAINS) \
 	  > $(SCAN_SELFTEST)/missing.log 2>&1
 	grep -q "^FAIL: no netlist" $(SCAN_SELFTEST)/missing.log
-	@echo "scan_shift failed on an open scan input, a chain one flop short and a missing netlist"
+	@echo "scan_shift failed on an open scan input, a report one flop long and a missing netlist"
+
+# The slice read alone stands in for the top. A period of 850 ps must fail
+# setup, a missing top netlist must stop the run, and a clock leaf buffer
+# made 150 ps slower must break the skew budgets.
+FLAT_SELFTEST     := $(CHECKS_BUILD)/flat_selftest
+FLAT_SLICE_INPUTS  = FLAT_NETLIST=$(SLICE_NETLIST) FLAT_SPEF=$(SLICE_SPEF) FLAT_TOP=rfa_slice
+
+check-flat-selftest:
+	rm -rf $(FLAT_SELFTEST)/timing
+	mkdir -p $(FLAT_SELFTEST)/timing
+	sed 's/-period 943 /-period 850 /' flow/constraints/rfa_slice.func.sdc > $(FLAT_SELFTEST)/timing/short.func.sdc
+	grep -q -- '-period 850 ' $(FLAT_SELFTEST)/timing/short.func.sdc
+	! $(FLAT_SLICE_INPUTS) FLAT_SDC=$(FLAT_SELFTEST)/timing/short.func.sdc FLAT_CORNER=slow \
+	  $(FLAT_STA) > $(FLAT_SELFTEST)/timing/short.log 2>&1
+	grep -q "^FAIL  core_clk setup WNS -" $(FLAT_SELFTEST)/timing/short.log
+	! $(FLAT_TOP_INPUTS) FLAT_NETLIST=$(FLAT_SELFTEST)/timing/missing.v FLAT_SDC=flow/constraints/uyuni_rfa.func.sdc \
+	  $(FLAT_STA) > $(FLAT_SELFTEST)/timing/missing.log 2>&1
+	grep -q "^FAIL  no top netlist" $(FLAT_SELFTEST)/timing/missing.log
+	@echo "flat_timing failed on an 850 ps period and on a missing top netlist"
+
+check-skew-selftest:
+	rm -rf $(FLAT_SELFTEST)/skew
+	mkdir -p $(FLAT_SELFTEST)/skew
+	cat flow/constraints/rfa_slice.func.sdc tests/cases/late_clock_leaf.sdc > $(FLAT_SELFTEST)/skew/late.func.sdc
+	! $(FLAT_SLICE_INPUTS) FLAT_SDC=$(FLAT_SELFTEST)/skew/late.func.sdc FLAT_CORNER=fast FLAT_REPORT=skew \
+	  $(FLAT_STA) > $(FLAT_SELFTEST)/skew/late.log 2>&1
+	grep -q "^FAIL  design spread" $(FLAT_SELFTEST)/skew/late.log
+	@echo "flat_timing failed the skew budgets with one clock leaf 150 ps late"
+
+# Reports written for the test: a top at 1.85 % on VDD passes beside the
+# slice's 1.13 %, one at 1.90 % fails, and so does an item without a figure
+IR_SELFTEST := $(CHECKS_BUILD)/ir_sum_selftest
+IR_CASES    := tests/cases/ir
+
+check-ir-sum-selftest:
+	rm -rf $(IR_SELFTEST)
+	mkdir -p $(IR_SELFTEST)
+	$(PYTHON) scripts/ir_sum.py $(IR_CASES)/slice $(IR_CASES)/top_within > $(IR_SELFTEST)/within.log
+	! $(PYTHON) scripts/ir_sum.py $(IR_CASES)/slice $(IR_CASES)/top_over > $(IR_SELFTEST)/over.log
+	grep -q "^FAIL  VDD drop 3.034 %" $(IR_SELFTEST)/over.log
+	! $(PYTHON) scripts/ir_sum.py $(IR_CASES)/slice $(IR_CASES)/top_unparsed > $(IR_SELFTEST)/unparsed.log
+	grep -q "^FAIL  .*unparsed ir item drop/VDD" $(IR_SELFTEST)/unparsed.log
+	! $(PYTHON) scripts/ir_sum.py $(IR_CASES)/slice $(IR_SELFTEST)/missing > $(IR_SELFTEST)/missing.log
+	grep -q "^FAIL  no sign-off report" $(IR_SELFTEST)/missing.log
+	@echo "ir_sum passed 2.98 % and failed 3.03 %, an unparsed item and a missing report"
+
+# The north-east slice moved 1 um west narrows the north channel
+CHANNELS_SELFTEST := $(CHECKS_BUILD)/channels_selftest
+
+check-channels-selftest:
+	rm -rf $(CHANNELS_SELFTEST)
+	mkdir -p $(CHANNELS_SELFTEST)
+	CHECK_DB=$(CHECK_TOP_DB) NARROW_DB=$(CHANNELS_SELFTEST)/narrow.odb \
+	  openroad -no_init -exit tests/cases/narrow_channel.tcl > $(CHANNELS_SELFTEST)/narrow_channel.log 2>&1
+	! CHECK_DB=$(CHANNELS_SELFTEST)/narrow.odb \
+	  openroad -no_init -exit scripts/channels.tcl > $(CHANNELS_SELFTEST)/narrow.log 2>&1
+	grep -q "^FAIL  north channel is 11.000 um" $(CHANNELS_SELFTEST)/narrow.log
+	! CHECK_DB=$(CHANNELS_SELFTEST)/missing.odb \
+	  openroad -no_init -exit scripts/channels.tcl > $(CHANNELS_SELFTEST)/missing.log 2>&1
+	grep -q "^FAIL  no database" $(CHANNELS_SELFTEST)/missing.log
+	@echo "channels failed on an 11 um north channel and on a missing database"
+
+# Slice constraints with 900 ps budgets must pass and with 0 ps budgets fail,
+# and constraints without a port delay or a missing database must stop it
+BUDGETS_SELFTEST := $(CHECKS_BUILD)/budgets_selftest
+
+check-budgets-selftest:
+	rm -rf $(BUDGETS_SELFTEST)
+	mkdir -p $(BUDGETS_SELFTEST)
+	sed 's/ -max 400 / -max 900 /' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/wide.func.sdc
+	sed 's/ -max 400 / -max 0 /' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/zero.func.sdc
+	grep -v '_delay' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/none.func.sdc
+	CHECK_DB=$(BUDGET_DB) SLICE_SDC=$(BUDGETS_SELFTEST)/wide.func.sdc $(BUDGETS) \
+	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/wide.log 2>&1
+	! CHECK_DB=$(BUDGET_DB) SLICE_SDC=$(BUDGETS_SELFTEST)/zero.func.sdc $(BUDGETS) \
+	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/zero.log 2>&1
+	grep -q "^FAIL  u_slice_.* of its 0 ps input budget" $(BUDGETS_SELFTEST)/zero.log
+	grep -q "^FAIL  u_slice_.* of its 0 ps output budget" $(BUDGETS_SELFTEST)/zero.log
+	! CHECK_DB=$(BUDGET_DB) SLICE_SDC=$(BUDGETS_SELFTEST)/none.func.sdc $(BUDGETS) \
+	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/none.log 2>&1
+	grep -q "^FAIL  .* no maximum port delay" $(BUDGETS_SELFTEST)/none.log
+	! CHECK_DB=$(BUDGETS_SELFTEST)/missing.odb SLICE_SDC=flow/constraints/rfa_slice.func.sdc $(BUDGETS) \
+	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/missing.log 2>&1
+	grep -q "^FAIL  no top database" $(BUDGETS_SELFTEST)/missing.log
+	@echo "port_budgets passed 900 ps budgets and failed 0 ps budgets, no port delays and a missing database"

@@ -5,7 +5,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Slice: WORK NETLIST CHAINS. Top: WORK NETLIST CHAINS SLICE_NETLIST SLICE_CHAINS.
 work=$1
 netlist=$2
 chains=$3
@@ -29,8 +28,8 @@ done
 # Chain lengths
 # ----------------------------------------------------------------------------
 
-# Flops a chain in one report, as "chain count" lines. Positions must run
-# from 0 without a gap, and any other line is refused.
+# Flop count of each chain in one report, as "chain count" lines. Positions
+# must run from 0 without a gap, and any other line is refused.
 count_chains() {
   awk '
     /^#/ || /^chain +position/ || NF == 0 { next }

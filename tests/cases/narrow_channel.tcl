@@ -1,0 +1,27 @@
+# ============================================================================
+# narrow_channel.tcl : top copy with the north-east slice 1 um west
+# ============================================================================
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set shift [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+
+set die [$block getDieArea]
+set moved ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rfa_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] > ([$die xMax] / 2) && [$box yMin] > ([$die yMax] / 2)} {
+    set moved $inst
+  }
+}
+if {$moved eq ""} {
+  error "no rfa_slice in the north-east quadrant"
+}
+
+# The floorplan locks the slices in place
+lassign [$moved getLocation] x y
+$moved setPlacementStatus PLACED
+$moved setLocation [expr {$x - $shift}] $y
+puts "[$moved getName] moved from x = [expr {$x / double([$block getDbUnitsPerMicron])}] um by -1 um"
+write_db $::env(NARROW_DB)

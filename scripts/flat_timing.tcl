@@ -47,7 +47,21 @@ if {[info exists ::env(SLICE_NETLIST)]} {
   read_verilog $::env(SLICE_NETLIST)
 }
 read_verilog $::env(FLAT_NETLIST)
+sta::redirect_string_begin
 link_design $::env(FLAT_TOP)
+set link_log [sta::redirect_string_end]
+
+# Taps, fill and decap have no Liberty and stay black boxes. Any other
+# missing cell would leave its paths untimed.
+set missing_cells {}
+foreach {match cell} [regexp -all -inline {module (\S+) not found} $link_log] {
+  if {![regexp {^(DECAP|FILLER|TAPCELL)} $cell]} {
+    lappend missing_cells $cell
+  }
+}
+if {[llength $missing_cells] > 0} {
+  fail "no Liberty for [lsort -unique $missing_cells]"
+}
 
 set slices [get_cells -filter "ref_name == rfa_slice" *]
 if {[info exists ::env(SLICE_NETLIST)] && [llength $slices] != 4} {
@@ -95,7 +109,7 @@ proc has_load {name} {
   } else {
     return 1
   }
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     return 0
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]

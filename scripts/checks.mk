@@ -238,8 +238,7 @@ check-budgets-selftest:
 	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/wide.log 2>&1
 	! CHECK_DB=$(BUDGET_DB) SLICE_SDC=$(BUDGETS_SELFTEST)/zero.func.sdc $(BUDGETS) \
 	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/zero.log 2>&1
-	grep -q "^FAIL  u_slice_.* of its 0 ps input budget" $(BUDGETS_SELFTEST)/zero.log
-	grep -q "^FAIL  u_slice_.* of its 0 ps output budget" $(BUDGETS_SELFTEST)/zero.log
+	grep -q "^port budgets: [1-9][0-9]* inputs and [1-9][0-9]* outputs over budget" $(BUDGETS_SELFTEST)/zero.log
 	! CHECK_DB=$(BUDGET_DB) SLICE_SDC=$(BUDGETS_SELFTEST)/none.func.sdc $(BUDGETS) \
 	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/none.log 2>&1
 	grep -q "^FAIL  .* no maximum port delay" $(BUDGETS_SELFTEST)/none.log

@@ -197,6 +197,7 @@ puts [format "%-12s %8s  %-24s %7s %7s %8s  %-24s %7s %7s %8s" \
   instance "clock" "worst input" "used" budget margin "worst output" "used" budget margin]
 
 set failures {}
+set over [dict create input 0 output 0 untimed 0]
 set unbudgeted {}
 foreach inst $slices {
   set name [get_full_name $inst]
@@ -226,7 +227,8 @@ foreach inst $slices {
       }
     }
     if {$used eq ""} {
-      lappend failures "$name/$pin_name has a budget but no timed top path"
+      lappend failures [list -1e9 "$name/$pin_name has a budget but no timed top path"]
+      dict incr over untimed
       continue
     }
     set margin [expr {$limit - $used}]
@@ -234,7 +236,9 @@ foreach inst $slices {
       dict set worst $direction [list $pin_name $used $limit $margin]
     }
     if {$margin < 0} {
-      lappend failures [format "%s/%s uses %.1f ps of its %s ps %s budget" $name $pin_name $used $limit $direction]
+      lappend failures [list $margin [format "%s/%s uses %.1f ps of its %s ps %s budget" \
+                                        $name $pin_name $used $limit $direction]]
+      dict incr over $direction
     }
   }
   set row [format "%-12s %8.1f" $name $clock]
@@ -254,11 +258,16 @@ foreach inst $slices {
 
 puts ""
 puts "pins without a budget: [lsort -unique $unbudgeted]"
-foreach failure $failures {
-  puts "FAIL  $failure"
+# The 20 worst pins are listed, untimed ones first
+foreach failure [lrange [lsort -real -index 0 $failures] 0 19] {
+  puts "FAIL  [lindex $failure 1]"
+}
+if {[llength $failures] > 20} {
+  puts "FAIL  and [expr {[llength $failures] - 20}] more pins"
 }
 if {[llength $failures] > 0} {
-  puts "port budgets: [llength $failures] pins over budget or untimed"
+  puts [format "port budgets: %d inputs and %d outputs over budget, %d untimed" \
+    [dict get $over input] [dict get $over output] [dict get $over untimed]]
   exit 1
 }
 puts "PASS  every slice pin within its budget"

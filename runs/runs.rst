@@ -11,13 +11,15 @@ with placement parasitics and ideal clocks unless the stage says otherwise.
 Hold, overflow and DRC count are given once the stage that measures them has
 run.
 
-====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
-Run   Level      Stage         WNS (ps)    TNS (ps)  Hold  Overflow  DRC    Area            Commit
-====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
-001   rfa_slice  placement     +70.4       0         -     -         -      48.9 % util.    2377c57
-002   uyuni_rfa  placement     +5.6        0         -     -         -      21.4 % spine    4891ed7
-003   uyuni_rfa  placement     +33.1       0         -     -         -      20.8 % spine    86edc74
-004   rfa_slice  placement     +48.4       0         -     -         -      49.1 % util.    71703cb
-005   rfa_slice  detail route  +51.3       0         +2.8  0         0      49.1 % util.    de42edb
-006   rfa_slice  sign-off      +51.3       0         +2.8  0         5,963  49.7 % util.    de42edb
-====  =========  ============  ==========  ========  ====  ========  =====  ==============  ==========
+===  =========  ============  ========  ========  =========  ========  =====  ============  =======
+Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area          Commit
+===  =========  ============  ========  ========  =========  ========  =====  ============  =======
+001  rfa_slice  placement     +70.4     0         -          -         -      48.9 % util.  2377c57
+002  uyuni_rfa  placement     +5.6      0         -          -         -      21.4 % spine  4891ed7
+003  uyuni_rfa  placement     +33.1     0         -          -         -      20.8 % spine  86edc74
+004  rfa_slice  placement     +48.4     0         -          -         -      49.1 % util.  71703cb
+005  rfa_slice  detail route  +51.3     0         +2.8       0         0      49.1 % util.  de42edb
+006  rfa_slice  sign-off      +51.3     0         +2.8       0         5,963  49.7 % util.  de42edb
+007  rfa_slice  sign-off      +59.7     0         +10.3      0         0      53.2 % util.  1869b60
+008  rfa_slice  sign-off      +35.7     0         +8.7       0         0      53.2 % util.  1869b60
+===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -5,30 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD=${BUILD:-build}
-NUM_CORES=${NUM_CORES:-8}
-mkdir -p "$BUILD/ci"
-passed=0
-failed=0
-failures=()
-
-# Run one named step and count it
-step() {
-  local name=$1
-  shift
-  local log="$BUILD/ci/$name.log"
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    | /'
-  fi
-}
+STEP_LOGS=${BUILD:-build}/ci
+source scripts/steps.sh
 
 # Function and coverage at both levels
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
@@ -51,5 +29,4 @@ step checks_self     make checks-selftest NUM_CORES="$NUM_CORES"
 step top_synth       make top-synth NUM_CORES="$NUM_CORES"
 step top_early       make early-top NUM_CORES="$NUM_CORES"
 
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

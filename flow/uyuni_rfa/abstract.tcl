@@ -9,13 +9,14 @@ set corner $::env(ABSTRACT_CORNER)
 set views  $::env(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Placed slice
+# Routed slice
 # ----------------------------------------------------------------------------
 
 read_db $::env(SLICE_DB)
 foreach library $::env(SLICE_LIBS) {
   read_liberty $library
 }
+read_spef $::env(SLICE_SPEF)
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -34,22 +35,15 @@ set abstract_sdc $views/rfa_slice_abstract_$corner.sdc
 set sdc_file [open $abstract_sdc w]
 puts $sdc_file $constraints
 close $sdc_file
+set ::clock_tree_built 1
 read_sdc $abstract_sdc
 
 # ----------------------------------------------------------------------------
-# Parasitics and clocks
+# Clocks
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-
-# The clock is propagated only once a tree drives the registers. Before the
-# tree the port drives every register pin straight, and the view keeps ideal
-# clocks.
-set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
-if {[llength [$clock_net getITerms]] < 50} {
-  set_propagated_clock [all_clocks]
-}
+# The views carry the insertion delay of the slice tree on its extracted wires
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # cts.tcl : top clock trees and timing repair at both corners
 # ============================================================================
 
-set stage_input 4_place.odb
+set stage_input 5_scan.odb
 source [file dirname [info script]]/corners.tcl
 
 # ----------------------------------------------------------------------------
@@ -107,9 +107,16 @@ dict for {sink pins} $pins_by_sink {
   incr index
 }
 
+# The trunk from the west pin to the spine centre is 160 um long. Its repair
+# buffers are kept out of SLVT, because a buffer of another threshold voltage
+# scales differently from SS to FF and moves the skew between the corners.
 detailed_placement
 estimate_parasitics -placement
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
 repair_clock_nets
+unset_dont_use $slvt_cells
+set_dont_use $::env(TOP_DONT_USE)
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -136,11 +143,14 @@ foreach clock $clocks {
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100
-
 # Hold is repaired to 10 ps beyond the uncertainty, the margin that flat
-# timing of both levels takes away
+# timing of both levels takes away. scan_en and test_mode are freed so that
+# the shift paths get their hold repair too. Setup comes after, because the
+# hold buffers cost setup on the paths they lengthen.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100
 
 detailed_placement
 optimize_mirroring
@@ -167,6 +177,24 @@ foreach clock $clocks {
     dict set figures hold $clock $corner [clock_slack $clock $corner min]
   }
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures hold_shift $clock $corner [clock_slack $clock $corner min]
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The spread over both levels is held to 60 ps at each corner
+set skew_budget 60.0
+set over_budget {}
+foreach clock $clocks {
+  foreach corner $corners {
+    if {[dict get $figures both $clock $corner] > $skew_budget} {
+      lappend over_budget "$clock at $corner"
+    }
+  }
+}
 
 set lines [list "uyuni_rfa after the clock trees, placement parasitics" "" \
   [format "%-36s %8s %8s" "" "SS" "FF"] \
@@ -181,6 +209,7 @@ foreach clock $clocks {
     hold_before  "hold slack before repair"
     setup        "setup slack"
     hold         "hold slack"
+    hold_shift   "hold slack, scan_en and test_mode free"
   } {
     lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
   }
@@ -211,6 +240,7 @@ foreach inst [$block getInsts] {
 
 set hold_buffers 0
 set clock_buffers 0
+set slvt_clock_cells 0
 foreach inst [$block getInsts] {
   set name [lindex [split [$inst getName] /] end]
   if {[string match hold* $name]} {
@@ -218,15 +248,22 @@ foreach inst [$block getInsts] {
   } elseif {[string match clkbuf* $name] || [string match sram_clock_buffer* $name]} {
     incr clock_buffers
   }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" && \
+      [string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt_clock_cells
+  }
 }
 lappend lines "" \
   [format "%-36s %8d" "clock buffers" $clock_buffers] \
+  [format "%-36s %8d" "SLVT cells on clock nets" $slvt_clock_cells] \
   [format "%-36s %8d" "hold buffers" $hold_buffers] \
+  [format "%-36s %8s" "spread over 60 ps" [expr {[llength $over_budget] ? [join $over_budget ", "] : "none"}]] \
   [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
-write_summary 5_cts_summary.txt $lines
+write_summary 6_cts_summary.txt $lines
 
 # ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
 
-write_db $build/5_cts.odb
+write_db $build/6_cts.odb

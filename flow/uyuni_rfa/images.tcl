@@ -1,5 +1,5 @@
 # ============================================================================
-# images.tcl : floorplan and placement pictures of the top
+# images.tcl : floorplan, placement and routing pictures of the top
 # ============================================================================
 
 read_db $::env(IMAGE_DB)
@@ -12,7 +12,7 @@ gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-if {$::env(IMAGE_KIND) eq "placed"} {
+if {$::env(IMAGE_KIND) in {placed routed}} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }

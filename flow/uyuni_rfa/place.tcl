@@ -45,6 +45,10 @@ estimate_parasitics -placement
 # up to 200 um from the spine's east end to the west slices' pins. Without a
 # length limit and a slew margin, repair_design leaves their drivers at the
 # slew limit, and legalization then pushes them over it.
+# The clock nets are held for the tree builder. Repaired here, the core_clk
+# trunk got an SLVT buffer 70 um from its pin that the tree then kept.
+set clock_nets [get_nets {core_clk fabric_clk}]
+set_dont_touch $clock_nets
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -62,6 +66,7 @@ repair_timing -recover_power 50
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_touch $clock_nets
 detailed_placement
 optimize_mirroring
 

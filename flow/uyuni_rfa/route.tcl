@@ -2,7 +2,7 @@
 # route.tcl : top routing, fill and extracted timing
 # ============================================================================
 
-set stage_input 5_cts.odb
+set stage_input 6_cts.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 set_propagated_clock [all_clocks]
@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # congestion iterations, so a layout that will not route ends here.
 utl::teeStringBegin
 global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/reports/6_route_congestion.rpt
+  -congestion_report_file $build/reports/7_route_congestion.rpt
 set global_route_log [utl::teeStringEnd]
 set overflow "none"
 regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_route_log -> overflow
@@ -43,12 +43,15 @@ foreach clock $clocks {
 
 # The routed estimate reads setup and hold worse than the placement estimate
 # of the clock tree stage, so both are repaired again before detailed
-# routing. The nets that legalization moves are then routed again.
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# routing, hold first and with the scan enables free as in that stage. The
+# nets that legalization moves are then routed again.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 foreach clock $clocks {
@@ -58,29 +61,6 @@ foreach clock $clocks {
   }
   puts [format "%s repaired at global route: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $clock \
     [dict get $figures setup_repaired $clock slow] {*}[dict values [dict get $figures hold_repaired $clock]]]
-}
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The ASAP7 LEFs carry no antenna rules and the kit has no diode cell, so
-# the check is run and nothing can be repaired
-check_antennas
-
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
-# The iterations are capped at 20, against the tool's 64, so a run that
-# does not converge stops with its violations reported.
-detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
-
-set violations 0
-if {[file exists $build/reports/6_route_drc.rpt]} {
-  set drc [open $build/reports/6_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
 }
 
 # ----------------------------------------------------------------------------
@@ -100,15 +80,36 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $build/reports/7_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The ASAP7 LEFs carry no antenna rules and the kit has no diode cell, so
+# antennas are checked and not repaired
+check_antennas
+
+set violations 0
+if {[file exists $build/reports/7_route_drc.rpt]} {
+  set drc [open $build/reports/7_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+
+# extract_parasitics drops the router's patches, so the layout is saved first
+write_db $build/7_route.odb
+write_def $build/7_route.def
+
+# ----------------------------------------------------------------------------
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, and the SPEF is read for each
 # corner because a single read leaves the fast corner unannotated
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_route.spef
+write_spef $build/7_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/6_route.spef
+  read_spef -corner $corner $build/7_route.spef
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -146,14 +147,9 @@ foreach clock $clocks {
   }
 }
 lappend lines "" [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
-write_summary 6_route_summary.txt $lines
+write_summary 7_route_summary.txt $lines
 
 if {$violations > 0} {
-  error "detailed routing left $violations violations after 20 iterations"
+  file delete $build/7_route.odb
+  error "detailed routing left $violations violations"
 }
-
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
-
-write_db $build/6_route.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk : top-level flow targets through placement
+# rules.mk : top-level flow targets from synthesis to GDS
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,8 +14,11 @@ TOP_BUILD ?= $(BUILD)/uyuni_rfa
 TOP_RTL      ?= $(abspath rtl/rfa_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 TOP_SDC_FUNC ?= flow/constraints/uyuni_rfa.func.sdc
 
-ABSTRACT_DB  ?= $(BUILD)/rfa_slice/4_place.odb
-ABSTRACT_SDC ?= flow/constraints/rfa_slice.func.sdc
+# The slice back end runs on its own targets. Its files are named by absolute
+# paths, so the top takes them as they stand and never starts a slice stage.
+ABSTRACT_DB   ?= $(abspath $(BUILD))/rfa_slice/6_final.odb
+ABSTRACT_SPEF ?= $(abspath $(BUILD))/rfa_slice/6_final.spef
+ABSTRACT_SDC  ?= flow/constraints/rfa_slice.func.sdc
 ABSTRACT_DIR ?= $(BUILD)/rfa_slice/abstract
 
 ABSTRACT_LEF      = $(ABSTRACT_DIR)/rfa_slice.lef
@@ -81,14 +84,18 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Slice abstract
 # ----------------------------------------------------------------------------
 
-# One session a corner, because with both corners loaded the fast view gets
-# the slow clock-to-output.
+# The views come from the routed slice, one session a corner, because with
+# both corners loaded the fast view gets the slow clock-to-output. They carry
+# the insertion delay of the slice tree at its core_clk pin, which the top
+# tree balances to.
 ABSTRACT_ENV = $(TOP_ENV) \
                SLICE_DB=$(abspath $(ABSTRACT_DB)) \
+               SLICE_SPEF=$(abspath $(ABSTRACT_SPEF)) \
                SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
                SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))
 
-$(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB) &: $(ABSTRACT_DB) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
+$(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB) &: $(ABSTRACT_DB) $(ABSTRACT_SPEF) \
+                                                                          $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR) $(TOP_BUILD)/logs
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_slow.log $(TOP_FLOW)/abstract.tcl
@@ -166,53 +173,77 @@ top-images: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_place.odb
 	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_placed.png \
 	  openroad -no_splash -no_init -gui -exit $(TOP_FLOW)/images.tcl
 
-# ----------------------------------------------------------------------------
-# Slice views with its clock tree
-# ----------------------------------------------------------------------------
+.PHONY: top-image-routed
 
-# The slice back end runs on its own targets. Its database is named by an
-# absolute path, so the top takes it as it stands and never starts a slice
-# stage. These views carry the insertion delay of the slice tree at its
-# core_clk pin, which the top tree balances to.
-TREE_ABSTRACT_DB  ?= $(abspath $(BUILD))/rfa_slice/6_cts.odb
-TREE_ABSTRACT_DIR ?= $(TOP_BUILD)/slice_tree
-
-TREE_SLOW_LIB = $(TREE_ABSTRACT_DIR)/rfa_slice_slow.lib
-TREE_FAST_LIB = $(TREE_ABSTRACT_DIR)/rfa_slice_fast.lib
-
-TREE_ENV = $(TOP_ENV) \
-           SLICE_DB=$(TREE_ABSTRACT_DB) \
-           SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
-           SLICE_VIEWS=$(abspath $(TREE_ABSTRACT_DIR))
-
-$(TREE_SLOW_LIB) $(TREE_FAST_LIB) &: $(TREE_ABSTRACT_DB) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
-	mkdir -p $(TREE_ABSTRACT_DIR) $(TOP_BUILD)/logs
-	$(TREE_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
-	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/slice_tree_slow.log $(TOP_FLOW)/abstract.tcl
-	$(TREE_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
-	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/slice_tree_fast.log $(TOP_FLOW)/abstract.tcl
+top-image-routed: $(TOP_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_KIND=routed \
+	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_routed.png \
+	  openroad -no_splash -no_init -gui -exit $(TOP_FLOW)/images.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing
+# Scan, clock tree, routing and ECO
 # ----------------------------------------------------------------------------
 
 # These stages stay out of top-place. A failed stage leaves no database
 # behind, so make runs it again.
-.PHONY: top-cts top-route
+.PHONY: top-scan top-cts top-route top-eco
 
-BACKEND_ENV = $(TOP_ENV) \
-              TOP_SLOW_LIBS="$(call asap7_libs,SS) $(TOP_MACRO_LIBS) $(abspath $(TREE_SLOW_LIB))" \
-              TOP_FAST_LIBS="$(call asap7_libs,FF) $(TOP_MACRO_LIBS) $(abspath $(TREE_FAST_LIB))"
+# $(1) is the script and $(2) its log
+define top_stage
+	$(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1)
+endef
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl \
-                        $(TOP_SDC_FUNC) $(TREE_SLOW_LIB) $(TREE_FAST_LIB)
-	$(BACKEND_ENV) openroad -no_splash -no_init -exit $(TOP_FLOW)/cts.tcl \
-	  > $(TOP_BUILD)/logs/5_cts.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/5_cts.log; rm -f $@; exit 1)
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl $(TOP_SDC_FUNC)
+	$(call top_stage,scan,5_scan)
 
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl \
-                          $(TOP_SDC_FUNC) $(TREE_SLOW_LIB) $(TREE_FAST_LIB)
-	$(BACKEND_ENV) openroad -no_splash -no_init -exit $(TOP_FLOW)/route.tcl \
-	  > $(TOP_BUILD)/logs/6_route.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/6_route.log; rm -f $@; exit 1)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+	$(call top_stage,cts,6_cts)
 
-top-cts:   $(TOP_BUILD)/5_cts.odb
-top-route: $(TOP_BUILD)/6_route.odb
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+	$(call top_stage,route,7_route)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+	$(call top_stage,eco,8_eco)
+
+top-scan:  $(TOP_BUILD)/5_scan.odb
+top-cts:   $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-eco:   $(TOP_BUILD)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout streams the final DEF as ORFS does. The .lyt names its LEFs from
+# the DEF's folder, so ORFS gets the top build as its results folder, and a
+# DEF streamed from anywhere else would lose its vias. top-gds leaves the
+# slices empty, and chip-gds merges the routed slice into all four.
+.PHONY: top-gds chip-gds
+
+TOP_GDS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+               WORK_HOME=$(abspath $(TOP_BUILD)) \
+               RESULTS_DIR=$(abspath $(TOP_BUILD)) \
+               OBJECTS_DIR=$(abspath $(TOP_BUILD))/objects \
+               REPORTS_DIR=$(abspath $(TOP_BUILD))/reports \
+               LOG_DIR=$(abspath $(TOP_BUILD))/logs \
+               SLICE_LEF=$(abspath $(ABSTRACT_LEF)) \
+               SLICE_SLOW_LIB=$(abspath $(ABSTRACT_SLOW_LIB))
+
+SLICE_GDS ?= $(abspath $(BUILD))/rfa_slice/6_final.gds
+
+$(TOP_BUILD)/6_top.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF)
+	$(TOP_GDS_ORFS) do-klayout_tech do-klayout
+	$(TOP_GDS_ORFS) GDS_ALLOW_EMPTY="fake.*|rfa_slice" do-gds-merged \
+	  > $(TOP_BUILD)/logs/6_top_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_top_gds.log; exit 1)
+	mv $(TOP_BUILD)/6_1_merged.gds $@
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_GDS)
+	$(TOP_GDS_ORFS) do-klayout_tech do-klayout
+	$(TOP_GDS_ORFS) ADDITIONAL_GDS=$(abspath $(SLICE_GDS)) do-gds-merged \
+	  > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_final_gds.log; exit 1)
+	mv $(TOP_BUILD)/6_1_merged.gds $@
+
+top-gds:  $(TOP_BUILD)/6_top.gds
+chip-gds: $(TOP_BUILD)/6_final.gds

@@ -231,8 +231,8 @@ BUDGETS_SELFTEST := $(CHECKS_BUILD)/budgets_selftest
 check-budgets-selftest:
 	rm -rf $(BUDGETS_SELFTEST)
 	mkdir -p $(BUDGETS_SELFTEST)
-	sed 's/ -max 400 / -max 900 /' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/wide.func.sdc
-	sed 's/ -max 400 / -max 0 /' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/zero.func.sdc
+	sed -E 's/ -max [0-9]+ / -max 900 /' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/wide.func.sdc
+	sed -E 's/ -max [0-9]+ / -max 0 /' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/zero.func.sdc
 	grep -v '_delay' flow/constraints/rfa_slice.func.sdc > $(BUDGETS_SELFTEST)/none.func.sdc
 	CHECK_DB=$(BUDGET_DB) SLICE_SDC=$(BUDGETS_SELFTEST)/wide.func.sdc $(BUDGETS) \
 	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/wide.log 2>&1

@@ -236,7 +236,7 @@ foreach inst $slices {
       dict set worst $direction [list $pin_name $used $limit $margin]
     }
     if {$margin < 0} {
-      lappend failures [list $margin [format "%s/%s uses %.1f ps of its %s ps %s budget" \
+      lappend failures [list $margin [format "%s/%s uses %.2f ps of its %s ps %s budget" \
                                         $name $pin_name $used $limit $direction]]
       dict incr over $direction
     }

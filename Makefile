@@ -20,6 +20,7 @@ all: test
 
 include flow/rfa_slice/rules.mk
 include flow/uyuni_rfa/rules.mk
+include flow/handoff/rules.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
@@ -52,6 +53,15 @@ early-top: top-synth
 
 model:
 	bash scripts/run_models.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off: both levels from the RTL to GDS, the command and own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff_all.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -23,7 +23,7 @@ BUDGET_SPEF    ?=
 
 .PHONY: check-fourstate check-slvt-slice check-slvt-top check-utilization-slice
 .PHONY: check-scan-slice check-scan-top check-flat check-skew check-ir-sum check-channels check-budgets
-.PHONY: checks-selftest check-fourstate-selftest check-slvt-selftest check-utilization-selftest
+.PHONY: checks-selftest checks-selftest-layout check-fourstate-selftest check-slvt-selftest check-utilization-selftest
 .PHONY: check-scan-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest
 .PHONY: check-channels-selftest check-budgets-selftest
 
@@ -95,9 +95,13 @@ check-budgets:
 # Self-tests
 # ----------------------------------------------------------------------------
 
+# The first set runs in CI on the placed slice. The second needs the final
+# slice and the top's database, and runs with the sign-off.
 checks-selftest: check-fourstate-selftest check-slvt-selftest check-utilization-selftest \
-                 check-scan-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest \
-                 check-channels-selftest check-budgets-selftest
+                 check-ir-sum-selftest
+
+checks-selftest-layout: check-scan-selftest check-flat-selftest check-skew-selftest \
+                        check-channels-selftest check-budgets-selftest
 
 # The core clear state loses its reset in a copy of the RTL, so pu_req_ready
 # stays unknown. Sources that Icarus cannot read must fail as well.

@@ -515,8 +515,8 @@ Bits       Use
 ---------------
 
 Every slice output is driven by a register. Every slice input goes to a
-register, except row_ready and miss_ready, which each pass about one gate to
-the load enable of their output register, well inside the input budget of
+register, except row_ready and miss_ready, which each pass a few gates to
+the load enables of their output registers, within the input budgets of
 section 16.3.
 
 ================  =====  =====  ================================================
@@ -1055,31 +1055,27 @@ All ports are driven by BUFx4_ASAP7_75t_R and load 4 fF.
 ----------------
 
 The slice has one set of port budgets, valid in all four positions. Each
-slice port on core_clk (req_*, row_*, miss_*, fill_* and core_rst_n) has an
-input or output delay of 400 ps max and 0 min against core_clk. Drivers and
-loads are those of the top ports.
+budget is the top's share of the 943 ps period, given as an input or output
+delay against the mean arrival of core_clk at the slice's port registers. The
+minimum is 0 on every port. Drivers and loads are those of the top ports.
 
-Each budget splits the 943 ps period between the slice and the top. The
-slice keeps 943 - 30 - 400 = 513 ps for the path between its pin and its
-boundary register, which needs no more than a buffer. The top uses the 400 ps
-for the wire to or from the slice, and its worst case is the farthest pair of
-top register and slice pin. Those are the registers at one end of the spine
-that serve the slices of the other half, about 200 um away in a straight line.
-With detours around the spine macros, about 300 um of buffered wire is
-allowed.
+====================================  ===========  ============
+Ports                                 Input (ps)   Output (ps)
+====================================  ===========  ============
+req_*, row_*, core_rst_n              450          600
+miss_*                                560          600
+fill_*                                520          -
+scan_in*, scan_out* (func mode)       700          600
+scan_in*, scan_out* (shift mode)      1500         1500
+====================================  ===========  ============
 
-===================================  ==============
-Term, slowest position               Time at SS
-===================================  ==============
-top register clock to output         about 60 ps
-300 um of buffered wire              150 to 200 ps
-top share of the skew                60 ps
-total against 400 ps                 270 to 320 ps
-===================================  ==============
-
-The same terms hold for the slice outputs, with the setup of the top register
-(about 20 ps) in place of its clock to output. Nearer positions only add to
-the margin, so the one set serves all four.
+The plan gave the top 400 ps everywhere, for a top register and about 300 um
+of buffered wire. The routed top of the first full pass needed 400 ps on
+row_ready, 545 ps on miss_ready, 480 ps on fill_data, 550 ps on row_valid and
+680 ps on the scan inputs, because logic of the miss arbiter, the fill path and the row merge
+sits between those pins and the top's registers. The slice's own paths keep
+at least 20 ps at SS with the larger shares: its inputs are registered after
+shallow logic, and its outputs leave registers.
 
 16.4 Crossing
 -------------

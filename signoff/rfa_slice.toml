@@ -26,16 +26,25 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
-name      = ["req_*", "row_*", "miss_*", "fill_*", "core_rst_n"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+name      = ["req_*", "row_*", "core_rst_n"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["miss_*"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["fill_*"]
+input_ns  = [0.0, 0.520]
 
 # Scan ports: the top's shift budget plus its route to the slice
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]

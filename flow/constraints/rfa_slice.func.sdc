@@ -42,15 +42,25 @@ set_load 4 [all_outputs]
 # Request, row, miss and fill buses
 # ----------------------------------------------------------------------------
 
-# One budget serves all four slice positions. The top's port register is up
-# to about 300 um from the farthest slice pin.
+# One set of budgets serves all four slice positions. The plan gave the top
+# 400 ps on every pin, for a register and a wire. The routed top needed up to
+# 400, 545, 480, 550 and 680 ps on the request and row inputs, the miss and
+# fill inputs, the outputs and the scan ports, because logic sits between
+# some of these pins and its registers. The slice's own paths from and to
+# these pins kept at least 20 ps at SS with the larger shares.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set bus_inputs [get_ports -filter "direction == input" {core_rst_n req_* row_* miss_* fill_* scan_in*}]
-set bus_outputs [get_ports -filter "direction == output" {req_* row_* miss_* scan_out*}]
+set request_inputs [get_ports -filter "direction == input" {core_rst_n req_* row_*}]
+set miss_inputs    [get_ports -filter "direction == input" {miss_*}]
+set fill_inputs    [get_ports -filter "direction == input" {fill_*}]
+set scan_inputs    [get_ports scan_in*]
+set bus_outputs    [get_ports -filter "direction == output" {req_* row_* miss_* scan_out*}]
 
-set_input_delay  {*}$outside -max 400 $bus_inputs
-set_input_delay  {*}$outside -min 0   $bus_inputs
-set_output_delay {*}$outside -max 400 $bus_outputs
+set_input_delay  {*}$outside -max 450 $request_inputs
+set_input_delay  {*}$outside -max 560 $miss_inputs
+set_input_delay  {*}$outside -max 520 $fill_inputs
+set_input_delay  {*}$outside -max 700 $scan_inputs
+set_input_delay  {*}$outside -min 0   [concat $request_inputs $miss_inputs $fill_inputs $scan_inputs]
+set_output_delay {*}$outside -max 600 $bus_outputs
 set_output_delay {*}$outside -min 0   $bus_outputs

@@ -114,13 +114,14 @@ set_input_delay {*}$core_outside   -min 0    [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside -max 1250 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_outside -min 0    [get_ports fabric_rst_n]
 
-# Asynchronous assertion of core_rst_n
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_synchronizers
+# Asynchronous assertion of core_rst_n. The bound counts the tester's
+# 1250 ps input delay, so 943 ps stay on chip as in functional mode.
+set_max_delay 2193 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_synchronizers
 # No removal check on the asynchronous core_rst_n
 set_false_path -hold -from [get_ports core_rst_n] -to $reset_synchronizers
 
-# Asynchronous assertion of fabric_rst_n
-set_max_delay 943 -ignore_clock_latency -from [get_ports fabric_rst_n] -to $reset_synchronizers
+# Asynchronous assertion of fabric_rst_n, bounded as core_rst_n
+set_max_delay 2193 -ignore_clock_latency -from [get_ports fabric_rst_n] -to $reset_synchronizers
 # No removal check on the asynchronous fabric_rst_n
 set_false_path -hold -from [get_ports fabric_rst_n] -to $reset_synchronizers
 

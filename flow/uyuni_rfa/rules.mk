@@ -87,24 +87,35 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The views come from the routed slice, one session a corner, because with
 # both corners loaded the fast view gets the slow clock-to-output. They carry
 # the insertion delay of the slice tree at its core_clk pin, which the top
-# tree balances to.
+# tree balances to. Each view is written aside and copied in only when its
+# content differs, so a change to the slice that leaves the views as they
+# were does not start the top again.
+ABSTRACT_VIEWS = $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB)
+ABSTRACT_STAMP = $(ABSTRACT_DIR)/views.stamp
+
 ABSTRACT_ENV = $(TOP_ENV) \
                SLICE_DB=$(abspath $(ABSTRACT_DB)) \
                SLICE_SPEF=$(abspath $(ABSTRACT_SPEF)) \
                SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
-               SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))
+               SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))/new
 
-$(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB) &: $(ABSTRACT_DB) $(ABSTRACT_SPEF) \
-                                                                          $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
-	mkdir -p $(ABSTRACT_DIR) $(TOP_BUILD)/logs
+$(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(ABSTRACT_DIR)/new $(TOP_BUILD)/logs
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_slow.log $(TOP_FLOW)/abstract.tcl
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_fast.log $(TOP_FLOW)/abstract.tcl
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=typical SLICE_LIBS="$(call asap7_libs,TT) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_typical.log $(TOP_FLOW)/abstract.tcl
+	for view in $(notdir $(ABSTRACT_VIEWS)); do \
+	  cmp -s $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || cp $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view; \
+	done
+	touch $@
 
-top-abstract: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB)
+$(ABSTRACT_VIEWS): $(ABSTRACT_STAMP)
+	@:
+
+top-abstract: $(ABSTRACT_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -205,6 +216,25 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLO
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
 	$(call top_stage,eco,8_eco)
+
+# A copy of the placed top with one fault must stop the scan stage with its
+# message
+.PHONY: top-scan-selftest
+
+TOP_SCAN_FAULTS = second_stage:"feeds no second stage" clock:"has no driver"
+
+top-scan-selftest: $(TOP_BUILD)/4_place.odb
+	for entry in $(TOP_SCAN_FAULTS); do \
+	  fault=$${entry%%:*}; message=$${entry#*:}; directory=$(abspath $(TOP_BUILD))/faults/scan_$$fault; \
+	  $(TOP_ENV) CHECK_DB=$(abspath $<) FAULT=$$fault FAULT_DIR=$$directory \
+	    openroad -no_splash -no_init -exit $(TOP_FLOW)/scan_faults.tcl > $(TOP_BUILD)/faults/scan_$$fault.log 2>&1 || exit 1; \
+	  if $(TOP_ENV) TOP_BUILD=$$directory openroad -no_splash -no_init -exit $(TOP_FLOW)/scan.tcl \
+	       >> $(TOP_BUILD)/faults/scan_$$fault.log 2>&1; then \
+	    echo "fault $$fault passed the scan stage"; exit 1; \
+	  fi; \
+	  grep -q "$$message" $(TOP_BUILD)/faults/scan_$$fault.log || { echo "fault $$fault: no '$$message'"; exit 1; }; \
+	  echo "fault $$fault: scan stage stopped with '$$message'"; \
+	done
 
 top-scan:  $(TOP_BUILD)/5_scan.odb
 top-cts:   $(TOP_BUILD)/6_cts.odb

@@ -2,15 +2,15 @@ name,figure,value
 rfa_slice,bench_cycles,74148
 rfa_slice,bench_hit_latency_cycles,13
 rfa_slice,bench_hit_rows_per_kcycle,1000
-rfa_slice,cell_area_um2,1752.72
+rfa_slice,cell_area_um2,1736.73
 rfa_slice,core_area_um2,14553.7
 rfa_slice,die_area_um2,14951.4
 rfa_slice,excepted_endpoints,0
 rfa_slice,exceptions,4
-rfa_slice,hold_slack_ns,0.0087
+rfa_slice,hold_slack_ns,0.008317
 rfa_slice,period_ns,0.943
-rfa_slice,power_mw,47.299
-rfa_slice,setup_slack_ns,0.035728
+rfa_slice,power_mw,47.278
+rfa_slice,setup_slack_ns,0.042012
 rfa_slice,synth_cells,11353
 rfa_slice,timed_endpoints,8944
-rfa_slice,wire_length_um,109920
+rfa_slice,wire_length_um,109323

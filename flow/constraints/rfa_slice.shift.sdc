@@ -45,12 +45,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set bus_inputs [get_ports -filter "direction == input" {core_rst_n req_* row_* miss_* fill_*}]
-set bus_outputs [get_ports -filter "direction == output" {req_* row_* miss_*}]
+# The bus budgets are those of functional mode
+set request_inputs [get_ports -filter "direction == input" {core_rst_n req_* row_*}]
+set miss_inputs    [get_ports -filter "direction == input" {miss_*}]
+set fill_inputs    [get_ports -filter "direction == input" {fill_*}]
+set bus_outputs    [get_ports -filter "direction == output" {req_* row_* miss_*}]
 
-set_input_delay  {*}$outside -max 400 $bus_inputs
-set_input_delay  {*}$outside -min 0   $bus_inputs
-set_output_delay {*}$outside -max 400 $bus_outputs
+set_input_delay  {*}$outside -max 450 $request_inputs
+set_input_delay  {*}$outside -max 560 $miss_inputs
+set_input_delay  {*}$outside -max 520 $fill_inputs
+set_input_delay  {*}$outside -min 0   [concat $request_inputs $miss_inputs $fill_inputs]
+set_output_delay {*}$outside -max 600 $bus_outputs
 set_output_delay {*}$outside -min 0   $bus_outputs
 
 # ----------------------------------------------------------------------------

@@ -87,6 +87,45 @@ lef  = "build/rfa_slice/abstract/rfa_slice.lef"
 gds  = "build/rfa_slice/6_final.gds"
 lib  = { slow = "build/rfa_slice/abstract/rfa_slice_slow.lib", typical = "build/rfa_slice/abstract/rfa_slice_typical.lib", fast = "build/rfa_slice/abstract/rfa_slice_fast.lib" }
 
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_arlen", "axi_arsize", "axi_arburst", "axi_arid"]
+reason = "every read is one 64-byte line of four 16-byte INCR beats with ID 0, so the line offset and the burst fields are fixed"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_req_cdc.write_gray", "u_req_cdc.read_gray", "u_rob.write_gray", "u_rob.read_gray",
+          "u_req_cdc.write_binary[3]", "u_req_cdc.read_binary[3]", "u_rob.write_binary[5]", "u_rob.read_binary[5]",
+          "u_clear_core.clear_request", "u_clear_fabric.clear_ack"]
+reason = "Gray pointers of the request FIFO and the reorder buffer, whose top bits synthesis shares with the binary count, and the levels of the clear handshake, each through a two-stage rfa_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stages", "u_clear_fabric.u_core_reset_sync.stage1"]
+reason = "core_rst_n is asserted asynchronously into the three-stage core reset synchronizer and seen by the fabric clear half through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset_sync.stages", "u_clear_core.u_fabric_reset_sync.stage1"]
+reason = "fabric_rst_n is asserted asynchronously into the three-stage fabric reset synchronizer and seen by the core clear half through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_req_cdc.entries"]
+to     = ["u_axi_rd.address_line"]
+reason = "request FIFO words are read on fabric_clk only after the write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rob.line_errors"]
+to     = ["u_fill.failed"]
+reason = "reorder buffer line errors are read on core_clk only after the write pointer that covers them has passed its synchronizer"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,249 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed top and final views
+# ============================================================================
+
+set stage_input 7_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+set_propagated_clock [all_clocks]
+
+set corners {slow fast}
+set clocks  {core_clk fabric_clk}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, so the SDC is read
+# again on the extracted tree. Its set_load then needs the SPEF once more.
+proc annotate {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+annotate $build/7_route.spef
+
+# Worst setup and hold slack over both clocks and corners, hold with the
+# scan enables free as well, in ps
+proc worst_slacks {} {
+  set setup 1e9
+  set hold  1e9
+  foreach clock $::clocks {
+    foreach corner $::corners {
+      set setup [expr {min($setup, [clock_slack $clock $corner max])}]
+      set hold  [expr {min($hold,  [clock_slack $clock $corner min])}]
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach clock $::clocks {
+    foreach corner $::corners {
+      set hold [expr {min($hold, [clock_slack $clock $corner min])}]
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return [list $setup $hold]
+}
+
+lassign [worst_slacks] setup_before hold_before
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "Routed top: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  $setup_before $hold_before $electrical_before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each signal net is summed up by its pins, with their cells' masters and
+# places
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+# Only new and resized cells may move, so every placed cell is locked for the
+# legalization and freed after it. A net keeps its wires unless its pins, or
+# the cells they belong to, changed.
+set changed_nets 0
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Hold keeps the 10 ps margin of the earlier stages, because the port
+  # budgets count from a mean clock arrival that moves by a few ps with each
+  # extraction. With 5 ps, three coefficient-bus inputs missed by 2.5 ps.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The gaps are filled before routing, because decap placed after it can
+  # break the spacing to the new wires
+  set fill_masters {}
+  foreach flavor {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_masters ${name}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set changed_nets [dict size $touched]
+  puts "ECO nets rerouted: $changed_nets"
+
+  global_route -end_incremental
+
+  # detailed_route can stop with DRT-1231 on a pin of an untouched net whose
+  # access a new neighbour took away. That net loses its wires too, and the
+  # route runs again, at most three more times.
+  set attempts 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0 || [incr attempts] > 3} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed_nets
+      puts "ECO route again without the wires of [$net getName], after $pin had no access"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# extract_parasitics drops the router's patches, so the layout is saved first
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/6_final.spef
+annotate $build/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set violations 0
+if {[file exists $build/reports/8_eco_drc.rpt] && $changed_nets > 0} {
+  set drc [open $build/reports/8_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+}
+
+set figures {}
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures setup $clock $corner [clock_slack $clock $corner max]
+    dict set figures hold $clock $corner [clock_slack $clock $corner min]
+    dict set figures both $clock $corner [clock_spread $clock $corner {top sram slice}]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach clock $clocks {
+  foreach corner $corners {
+    dict set figures hold_shift $clock $corner [clock_slack $clock $corner min]
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set lines [list "uyuni_rfa final, extracted" "" \
+  [format "%-36s %8.1f ps" "worst setup slack before the ECO" $setup_before] \
+  [format "%-36s %8.1f ps" "worst hold slack before the ECO" $hold_before] \
+  [format "%-36s %8d" "slew or capacitance misses before" $electrical_before] \
+  [format "%-36s %8d" "slew or capacitance misses after" \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]] \
+  [format "%-36s %8d" "nets rerouted" $changed_nets] \
+  [format "%-36s %8d" "DRC violations" $violations] "" \
+  [format "%-36s %8s %8s" "" "SS" "FF"]]
+foreach clock $clocks {
+  lappend lines $clock
+  foreach {key label} {
+    setup      "setup slack"
+    hold       "hold slack"
+    hold_shift "hold slack, scan_en and test_mode free"
+    both       "spread over both levels"
+  } {
+    lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
+  }
+}
+lappend lines "" [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
+write_summary 8_eco_summary.txt $lines
+
+if {$violations > 0} {
+  file delete $build/6_final.odb
+  error "the ECO route left $violations violations"
+}
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_verilog $build/6_final.v
+write_sdc $build/6_final.sdc

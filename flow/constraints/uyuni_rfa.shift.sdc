@@ -140,6 +140,10 @@ set_max_delay 943 -ignore_clock_latency -to $synchronizer_inputs
 # No hold check into a level synchronizer
 set_false_path -hold -to $synchronizer_inputs
 
+# The raw reset of the other domain reaches its level synchronizer behind the
+# tester's 1250 ps input delay, so it keeps 943 ps on chip as the clear does
+set_max_delay 2193 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to $synchronizer_inputs
+
 # The request FIFO entries are read on fabric_clk only after the write
 # pointer that covers them has passed its synchronizer.
 set fifo_entries [get_cells -hierarchical -filter "full_name =~ *u_req_cdc/entries*" *]

@@ -214,8 +214,14 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
 	$(call top_stage,route,7_route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
-	$(call top_stage,eco,8_eco)
+# When the ECO route cannot be cleared, the routed database stands as the
+# final one and the ECO's repairs are lost, which the log and the stage's
+# summary show.
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_final.tcl \
+                          $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+	$(call top_stage,eco,8_eco) || \
+	  (echo "top ECO stopped: the routed database is written as final"; \
+	   $(TOP_OPENROAD) $(TOP_FLOW)/routed_final.tcl > $(TOP_BUILD)/logs/8_routed_final.log 2>&1)
 
 # A copy of the placed top with one fault must stop the scan stage with its
 # message

@@ -40,7 +40,9 @@ planned size.
 
 The RTL is frozen. From the freeze on, the files under rtl/ and the package
 change only through an ECO, and the slice outline (section 14.3) is fixed
-with it.
+with it. One change is known to be due by ECO: block_line_max[1:0] of
+rfa_clamp is always 3 and must become a constant, because the register holds
+no reset and the netlist keeps it as a constant.
 
 1.1 Top units
 -------------

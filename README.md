@@ -17,44 +17,69 @@ the port-level view [doc/interface.rst](doc/interface.rst), the plan review
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/uyuni_rfa_placed.png" width="420" alt="placed top with the four slices">
+<img src="runs/rfa_slice_routed.png" width="420" alt="routed slice">
 
-The picture is the top placed on the slices' abstracts (run 002).
+The picture is the routed slice of run 008 on its frozen outline.
+
+## RTL freeze
+
+The RTL is frozen. Files under `rtl/` and `rtl/rfa_pkg.sv` change only
+through an ECO from now on. The runs of the first full pass called for
+changes to constraints, floorplan, grid and tree, and for one RTL change that
+came after the freeze: the top's rtl check (run 010) finds that
+block_line_max[1:0] in rfa_clamp is a register with no reset that is always
+loaded with 1. It is listed in signoff/pending and is left for an ECO of the
+top, which does not touch the slice. The slice outline is fixed with the freeze at 141.264 x 105.84 um
+(4:3, 14,951 um2), where the placed scan netlist measures 53.2 %.
 
 ## Status
 
-The design is **not signed off**. The slice is scanned, clocked and routed,
-and its first whole sign-off run (run 006) passes 23 checks; routing, DRC, LVS
-and the static drop are open. The top is placed and has its clock tree; its
-detailed routing does not converge yet, so it has no sign-off run. Every open
-item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The slice is signed off: its whole
+`signoff run` ends in SIGNOFF PASS (run 009). The top reaches GDS with its
+four slices merged, routed with no DRC marker, and its whole sign-off run is
+open on three checks: hold misses of up to 9 ps on the coefficient bus input
+(slack), 27 pins over the slew limit (electrical), and 8 registers of u_split
+that differ from the RTL (rtl, caused by a constant register in rfa_clamp).
+The top's ECO stage repairs the hold and slew misses but leaves 72 routing
+markers, so the routed database stands as the final one. Every open item
+stands in [signoff/pending](signoff/pending) with its figure, and so do the
+project's two failing checks: flat timing (the same hold misses) and the
+slice port budgets (one scan output 4.4 ps over in func mode).
+
+`make signoff` rebuilds both levels and runs everything above. With the top's
+ECO route not converging, it writes the routed top as final
+(`flow/uyuni_rfa/routed_final.tcl`), which is the database that was signed
+off.
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are listed in
-[runs/runs.rst](runs/runs.rst). Placement figures are setup at the SS corner
-with placement parasitics and ideal clocks. Figures that rest on the
+[runs/runs.rst](runs/runs.rst), and sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv). Figures that rest on the
 typical-only SRAM views or on the slice's abstract are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS | 0.943 ns | slice WNS +48.4 ps, top WNS +33.1 ps (placed) | 004 71703cb, 003 86edc74 |
-| Fabric clock at SS | 1.25 ns | top WNS +151.0 ps (placed) | 003 86edc74 |
-| Hold at FF | met | slice +2.8 ps (sign-off); top +9.6 ps after its clock tree (flow, placement parasitics) | 006 de42edb, top-cts 38737d9 |
-| Skew across both levels | 100 ps | slice 30.5 ps (sign-off); both levels 48.3 ps at SS, 30.2 ps at FF in the top's clock-tree stage | 006, top-cts 38737d9 |
-| Hit latency | at most 14 cycles | 13 cycles | bench, test=workload |
-| Hit throughput | 1000 rows per kcycle | 1000 | bench, test=workload |
-| Slice outline | 4:3 at 53 % | 148.176 x 110.16 um trial outline at 49.1 % | 004 71703cb |
-| Channels between slices | at most 12 um | 12 um, held by the top floorplan check | 002 4891ed7 |
-| Routing layers | slice M6, top M7 | slice routed on M2 to M6; top not routed | 005 |
-| SLVT share | at most 25 % | slice 0.0 %, top 23.2 % of logic cells (placed, `scripts/slvt_share.tcl`) | 003 86edc74 |
-| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 1.13 % (sign-off, over its share); top 1.24 % flow estimate | 006, 002 |
-| Slice cells (estimate) | about 22,000 | 11,359 at REQ_QUEUE_DEPTH 24 | 001 |
-| Top cells (estimate) | about 16,000 | 15,276 own cells at synthesis | 002 |
+| Core clock at SS | 0.943 ns | slice WNS +42.0 ps (sign-off); top WNS +8.7 ps (sign-off) | 009 c5205be; 010 1932b65 |
+| Fabric clock at SS | 1.25 ns | top WNS +142.2 ps (flow, extracted) | 010 1932b65 |
+| Hold at FF | met | slice +8.3 ps (sign-off); top -0.5 ps at FF and -9.0 ps at SS (sign-off, open) | 009 c5205be; 010 1932b65 |
+| Skew in a slice | 40 ps | 29.4 ps (sign-off clock_skew) | 009 |
+| Skew at the top | 60 ps | 44.7 ps (sign-off clock_skew); top registers 44.0 ps SS, 31.8 ps FF (`make check-skew`) | 010 1932b65 |
+| Skew across both levels | 100 ps | 56.4 ps at SS, 53.4 ps at FF (`make check-skew`) | 010 1932b65 |
+| Hit latency | at most 14 cycles | 13 cycles | sign-off bench, test=workload |
+| Hit throughput | 1000 rows per kcycle | 1000 | sign-off bench, test=workload |
+| Slice outline | 4:3 at 53 % | 141.264 x 105.84 um, 53.2 % placed (`make check-utilization-slice`) | 007 1869b60 |
+| Top die | follows the slice | 304.528 x 276.68 um (84,257 um2) | 010 1932b65 |
+| Channels between slices | 12 um | 12.000 um, spine 45.000 um (`make check-channels`) | 010 1932b65 |
+| Routing layers | slice M6, top M7 | slice M2 to M6 (sign-off routing); top signals M2 to M7 (sign-off routing) | 009; 010 1932b65 |
+| SLVT share | at most 25 % | slice 0.1 %; top 20.4 % (`scripts/slvt_share.tcl`, final) | 009; 010 1932b65 |
+| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.65 % (sign-off); top 1.87 % (sign-off); sum 2.49 % VDD, 2.14 % VSS (`make check-ir-sum`) | 009; 010 1932b65 |
+| Slice cells | about 22,000 planned | 11,353 synthesized, 10,228 logic cells | 009 |
+| Top cells | about 16,000 planned | 15,040 synthesized, 13,988 logic cells | 010 1932b65 |
 
 The slice is half its planned size. The request-queue depth was set to 24,
-the accepted depth nearest the plan, from the counts of run 001; no logic is
-added to reach a size.
+the depth nearest the plan, from the counts of run 001; no logic is added to
+reach a size.
 
 ## Verification
 
@@ -62,8 +87,9 @@ added to reach a size.
   model `model/rfa_model.sv` and tests the slices where they stand. Its twelve
   runs are listed in `designs/uyuni_rfa.json`; the slice is judged on the same
   runs through `designs/rfa_slice.json`.
-- `signoff run --only lock,design,bench,coverage,mutants` passes at both levels:
-  100 % of lines at both, branches 99.7 % (top) and 99.1 % (slice), mutants
+- `signoff run --only lock,design,bench,coverage,mutants` runs in CI and
+  passes at both levels (coverage bar 90 % of lines and branches): 100 % of
+  lines at both, branches 99.7 % (top) and 99.1 % (slice), mutants
   29 of 30 and 20 of 20 (top), 28 of 30 and 19 of 20 (slice).
 - Two Murphi models (`model/murphi/`) check the crossing protocol and the
   slice lookup pipeline: `make model`, outside CI (needs Debian's rumur).
@@ -87,9 +113,19 @@ the models. `build/` holds every result and is rebuilt from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: function checks and mutants at both levels, the slice flow through placement with its self-tests and floorplan check, early constraint checks of both levels, the top's synthesis |
-| `make slice-place`, `make top-place` | each level's flow through placement |
-| `make check-floorplan-slice`, `make top-check-floorplan` | the placed design against the floorplan and scan targets |
+| `make test` | the CI checks: benches, coverage and mutants at both levels, the four-state reset run, the slice flow through placement with its self-tests, floorplan, SLVT and utilization checks, the checks' own self-tests, early constraint checks of both levels, the top's synthesis |
+| `make signoff` | both levels from the RTL to GDS with their ECO stages, the hand-off views, `signoff run` on both levels and every project check with its self-test (`scripts/signoff_all.sh`) |
+| `make slice-gds`, `make chip-gds` | the slice to its final GDS; the top to its final GDS with the four slices merged |
+| `make handoff` | the views for the chip in `build/handoff/` |
+| `make check-scan-slice`, `check-scan-top` | a shift through every scan chain of the final netlists |
+| `make check-flat`, `check-skew` | flat timing of both levels with each slice's parasitics, and clock skew across both levels |
+| `make check-ir-sum`, `check-channels`, `check-budgets` | drop summed over both levels, channel widths, slice port budgets against the top's arrivals |
 | `make model` | both Murphi models |
+
+The project's own checks cover only what the sign-off command does not
+measure: scan shift, the four-state reset run, flat timing and skew across
+the levels, SLVT share, slice utilization and outline, channel widths, the
+summed drop and the slice port budgets. Each has a self-test that shows it
+failing on a bad input.
 
 The test command is `make test`.

@@ -9,7 +9,7 @@ uyuni-rfa integration notes
 1. Design
 =========
 
-uyuni_rfa is delivered as one hard block of 318.352 x 285.32 um in ASAP7,
+uyuni_rfa is delivered as one hard block of 304.528 x 276.68 um in ASAP7,
 holding four placements of the hardened slice rfa_slice and the top logic in
 a spine between them. The SoC places one block for each decoder core. The
 block uses every metal layer up to M9, so no chip wire crosses it. Its
@@ -42,9 +42,10 @@ and the README says so.
 ===================
 
 The pins are grouped by side. The west and east pins stand within the height
-of the spine (120.16 to 165.16 um from the south edge), where the logic that
-serves them sits. The outline and pin places below come from the trial
-floorplan, and the die shrinks with the slice outline at RTL freeze.
+of the spine (115.84 to 160.84 um from the south edge), where the logic that
+serves them sits. The pin places below come from the trial floorplan, and
+the exact place of every pin on the final outline is in the pin table of the
+hand-off (pins.csv).
 
 =====  ==========================================  ==================================
 Side   Ports                                       Place (um)
@@ -132,10 +133,8 @@ until the runs that measure them are recorded.
 =============================  ================================================
 Figure                         Basis
 =============================  ================================================
-cell counts                    slice 11,359 from synthesis (run 001), top
-                               planned at 16,000
-slice outline and utilization  trial outline at 48.9 % (run 001), fixed at
-                               RTL freeze
+cell counts                    slice 11,353 and top 15,040 from synthesis
+                               (runs 009 and 010)
 SRAM timing                    typical-only views with 80 ps of extra margin
 macro power for IR drop        4, 1.5 and 2 mW per macro, all active
 slice load at the top          slice power run on the bench workload

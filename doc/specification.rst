@@ -837,38 +837,38 @@ views of the kit are typical only (section 16.5).
 14.1 Top
 --------
 
-The top die is 318.352 x 285.32 um. The four slices stand at its corners. A
+The top die is 304.528 x 276.68 um. The four slices stand at its corners. A
 horizontal spine runs from the west edge to the east edge between the north
 and south slices and holds all the top logic and its three SRAMs. Between the
 two north slices, and between the two south slices, a plain vertical channel
 carries only the coefficient bus. The die size follows from the slice
-outline, so it changes when the slice outline is fixed (section 14.4).
+outline of section 14.3.
 
 The main sizes add up as follows.
 
 ==============================  ===========================================
 Direction                       Widths (um)
 ==============================  ===========================================
-west to east, 318.352 um        5 margin, 148.176 slice, 12 channel,
-                                148.176 slice, 5 margin
-south to north, 285.32 um       10 margin, 110.16 slice, 45 spine,
-                                110.16 slice, 10 margin
+west to east, 304.528 um        5 margin, 141.264 slice, 12 channel,
+                                141.264 slice, 5 margin
+south to north, 276.68 um       10 margin, 105.84 slice, 45 spine,
+                                105.84 slice, 10 margin
 ==============================  ===========================================
 
 The slices and SRAMs are placed at these lower-left corners, which the
-floorplan snaps to the site and row grid. The spine spans y = 120.16 to
-165.16 um, and the channel is centred on x = 159.216 um.
+floorplan snaps to the site and row grid. The spine spans y = 115.84 to
+160.84 um, and the channel is centred on x = 152.304 um.
 
 ================================  ==================  ===========
 Instance                          Corner (um)         Orientation
 ================================  ==================  ===========
 u_slice_sw                        (5.04, 10.0)        MX
-u_slice_se                        (165.216, 10.0)     MX
-u_slice_nw                        (5.04, 165.16)      R0
-u_slice_ne                        (165.216, 165.16)   R0
-u_ref_table (fakeregfile_64x64)   (42.2, 128.688)     R0
-u_rob high half                   (247.4, 125.904)    MY
-u_rob low half                    (269.0, 125.904)    R0
+u_slice_se                        (158.304, 10.0)     MX
+u_slice_nw                        (5.04, 160.84)      R0
+u_slice_ne                        (158.304, 160.84)   R0
+u_ref_table (fakeregfile_64x64)   (42.2, 124.368)     R0
+u_rob high half                   (225.8, 121.584)    MY
+u_rob low half                    (247.4, 121.584)    R0
 ================================  ==================  ===========
 
 The SRAMs stand upright in the spine. Their x positions put a VDD and VSS

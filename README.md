@@ -17,9 +17,10 @@ the port-level view [doc/interface.rst](doc/interface.rst), the plan review
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/rfa_slice_routed.png" width="420" alt="routed slice">
+<img src="runs/uyuni_rfa_routed.png" width="420" alt="routed top with the four slices">
 
-The picture is the routed slice of run 008 on its frozen outline.
+The picture is the routed top of run 010 with its four slices; the routed
+slice of run 008 is in [runs/rfa_slice_routed.png](runs/rfa_slice_routed.png).
 
 ## RTL freeze
 

@@ -14,7 +14,12 @@ set die [$block getDieArea]
 set table [open $::env(PIN_TABLE) w]
 puts $table "pin,direction,side,layer,x_um,y_um"
 set pins 0
-foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} [$block getBTerms]] {
+set bterms [dict create]
+foreach bterm [$block getBTerms] {
+  dict set bterms [$bterm getName] $bterm
+}
+foreach name [lsort -dictionary [dict keys $bterms]] {
+  set bterm [dict get $bterms $name]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {

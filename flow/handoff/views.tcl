@@ -30,7 +30,10 @@ close $sdc_file
 foreach command {set_driving_cell set_timing_derate} {
   set constraints [regsub -all -line "^\\s*${command}\\s(?:.*\\\\\\n)*.*\$" $constraints ""]
 }
-set view_sdc $views/uyuni_rfa_view_$corner.sdc
+if {[regexp -line {^\s*(set_driving_cell|set_timing_derate)\s} $constraints]} {
+  error "[file tail $::env(TOP_SDC)]: a driving cell or derate is left in the view constraints"
+}
+set view_sdc $::env(HANDOFF_WORK)/uyuni_rfa_view_$corner.sdc
 set sdc_file [open $view_sdc w]
 puts $sdc_file $constraints
 close $sdc_file

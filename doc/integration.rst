@@ -9,76 +9,111 @@ uyuni-rfa integration notes
 1. Design
 =========
 
-uyuni_rfa is delivered as one hard block of 304.528 x 276.68 um in ASAP7,
-holding four placements of the hardened slice rfa_slice and the top logic in
-a spine between them. The SoC places one block for each decoder core. The
-block uses every metal layer up to M9, so no chip wire crosses it. Its
-function, floorplan and budgets are given in the block specification, and its
-port behaviour in the interface document.
+uyuni_rfa is delivered as one hard block of 304.528 x 276.68 um in ASAP7. It
+holds four placements of the hardened slice rfa_slice at its corners and the
+top logic in a spine between them. The SoC places one block for each decoder
+core. The block uses every metal layer up to M9, so no chip wire crosses it.
+Its function, floorplan and budgets are given in the block specification,
+and its port behaviour in the interface document.
+
+The design is not signed off. Until the release run, the views and the
+figures below come from the final databases of run 009 (slice) and run 010
+(top), and each figure names its run in its table. Figures marked as
+estimates rest on the typical-only SRAM views or on the slice abstract
+(section 11).
 
 2. Hand-off views
 =================
 
-The hand-off holds the views below.
+``make handoff`` writes the views below into build/handoff from the final
+databases of one run and from committed files. It fails when a view cannot
+be written, and it checks at the end that every view exists and is not
+empty (views.txt lists them with their sizes).
 
-==================  ==========  ===============================================
-View                Level       Contents
-==================  ==========  ===============================================
-GDS                 top         assembled layout, slices and SRAMs merged
-LEF                 top         abstract with pins, obstructions and power pins
-Liberty             top         slow and fast corners, func mode
-netlist             top, slice  final Verilog netlists
-SPEF                top, slice  extracted parasitics, slow and fast corners
-SDC                 top         func and shift modes
-LEF and Liberty     slice       slice abstract with its port budgets
-pin assignment      top         side, layer and place of every pin
-station placement   top         place of the two coefficient bus stations
-==================  ==========  ===============================================
+======================  ======================================  ==============================================
+File                    Contents                                Source
+======================  ======================================  ==============================================
+uyuni_rfa.gds           top with the four slices merged         chip-gds of the run, checked for four placed,
+                                                                non-empty slices
+uyuni_rfa.lef           abstract with pins and obstructions     final top database
+uyuni_rfa_slow.lib      timing model at SS, func mode           final top database and its SPEF
+uyuni_rfa_fast.lib      timing model at FF, func mode           final top database and its SPEF
+uyuni_rfa.v             gate netlist                            final top database
+uyuni_rfa.spef          parasitics, SS and FF                   extraction of the routed top
+uyuni_rfa.func.sdc      constraints, func mode                  flow/constraints
+uyuni_rfa.shift.sdc     constraints, shift mode                 flow/constraints
+pins.csv                pin assignment                          final top database and func constraints
+coef_stations.txt       coefficient bus stations, pins and      final top database
+                        channel
+coef_bus_slack.csv      slack of the three bus stages, SS       final top database and its SPEF
+                        and FF
+rfa_slice.lef           slice abstract                          slice abstract the top was built on
+rfa_slice_slow.lib      slice timing model at SS                slice abstract the top was built on
+rfa_slice_fast.lib      slice timing model at FF                slice abstract the top was built on
+rfa_slice.v             slice gate netlist                      final slice database
+rfa_slice.spef          slice parasitics, SS and FF             extraction of the routed slice
+rfa_slice.func.sdc      slice budgets, func mode                flow/constraints
+rfa_slice.shift.sdc     slice budgets, shift mode               flow/constraints
+======================  ======================================  ==============================================
 
-Until the design is signed off, the views come from the best routed database,
-and the README says so.
+Each Liberty view is written in an openroad session of its own corner, from
+the func constraints without set_driving_cell and without derates, because
+write_timing_model would add the driving cell to every arc and the chip
+derates the view again. ASAP7 has one set of extraction rules, so one
+extraction serves both corners and each level has one SPEF.
+
+The pin table has one row per pin with its direction, side, layer, centre
+and the clock that times it (constant for scan_en and test_mode, which are
+held by case analysis). It is checked against the ports of the RTL. The
+GDS is refused when it is older than either final database.
 
 3. Outline and pins
 ===================
 
-The pins are grouped by side. The west and east pins stand within the height
-of the spine (115.84 to 160.84 um from the south edge), where the logic that
-serves them sits. The pin places below come from the trial floorplan, and
-the exact place of every pin on the final outline is in the pin table of the
-hand-off (pins.csv).
+The die is 304.528 x 276.68 um. The slices stand at (5.04, 10.0) and
+(158.304, 10.0) mirrored (MX), and at (5.04, 160.84) and (158.304, 160.84)
+unmirrored. The spine spans y = 115.84 to 160.84 um, and the channels between
+the slices span x = 146.304 to 158.304 um.
 
-=====  ==========================================  ==================================
-Side   Ports                                       Place (um)
-=====  ==========================================  ==================================
-west   pu_req_*, pu_row_*, core_clk, core_rst_n    y = 125.8 to 164.1, M4 and M6
-east   axi_*, fabric_clk, fabric_rst_n             y = 140.4 to 158.9, M4
-north  cb_in_*                                     x = 148.7 to 174.1, M5 and M7
-south  cb_out_*                                    x = 148.7 to 174.1, M5 and M7
-south  scan_en, test_mode, scan_in, scan_out       x = 1.0 to 21.0, M5 and M7
-=====  ==========================================  ==================================
+The pins are grouped by side as below (pin table, run 010).
 
-Each cb_out_* pin stands at the same x and on the same layer as its cb_in_*
-pin, so the bus runs straight through the block. The pin assignment gives
-the exact place of every pin.
+=========================  =====  ======  ============  ================================
+Ports                      Pins   Side    Layers        Place (um)
+=========================  =====  ======  ============  ================================
+pu_req_*                   98     west    M4            y = 131.196 to 140.508
+pu_row_*                   133    west    M4, M6        y = 121.500 to 140.368
+core_clk, core_rst_n       2      west    M4            y = 159.804, 140.604
+axi_ar*                    59     east    M4            y = 136.188 to 154.620
+axi_r*                     133    east    M4            y = 136.092 to 154.524
+fabric_clk, fabric_rst_n   2      east    M4            y = 153.276, 141.564
+cb_in_*                    265    north   M5, M7        x = 141.776 to 167.248
+cb_out_*                   265    south   M5, M7        x = 141.776 to 167.248
+scan_in, scan_en           13     south   M5            x = 1.020 to 20.988
+scan_out, test_mode        13     south   M7            x = 19.408 to 20.944
+=========================  =====  ======  ============  ================================
 
-4. Clocks
-=========
+4. Clocks and resets
+====================
 
-core_clk enters on the west side and fabric_clk on the east side. They are
-asynchronous to each other, and their periods in both modes are given in the
-specification, section 2.
+The two clocks are asynchronous to each other.
+
+==========  ======  =========  ==========  ======================================  ========
+Clock       Side    Func       Shift       Tree in the SS view (min to max)        Run
+==========  ======  =========  ==========  ======================================  ========
+core_clk    west    0.943 ns   5.0 ns      131.2 to 321.2 ps                       010
+fabric_clk  east    1.25 ns    5.0 ns      94.7 to 125.2 ps                        010
+==========  ======  =========  ==========  ======================================  ========
 
 core_clk at the block must be the clock of the prediction unit and of the
-coefficient bus owner. The port budgets of the specification, section 16.2,
-count from the mean clock arrival at the block's port registers, so the chip
-tree must be balanced to the insertion delay that the Liberty view gives.
+coefficient bus owner. The chip tree is balanced to the insertion delay of
+the SS view. The FF view must not be used for this, because its core_clk
+tree values are inconsistent (section 12).
 
-5. Resets
-=========
-
-core_rst_n and fabric_rst_n are active low. Each may be asserted alone and at
-any time, and is released inside the block through its own synchronizer. Each
-must be held for at least the length given in the specification, section 2.1.
+core_rst_n and fabric_rst_n are active low. Each may be asserted alone and
+at any time, and is released inside the block through its own three-stage
+synchronizer. Each must be held for at least 6.25 ns. Assertion is bounded
+by 943 ps on chip in both modes, and removal is not checked. In test_mode
+the synchronizers pass the ports straight through.
 
 fabric_rst_n must also be the ARESETn of the interconnect port that serves
 the block, so that no beat of an earlier read returns after a fabric reset.
@@ -86,57 +121,211 @@ After a core reset the reference table keeps its words but marks every
 reference as not loaded, so the prediction unit must write words 0 and 1 of
 each reference again. pu_req_ready shows when the block accepts packets.
 
-6. Coefficient bus stations
-===========================
+5. Port budgets
+===============
 
-The two stations of the coefficient bus stand in the spine, under the
-channels between the slices. Each is fenced in a region of 24 x 9.72 um.
+Every port budget is an input or output delay referenced to the mean clock
+arrival at the block's own port registers (at_mean_arrival in the
+constraints), so a budget does not change when the block's tree changes.
+Minimum delays are 0. The ports are driven by BUFx4_ASAP7_75t_R and load
+4 fF. The budgets below are those of the committed constraints.
 
-=========  ==================================  =================================
-Station    Fence (um)                          Contents
-=========  ==================================  =================================
-one        x = 147.2 to 171.2,                 valid flop, 264 data and side
-           y = 155.44 to 165.16                flops
-two        x = 147.2 to 171.2,                 valid flop, 264 data and side
-           y = 120.16 to 129.88                flops
-=========  ==================================  =================================
+===================================  ==========  =========  ==========  ==========
+Ports                                Clock       Input max  Output max  Shift mode
+===================================  ==========  =========  ==========  ==========
+pu_req_*, pu_row_*                   core_clk    425 ps     425 ps      as func
+cb_in_*, cb_out_*                    core_clk    470 ps     470 ps      as func
+axi_*                                fabric_clk  690 ps     690 ps      as func
+scan_in, scan_out 0 to 10            core_clk    236 ps     236 ps      1250 ps
+scan_in, scan_out 11                 fabric_clk  313 ps     313 ps      1250 ps
+core_rst_n, fabric_rst_n             own clock   0 ps                   1250 ps
+===================================  ==========  =========  ==========  ==========
 
-Each station loads its valid flop every cycle and its data and side flops,
-through a clock gate, only when valid is 1. The stations have no reset. The
-wire from the north pin to station one and from station two to the south pin
-runs about 120 um in the channel. The bus owner keeps the budgets of
-cb_in_* and cb_out_* in the specification, section 16.2. The bus has no
-ready and is not defined while scan_en is 1.
+6. Slice budgets
+================
 
-7. Power
-========
+The slice has one set of port budgets (rfa_slice.func.sdc and
+rfa_slice.shift.sdc), valid in all four positions and referenced to the mean
+core_clk arrival at the slice's port registers.
 
-VDD and VSS are on the block's M9 straps, a pair every 10.8 um over the
-whole die. The block expects flip-chip
-bumps of 16 um on a 50 um pitch for each rail, and its static drop of at most
-3% per rail is counted from the bump footprints on the M9 straps. The chip's
-drop ahead of the bumps comes on top.
+====================================  ==========  ===========
+Ports                                 Input       Output
+====================================  ==========  ===========
+req_*, row_*, core_rst_n              450 ps      600 ps
+miss_*                                560 ps      600 ps
+fill_*                                520 ps
+scan_in*, scan_out* (func mode)       700 ps      600 ps
+scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
+====================================  ==========  ===========
+
+``make check-budgets`` times the routed top against these budgets. The
+figures of each position come from run 010 (top routed on the run 009
+slice), at SS on the sign-off extraction, and were repeated unchanged on the
+final SPEF for this hand-off. They rest on the slice abstract, so they are
+estimates.
+
+==========  =========  ===============  =====  ======  ===============  =====  ======  ===
+Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
+==========  =========  ===============  =====  ======  ===============  =====  ======  ===
+u_slice_nw  326.2 ps   fill_data[48]    460.4  +59.6   scan_out[1]      465.8  +134.2  010
+u_slice_ne  317.5 ps   req_line[25]     376.0  +74.0   scan_out[0]      604.4  -4.4    010
+u_slice_sw  326.1 ps   fill_data[48]    459.4  +60.6   row_valid        498.8  +101.2  010
+u_slice_se  317.5 ps   scan_in[0]       625.7  +74.3   scan_out[1]      576.6  +23.4   010
+==========  =========  ===============  =====  ======  ===============  =====  ======  ===
+
+Times are in ps, and the clock is the mean arrival at the slice registers.
+scan_out[0] of u_slice_ne is over its budget by 4.4 ps in func mode, which
+is listed in section 12.
+
+7. Power grid
+=============
+
+VDD and VSS are on M9 straps, a pair every 10.8 um over the whole die. M7
+and M8 straps join them to the M6 pins of each slice. In the spine the M1
+and M2 rails climb to M5 and M6 stripes, which join M7, M8 and the M9
+straps. The block expects flip-chip
+bumps of 16 um on a 50 um pitch for each rail, and its static drop is
+counted from the bump footprints on the M9 straps. The chip's drop ahead of
+the bumps comes on top.
+
+The limit of 3 % per rail is shared between the levels, and the drops of
+the two levels are summed as below. Each slice is loaded at its own
+signed-off power of 47.3 mW (run 009), and the block draws 221.0 mW at the
+workload (run 010). These drops rest on the typical-only SRAM power, so they
+are estimates.
+
+=================  ======  ==========  ==========  ========
+Item               Share   VDD         VSS         Run
+=================  ======  ==========  ==========  ========
+slice              1 %     0.65 %                  009
+top                2 %     1.87 %                  010
+sum of both        3 %     2.49 %      2.14 %      010, 011
+=================  ======  ==========  ==========  ========
 
 8. Test
 =======
 
-The block has 12 scan chains, stitched after placement. The chain map is in
-the specification, section 3. scan_en and test_mode must be 0 in use. In
-test_mode the reset synchronizers pass the reset ports straight through.
+The block has 12 scan chains, stitched after placement. Shift runs both
+clocks at 5 ns with scan_en and test_mode at 1, and both must be 0 in use.
+The tester takes 1250 ps of the shift period on each side of the chip.
 
-9. Estimates
-============
+=========  ===========  ==========  =============================  ========
+Chain      Domain       Flops       Through                        Run
+=========  ===========  ==========  =============================  ========
+0, 1       core_clk     872, 871    u_slice_nw                     009
+2, 3       core_clk     872, 871    u_slice_ne                     009
+4, 5       core_clk     872, 871    u_slice_sw                     009
+6, 7       core_clk     872, 871    u_slice_se                     009
+8, 9, 10   core_clk     908, 908,   top, stations included         010
+                        907
+11         fabric_clk   255         top                            010
+=========  ===========  ==========  =============================  ========
 
-Some figures rest on planning or on typical-only models, and are estimates
-until the runs that measure them are recorded.
+Chain n runs from scan_in[n] to scan_out[n]. ``make check-scan-top`` shifts
+through all 12 chains of the final netlists and passes (run 010).
 
-=============================  ================================================
-Figure                         Basis
-=============================  ================================================
-cell counts                    slice 11,353 and top 15,040 from synthesis
-                               (runs 009 and 010)
-SRAM timing                    typical-only views with 80 ps of extra margin
-macro power for IR drop        4, 1.5 and 2 mW per macro, all active
-slice load at the top          slice power run on the bench workload
-M8 and M9 resistance           the kit's extraction rules
-=============================  ================================================
+9. Coefficient bus
+==================
+
+The bus owner drives cb_in_* on the north edge and takes cb_out_* on the
+south edge, both on core_clk, two cycles later. The bus has no ready and no
+reset, and it is not defined while scan_en is 1. The figures of this section
+come from the hand-off report of the run 010 database (coef_stations.txt
+and coef_bus_slack.csv).
+
+The two stations are the only flops on the bus. Each holds 265 SDFHx1
+registers. The valid register is clocked by the core_clk tree, and the 264
+data and side registers by an ICGx1 gate whose test enable is scan_en.
+
+=====================  ======================================  ==========================
+Station                Cell extent (um)                        Gate enable
+=====================  ======================================  ==========================
+u_coef_station_north   x = 134.784 to 164.214,                 port cb_in_valid
+                       y = 142.830 to 160.650
+u_coef_station_south   x = 141.804 to 172.260,                 valid register of the
+                       y = 116.100 to 134.460                  north station
+=====================  ======================================  ==========================
+
+The 265 cb_in_* pins stand at the top edge over x = 141.776 to 167.248 um,
+200 on M7 and 65 on M5. Each cb_out_* pin stands at the bottom edge at the
+x and on the layer of its cb_in_* bit. The bus runs in the channels at
+x = 146.304 to 158.304 um, where its wires stay within x = 146.493 to
+158.172 um, and jogs to its pins in the 10 um margins.
+
+The three stages have the slack below, at SS and FF on the extracted top,
+each corner in its own session. Stages 1 and 3 include the owner's budgets
+of 470 ps.
+
+==============================  ======  ======  ======  ======  ====
+Stage                           Setup   Hold    Setup   Hold    Run
+                                SS      SS      FF      FF
+==============================  ======  ======  ======  ======  ====
+1  cb_in_* to north station     +72.9   -9.0    +220.7  +1.1    010
+2  north to south station       +560.6  +40.5   +726.4  +13.2   010
+3  south station to cb_out_*    +110.9  +143.9  +260.5  +72.8   010
+==============================  ======  ======  ======  ======  ====
+
+Stage 1 misses hold at SS on 6 data inputs (worst cb_in_data[62]), because
+the gated clock reaches the north station about 61 ps after the mean
+arrival that the budget refers to. Until an ECO repairs it, the owner must
+hold cb_in_* for at least 9.0 ps after the reference edge at SS, which is a
+minimum input delay of 9.0 ps rather than 0.
+
+10. Slice abstract
+==================
+
+The top was built and timed on the slice abstract: an LEF whose obstructions
+cover the whole slice outline (141.264 x 105.84 um), and Liberty views
+written at SS and FF from the routed slice and its SPEF. The views carry the
+slice tree at its core_clk pin, 131.7 to 169.1 ps at SS and 82.7 to 114.0 ps
+at FF (run 009 slice).
+
+11. Estimates
+=============
+
+These figures rest on the typical-only SRAM views or on the slice abstract,
+and are estimates until the release run measures them otherwise.
+
+==============================  ==========================================  ==========
+Figure                          Basis                                       Run
+==============================  ==========================================  ==========
+SRAM path timing                typical views with 10 % derate and 80 ps    009, 010
+                                of required extra setup slack
+IR drops and power              macro power 4, 1.5 and 2 mW, all active     009, 010
+top timing and views            slice abstract in place of the slices       010
+slice budget figures            slice abstract timing at the slice pins     010
+cell counts                     slice 11,353 and top 15,040 synthesized     009, 010
+==============================  ==========================================  ==========
+
+12. Open items and weaknesses
+=============================
+
+The items below stand against the views of run 010. The first five are the
+entries of signoff/pending.
+
+=====================  =====================================================  =====
+Item                   State                                                  Run
+=====================  =====================================================  =====
+top slack              hold -9.0 ps at SS on cb_in_data into the north        010
+                       station (6 endpoints), -0.5 ps at FF into a reorder
+                       buffer pointer synchronizer
+top electrical         27 pins over the 320 ps slew limit at SS, worst        010
+                       339 ps in u_req_in
+top rtl                8 registers of u_split differ from the RTL, fed by     010
+                       block_line_max[1:0] of rfa_clamp. The RTL fix is
+                       committed and not yet built, so these views still
+                       carry the registers.
+flat timing            hold -2.8 ps at SS on cb_in_data and -0.5 ps at FF     010
+                       into the same synchronizer
+slice port budgets     scan_out[0] of u_slice_ne uses 604.4 of 600 ps in      010
+                       func mode
+top ECO stage          its route kept 72 markers, so the routed database      010
+                       stands as final without the ECO's 177 hold and 11
+                       slew buffers
+SRAM paths at the top  not reported apart, so DR-14 is open at the top        011
+FF view clock tree     core_clk min clock tree path 167.2 ps above its max    010
+                       103.1 ps; the arrivals at FF span 68.2 to 205.8 ps
+SRAM layout            the kit's SRAMs are empty cells in the GDS             010
+shift-mode resets      bounds corrected after the sign-off run, which has     010
+                       not been repeated
+=====================  =====================================================  =====

@@ -73,7 +73,8 @@ axi_rlast        in     1      R last
 -------------------------
 
 The coefficient bus enters on the north side and leaves on the south side,
-both on core_clk. The scan ports are on the south side beside it.
+both on core_clk. The scan and test ports stand at the west end of the south
+side, away from the bus.
 
 ===============  =====  =====  ==============================================
 Port             Dir    Width  Description
@@ -91,6 +92,36 @@ scan_out         out    12     scan chain outputs
 ===============  =====  =====  ==============================================
 
 The port budgets are given in the specification, section 16.2.
+
+2.4 Outline
+-----------
+
+The block is a rectangle of 304.528 x 276.68 um (84,257 um2) with the
+four slices at its corners. Each slice has an outline of 141.264 x 105.84 um
+and is placed as below, the south slices mirrored so that all four keep one
+pin order towards the spine. The figures are those of run 010.
+
+==========  ===================  ===========
+Slice       Lower left (um)      Orientation
+==========  ===================  ===========
+u_slice_nw  (5.04, 160.84)       R0
+u_slice_ne  (158.304, 160.84)    R0
+u_slice_sw  (5.04, 10.0)         MX
+u_slice_se  (158.304, 10.0)      MX
+==========  ===================  ===========
+
+The pins of each side stand in these ranges, and the pin table of the
+hand-off gives the place, layer and clock of every pin.
+
+=====  ==========================================  ==================================
+Side   Ports                                       Place (um)
+=====  ==========================================  ==================================
+west   pu_req_*, pu_row_*, core_clk, core_rst_n    y = 121.5 to 159.8, M4 and M6
+east   axi_*, fabric_clk, fabric_rst_n             y = 136.1 to 154.6, M4
+north  cb_in_*                                     x = 141.8 to 167.2, M5 and M7
+south  cb_out_*                                    x = 141.8 to 167.2, M5 and M7
+south  scan_en, test_mode, scan_in, scan_out       x = 1.0 to 21.0, M5 and M7
+=====  ==========================================  ==================================
 
 3. Transfers
 ============

@@ -24,18 +24,21 @@ unclear.
 ===========
 
 The table gives each finding with its fix and the test or run that covers
-it. Bench runs are named by their plusargs, the Murphi models by their name
-under make model, and flow runs by their stage.
+it, and the run that covered it with its figure. Bench runs are named by
+their plusargs, the Murphi models by their name under make model, and flow
+runs by their stage. Figures come from runs 007 to 011 and will be replaced
+by those of the release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 37 9 27 20
+   :widths: 6 30 8 22 16 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Run and figure
    * - DR-1
      - Row A misses and is written into the queue a cycle after its compare.
        Row B, a hit in the same slice, reaches compare in that cycle, sees an
@@ -47,6 +50,7 @@ under make model, and flow runs by their stage.
        written in the compare cycle counts as referenced for the victim
        choice of the next lookup (specification, 8.4).
      - test=miss_then_hit, model lookup
+     - CI bench at both levels; lookup model passes (commit d884951)
    * - DR-2
      - With way mask {0, 1}, two misses leave both ways of set 5 pending,
        and a third lookup of set 5 holds on the tags it read. It never sees
@@ -58,6 +62,7 @@ under make model, and flow runs by their stage.
        also matches the pending hit in the compare stage (specification,
        8.4).
      - test=held_lookup, test=miss_then_hit, model lookup
+     - CI bench at both levels; lookup model passes (commit d884951)
    * - DR-3
      - A valid mark for set 3 way 1 and an allocation for set 9 way 0 meet
        on one tag SRAM in one cycle. The write mask cannot merge two sets,
@@ -66,6 +71,7 @@ under make model, and flow runs by their stage.
      - One tag-update register serves both tag SRAMs. The valid mark takes
        it, and an allocation or walk step waits a cycle. Both are forwarded.
      - test=tag_port_conflict, model lookup
+     - CI bench at both levels; lookup model passes (commit d884951)
    * - DR-4
      - Registering every top port near its pin puts a flop at each end of
        the coefficient bus, which then takes four cycles.
@@ -73,12 +79,14 @@ under make model, and flow runs by their stage.
      - The two stations are the only flops on the bus, and its ports are
        not registered at the pins.
      - two-cycle check of the bus in every bench run
+     - CI bench at both levels
    * - DR-5
      - The slice row bus carries only data and error, and the order FIFO
        only the slice, so nothing drives pu_row_last and pu_row_header.
      - minor
      - The order FIFO also holds the last and header bits of each row.
      - both bits checked on every row in every bench run
+     - CI bench at both levels
    * - DR-6
      - After 40 lines both reorder-buffer pointers stand at 40. A fabric
        reset alone zeroes only the fabric half, so the core sees 24 lines
@@ -89,6 +97,7 @@ under make model, and flow runs by their stage.
        its pointers until the clear handshake shows both halves cleared.
      - test=fabric_reset in each cycle of a crossing transfer, model
        crossing
+     - CI bench at both levels; crossing model passes (commit d884951)
    * - DR-7
      - With four reads outstanding and a slow slave, the core leaves reset at
        read pointer 0 while the fabric still holds 37, sees lines that do
@@ -99,6 +108,7 @@ under make model, and flow runs by their stage.
        the synchronized acknowledge. Pointers are zeroed only while both
        halves hold.
      - test=core_reset with a slave that delays its beats, model crossing
+     - CI bench at both levels; crossing model passes (commit d884951)
    * - DR-8
      - The stations reset with the core, so coefficient beats in flight and
        beats arriving during the reset are lost, although the bus has no
@@ -107,6 +117,7 @@ under make model, and flow runs by their stage.
      - The stations have no reset and pass the bus through a reset of
        either domain.
      - test=core_reset and test=fabric_reset with a beat every cycle
+     - CI bench at both levels
    * - DR-9
      - Block B of a compressed reference reads word 1 first. The next packet
        rewrites word 0 of the same reference before B reads it, so B
@@ -116,6 +127,7 @@ under make model, and flow runs by their stage.
        cycles, and a table write is applied only after every earlier block
        has read its words.
      - test=table_order, compressed and plain tile modes
+     - CI bench at both levels
    * - DR-10
      - The first block of a reference after reset clamps and walks tiles on
        unknown or stale words, so its row count and pu_row_last are unknown.
@@ -123,12 +135,14 @@ under make model, and flow runs by their stage.
      - A block of an unloaded reference, or with an empty way mask, returns
        one error row with pu_row_last set and makes no memory access.
      - test=first_access after each reset, four-state run after reset
+     - CI bench at both levels and the four-state run
    * - DR-11
      - A slave that is not reset with the fabric domain returns beats of old
        reads after the release, and they are taken as new data.
      - minor
      - fabric_rst_n is the port's ARESETn and resets the slave too.
      - the bench slave resets with fabric_rst_n in every run
+     - CI bench at both levels
    * - DR-12
      - A 10 um channel holds 208 M5 tracks, and the 265 coefficient pins
        need about 25 um of edge at two tracks a pin.
@@ -137,6 +151,8 @@ under make model, and flow runs by their stage.
        it, on M5 and M7, and jog in within 10 um north and south margins.
      - top floorplan and pin placement, global route with no overflow at
        the channel ends
+     - run 010, overflow 0; run 011, channels 12.000 um; the bus wires stay
+       within x = 146.493 to 158.172 um (hand-off, run 010)
    * - DR-13
      - The platform gives M8 and M9 no resistance, so the top's drop
        analysis stops or reads near zero. The top carries at least 129 mA of
@@ -147,6 +163,8 @@ under make model, and flow runs by their stage.
        current.
      - flow power-grid analysis at both levels, sign-off ir at both levels,
        sum of the two levels' drops
+     - runs 009 and 010, drops 0.65 % and 1.87 %; run 011, sum 2.49 % VDD
+       and 2.14 % VSS (estimates)
    * - DR-14
      - The SRAM views are typical only. At SS an SRAM would take about
        320 ps from clock to output, against 218 ps in the view plus the 10%
@@ -155,6 +173,8 @@ under make model, and flow runs by their stage.
      - Paths launched or captured by an SRAM keep 80 ps of setup slack at SS
        beyond sign-off.
      - routed timing reports of the SRAM paths at both levels
+     - slice: run 009, +228.9 ps from and +331.2 ps into the SRAMs at SS.
+       Top: open, because no run has reported its SRAM paths yet (run 011)
    * - DR-15
      - A tree balanced at SS over 440 um of wire to the far slice's SRAMs
        can spread by 42 to 59 ps at FF, half the skew budget.
@@ -162,6 +182,7 @@ under make model, and flow runs by their stage.
      - A trunk to the spine centre and a balanced tree from there. The
        budget is 40 ps in a slice and 60 ps at the top, checked at SS and FF.
      - skew script on the flat timing run at SS and FF
+     - run 010, 56.4 ps at SS and 53.4 ps at FF across both levels (run 011)
    * - DR-16
      - The logic band under the 84 um data SRAMs is 25 um, and a
        fakeregfile_64x64 is 28 um tall.
@@ -169,6 +190,7 @@ under make model, and flow runs by their stage.
      - The tag SRAMs stand upright in the strip beside the data SRAMs at
        the request-pin end.
      - slice floorplan stage and the floorplan check in CI
+     - run 007, floorplan check passes, also in CI
    * - DR-17
      - At 53% over the core, cells plus macros give 0.119 um2 a cell, but
        over the macro-free area the same netlist reads 26%.
@@ -176,6 +198,7 @@ under make model, and flow runs by their stage.
      - Utilization is standard cells (taps included) plus macros over the
        core area, on the placed scan netlist before repair.
      - utilization script on the slice
+     - run 007, 53.2 %
    * - DR-18
      - A hit waits for its data read while the row port is stalled. A later
        miss in the same set finds the hit's way neither pending nor queued,
@@ -184,6 +207,7 @@ under make model, and flow runs by their stage.
      - A row references its way until its data read is performed, and a row
        leaves the queue only in the cycle of its read (specification, 8.4).
      - test=stalled_hit, model lookup
+     - CI bench at both levels; lookup model passes (commit d884951)
    * - DR-19
      - The request did not say where the reference area starts, so the filter
        margin and the padding offset could be applied twice or not at all.
@@ -192,6 +216,7 @@ under make model, and flow runs by their stage.
        the margin already subtracted, in padded-picture coordinates
        (specification, 4.1).
      - every block of every bench run against the model, test=clamp_edges
+     - CI bench at both levels
    * - DR-20
      - The top's drop check lists only its own SRAMs. The SRAMs of each
        slice draw 4 x 4 + 2 x 1.5 = 19 mW plus its cells, 76 mW for four
@@ -203,4 +228,6 @@ under make model, and flow runs by their stage.
        power run exists. Until then the flow's own drop analysis loads each
        slice at an estimated 32 mW (run 002). A slice with no load is an
        error.
-     - sign-off ir at the top with the slice load (not run yet)
+     - sign-off ir at the top with the slice load
+     - run 010, sign-off ir at the top 1.87 % with each slice at 47.3 mW
+       (estimate)

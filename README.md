@@ -117,7 +117,11 @@ the models. `build/` holds every result and is rebuilt from the committed files.
 | `make test` | the CI checks: benches, coverage and mutants at both levels, the four-state reset run, the slice flow through placement with its self-tests, floorplan, SLVT and utilization checks, the checks' own self-tests, early constraint checks of both levels, the top's synthesis |
 | `make signoff` | both levels from the RTL to GDS with their ECO stages, the hand-off views, `signoff run` on both levels and every project check with its self-test (`scripts/signoff_all.sh`) |
 | `make slice-gds`, `make chip-gds` | the slice to its final GDS; the top to its final GDS with the four slices merged |
-| `make handoff` | the views for the chip in `build/handoff/` |
+| `make handoff` | every view for the chip in `build/handoff/`, each checked to exist and be non-empty; `HANDOFF_TOP`, `HANDOFF_SLICE` and `HANDOFF_ABSTRACT` can point at copies of the final databases |
+| `make handoff-gds` | the assembled top GDS of the run, checked for four merged slices |
+| `make handoff-views` | the top LEF and its Liberty views at SS and FF, one corner a session |
+| `make handoff-pins` | the pin table with the clock of each pin, checked against the RTL ports |
+| `make handoff-stations` | the coefficient bus stations, pins and channel, and the slack of the bus stages at SS and FF |
 | `make check-scan-slice`, `check-scan-top` | a shift through every scan chain of the final netlists |
 | `make check-flat`, `check-skew` | flat timing of both levels with each slice's parasitics, and clock skew across both levels |
 | `make check-ir-sum`, `check-channels`, `check-budgets` | drop summed over both levels, channel widths, slice port budgets against the top's arrivals |

@@ -44,8 +44,10 @@ mutants:
 early-slice: $(BUILD)/rfa_slice/4_place.odb
 	$(SIGNOFF) run signoff/rfa_slice.toml --early $(BUILD)/rfa_slice/4_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early_slice
 
+# The slice views are those that the synthesis read
 early-top: top-synth
-	$(SIGNOFF) run signoff/uyuni_rfa.toml --early $(BUILD)/uyuni_rfa/1_synth.v -j $(NUM_CORES) --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) run signoff/uyuni_rfa.toml --early $(TOP_BUILD)/1_synth.v -D slice_views=$(ABSTRACT_DIR) \
+	  -j $(NUM_CORES) --out $(BUILD)/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI

@@ -25,11 +25,9 @@ step slice_slvt      make check-slvt-slice NUM_CORES="$NUM_CORES"
 step slice_util      make check-utilization-slice NUM_CORES="$NUM_CORES"
 step checks_self     make checks-selftest NUM_CORES="$NUM_CORES"
 
-# Slice back end, whose final views the top's synthesis reads
-step slice_final     make slice-eco NUM_CORES="$NUM_CORES"
-
-# Top synthesis and its constraints
-step top_synth       make top-synth NUM_CORES="$NUM_CORES"
-step top_early       make early-top NUM_CORES="$NUM_CORES"
+# Top synthesis and its constraints on views of the placed slice. The slice
+# is routed only by the sign-off, whose top reads the routed slice's views.
+step top_synth       make top-synth ABSTRACT_SOURCE=place NUM_CORES="$NUM_CORES"
+step top_early       make early-top ABSTRACT_SOURCE=place NUM_CORES="$NUM_CORES"
 
 summary ci

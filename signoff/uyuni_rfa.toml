@@ -6,6 +6,10 @@ include = "signoff/uyuni_rfa.limits.toml"
 design  = "designs/uyuni_rfa.json"
 patience = 4
 
+# Views of the routed slice, unless the early check names others with -D
+[vars]
+slice_views = "build/rfa_slice/abstract"
+
 [files]
 synth = "build/uyuni_rfa/1_synth.v"
 odb   = "build/uyuni_rfa/6_final.odb"
@@ -83,9 +87,9 @@ model = ["sim/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "rfa_slice"
-lef  = "build/rfa_slice/abstract/rfa_slice.lef"
+lef  = "$slice_views/rfa_slice.lef"
 gds  = "build/rfa_slice/6_final.gds"
-lib  = { slow = "build/rfa_slice/abstract/rfa_slice_slow.lib", typical = "build/rfa_slice/abstract/rfa_slice_typical.lib", fast = "build/rfa_slice/abstract/rfa_slice_fast.lib" }
+lib  = { slow = "$slice_views/rfa_slice_slow.lib", typical = "$slice_views/rfa_slice_typical.lib", fast = "$slice_views/rfa_slice_fast.lib" }
 
 # Structure
 [[allow]]

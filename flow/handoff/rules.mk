@@ -11,10 +11,12 @@ HANDOFF_WORK  = $(HANDOFF_DIR)/work
 # ----------------------------------------------------------------------------
 
 # The final databases of one run. Each folder can be pointed at a copy, and
-# then no flow stage is started to remake it.
-HANDOFF_TOP      ?= $(TOP_BUILD)
+# then no flow stage is started to remake it. The top and the slice views are
+# the routed ones even under ABSTRACT_SOURCE=place, whose trial top and views
+# are never handed off.
+HANDOFF_TOP      ?= $(BUILD)/uyuni_rfa
 HANDOFF_SLICE    ?= $(BUILD)/rfa_slice
-HANDOFF_ABSTRACT ?= $(ABSTRACT_DIR)
+HANDOFF_ABSTRACT ?= $(BUILD)/rfa_slice/abstract
 
 HANDOFF_TOP_DB    = $(HANDOFF_TOP)/6_final.odb
 HANDOFF_TOP_SPEF  = $(HANDOFF_TOP)/6_final.spef

@@ -9,14 +9,21 @@ set corner $::env(ABSTRACT_CORNER)
 set views  $::env(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Routed slice
+# Slice database
 # ----------------------------------------------------------------------------
 
+# The routed slice comes with its extracted parasitics. The placed slice that
+# CI stops at has none, so its wires are estimated from placement.
 read_db $::env(SLICE_DB)
 foreach library $::env(SLICE_LIBS) {
   read_liberty $library
 }
-read_spef $::env(SLICE_SPEF)
+set routed [expr {$::env(SLICE_SPEF) ne ""}]
+if {$routed} {
+  read_spef $::env(SLICE_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -42,8 +49,13 @@ read_sdc $abstract_sdc
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The views carry the insertion delay of the slice tree on its extracted wires
-set_propagated_clock [all_clocks]
+# The routed views carry the insertion delay of the slice tree on its
+# extracted wires. The placed slice has no tree, so its clocks stay ideal.
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # ----------------------------------------------------------------------------

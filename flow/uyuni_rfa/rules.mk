@@ -4,8 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-TOP_FLOW  := flow/uyuni_rfa
-TOP_BUILD ?= $(BUILD)/uyuni_rfa
+TOP_FLOW := flow/uyuni_rfa
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -16,10 +15,27 @@ TOP_SDC_FUNC ?= flow/constraints/uyuni_rfa.func.sdc
 
 # The slice back end runs on its own targets. Its files are named by absolute
 # paths, so the top takes them as they stand and never starts a slice stage.
+# The top is built and signed off on the routed slice. CI places the slice
+# only and sets ABSTRACT_SOURCE=place, so that its views come from the placed
+# database. Those views and the top built on them have folders of their own,
+# which the routed flow never reads.
+ABSTRACT_SOURCE ?= route
+
+ifeq ($(ABSTRACT_SOURCE),route)
+TOP_BUILD     ?= $(BUILD)/uyuni_rfa
 ABSTRACT_DB   ?= $(abspath $(BUILD))/rfa_slice/6_final.odb
 ABSTRACT_SPEF ?= $(abspath $(BUILD))/rfa_slice/6_final.spef
-ABSTRACT_SDC  ?= flow/constraints/rfa_slice.func.sdc
-ABSTRACT_DIR ?= $(BUILD)/rfa_slice/abstract
+ABSTRACT_DIR  ?= $(BUILD)/rfa_slice/abstract
+else ifeq ($(ABSTRACT_SOURCE),place)
+TOP_BUILD     ?= $(BUILD)/uyuni_rfa_place
+ABSTRACT_DB   ?= $(abspath $(BUILD))/rfa_slice/4_place.odb
+ABSTRACT_SPEF ?=
+ABSTRACT_DIR  ?= $(BUILD)/rfa_slice/abstract_place
+else
+$(error ABSTRACT_SOURCE is route or place, not '$(ABSTRACT_SOURCE)')
+endif
+
+ABSTRACT_SDC ?= flow/constraints/rfa_slice.func.sdc
 
 ABSTRACT_LEF      = $(ABSTRACT_DIR)/rfa_slice.lef
 ABSTRACT_SLOW_LIB = $(ABSTRACT_DIR)/rfa_slice_slow.lib
@@ -84,14 +100,16 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Slice abstract
 # ----------------------------------------------------------------------------
 
-# The views come from the routed slice, one session a corner, because with
-# both corners loaded the fast view gets the slow clock-to-output. They carry
-# the insertion delay of the slice tree at its core_clk pin, which the top
-# tree balances to. Each view is written aside and copied in only when its
-# content differs, so a change to the slice that leaves the views as they
+# The views are written one session a corner, because with both corners
+# loaded the fast view gets the slow clock-to-output. Those of the routed
+# slice carry the insertion delay of the slice tree at its core_clk pin, which
+# the top tree balances to. Those of the placed slice have ideal clocks and
+# placement parasitics. Each view is written aside and copied in only when
+# its content differs, so a change to the slice that leaves the views as they
 # were does not start the top again.
 ABSTRACT_VIEWS = $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB)
 ABSTRACT_STAMP = $(ABSTRACT_DIR)/views.stamp
+ABSTRACT_LOG   = $(TOP_BUILD)/logs/$(notdir $(ABSTRACT_DIR))
 
 ABSTRACT_ENV = $(TOP_ENV) \
                SLICE_DB=$(abspath $(ABSTRACT_DB)) \
@@ -102,11 +120,11 @@ ABSTRACT_ENV = $(TOP_ENV) \
 $(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR)/new $(TOP_BUILD)/logs
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
-	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_slow.log $(TOP_FLOW)/abstract.tcl
+	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_slow.log $(TOP_FLOW)/abstract.tcl
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
-	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_fast.log $(TOP_FLOW)/abstract.tcl
+	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_fast.log $(TOP_FLOW)/abstract.tcl
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=typical SLICE_LIBS="$(call asap7_libs,TT) $(ABSTRACT_MACRO_LIBS)" \
-	  openroad -no_splash -no_init -exit -log $(TOP_BUILD)/logs/abstract_typical.log $(TOP_FLOW)/abstract.tcl
+	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_typical.log $(TOP_FLOW)/abstract.tcl
 	for view in $(notdir $(ABSTRACT_VIEWS)); do \
 	  cmp -s $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || cp $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view; \
 	done

@@ -64,7 +64,7 @@ handoff-views: $(HANDOFF_TOP_VIEWS)
 
 # The table is checked against the ports of the frozen RTL
 $(HANDOFF_DIR)/pins.csv: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/pins.tcl $(HANDOFF_FLOW)/check_pins.py \
-                         $(TOP_SDC_FUNC) rtl/top/uyuni_rfa.sv rtl/rfa_pkg.sv
+                         $(TOP_SDC_FUNC) rtl/top/uyuni_rfa.sv rtl/rfa_pkg.sv $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) PIN_TABLE=$(abspath $@).new TOP_LIBS="$(HANDOFF_SLOW_LIBS)" $(HANDOFF_OPENROAD) \
 	  $(HANDOFF_FLOW)/pins.tcl > $(HANDOFF_WORK)/pins.log 2>&1 || (tail -20 $(HANDOFF_WORK)/pins.log; exit 1)

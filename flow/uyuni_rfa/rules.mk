@@ -111,13 +111,20 @@ ABSTRACT_VIEWS = $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABS
 ABSTRACT_STAMP = $(ABSTRACT_DIR)/views.stamp
 ABSTRACT_LOG   = $(TOP_BUILD)/logs/$(notdir $(ABSTRACT_DIR))
 
+# A view that is missing has all of them written again, even where the stamp
+# is newer than the slice
+ABSTRACT_MISSING = $(filter-out $(wildcard $(ABSTRACT_VIEWS)),$(ABSTRACT_VIEWS))
+
 ABSTRACT_ENV = $(TOP_ENV) \
                SLICE_DB=$(abspath $(ABSTRACT_DB)) \
                SLICE_SPEF=$(abspath $(ABSTRACT_SPEF)) \
                SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
                SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))/new
 
-$(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl
+.PHONY: top-abstract-missing
+
+$(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl \
+                   $(if $(ABSTRACT_MISSING),top-abstract-missing)
 	mkdir -p $(ABSTRACT_DIR)/new $(TOP_BUILD)/logs
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_slow.log $(TOP_FLOW)/abstract.tcl
@@ -126,7 +133,7 @@ $(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/a
 	$(ABSTRACT_ENV) ABSTRACT_CORNER=typical SLICE_LIBS="$(call asap7_libs,TT) $(ABSTRACT_MACRO_LIBS)" \
 	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_typical.log $(TOP_FLOW)/abstract.tcl
 	for view in $(notdir $(ABSTRACT_VIEWS)); do \
-	  cmp -s $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || cp $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view; \
+	  cmp -s $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || cp $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || exit 1; \
 	done
 	touch $@
 
@@ -217,26 +224,31 @@ top-image-routed: $(TOP_BUILD)/6_final.odb
 # behind, so make runs it again.
 .PHONY: top-scan top-cts top-route top-eco
 
+# The stages from the clock tree on read both corners' slice views
+TOP_CORNER_VIEWS = $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB)
+
 # $(1) is the script and $(2) its log
 define top_stage
 	$(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1)
 endef
 
-$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl $(TOP_SDC_FUNC)
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl $(TOP_SDC_FUNC) $(ABSTRACT_SLOW_LIB)
 	$(call top_stage,scan,5_scan)
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
+                        $(TOP_CORNER_VIEWS)
 	$(call top_stage,cts,6_cts)
 
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
+                          $(TOP_CORNER_VIEWS)
 	$(call top_stage,route,7_route)
 
 # When the ECO route cannot be cleared, the routed database stands as the
 # final one and the ECO's repairs are lost, which the log and the stage's
 # summary show.
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_final.tcl \
-                          $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC)
+                          $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS)
 	$(call top_stage,eco,8_eco) || \
 	  (echo "top ECO stopped: the routed database is written as final"; \
 	   $(TOP_OPENROAD) $(TOP_FLOW)/routed_final.tcl > $(TOP_BUILD)/logs/8_routed_final.log 2>&1)
@@ -272,7 +284,10 @@ top-eco:   $(TOP_BUILD)/6_final.odb
 # KLayout streams the final DEF as ORFS does. The .lyt names its LEFs from
 # the DEF's folder, so ORFS gets the top build as its results folder, and a
 # DEF streamed from anywhere else would lose its vias. top-gds leaves the
-# slices empty, and chip-gds merges the routed slice into all four.
+# slices empty, and chip-gds merges the routed slice into all four. Both
+# stream through the same 6_1_merged.gds, so chip-gds brings top-gds up to
+# date first. That keeps the two from running at once, and the empty-slice
+# GDS from falling behind the final top.
 .PHONY: top-gds chip-gds
 
 TOP_GDS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -285,7 +300,10 @@ TOP_GDS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                SLICE_LEF=$(abspath $(ABSTRACT_LEF)) \
                SLICE_SLOW_LIB=$(abspath $(ABSTRACT_SLOW_LIB))
 
-SLICE_GDS ?= $(abspath $(BUILD))/rfa_slice/6_final.gds
+# The slice GDS is taken as it stands, like the other slice files, so one
+# older than the slice's final database is refused rather than merged
+SLICE_GDS      ?= $(abspath $(BUILD))/rfa_slice/6_final.gds
+SLICE_FINAL_DB ?= $(abspath $(BUILD))/rfa_slice/6_final.odb
 
 $(TOP_BUILD)/6_top.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF)
 	$(TOP_GDS_ORFS) do-klayout_tech do-klayout
@@ -293,7 +311,11 @@ $(TOP_BUILD)/6_top.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF)
 	  > $(TOP_BUILD)/logs/6_top_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_top_gds.log; exit 1)
 	mv $(TOP_BUILD)/6_1_merged.gds $@
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_GDS)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_GDS) $(SLICE_FINAL_DB) \
+                          | $(TOP_BUILD)/6_top.gds
+	@if [ $(SLICE_GDS) -ot $(SLICE_FINAL_DB) ]; then \
+	  echo "$(SLICE_GDS) is older than $(SLICE_FINAL_DB), so make slice-gds first"; exit 1; \
+	fi
 	$(TOP_GDS_ORFS) do-klayout_tech do-klayout
 	$(TOP_GDS_ORFS) ADDITIONAL_GDS=$(abspath $(SLICE_GDS)) do-gds-merged \
 	  > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_final_gds.log; exit 1)

@@ -120,7 +120,7 @@ slice-route: $(SLICE_BUILD)/7_route.odb
 slice-eco: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/8_final_func.txt \
            $(SLICE_BUILD)/reports/8_final_shift.txt
 
-$(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl \
+$(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl \
                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
 	$(call slice_stamp)
 

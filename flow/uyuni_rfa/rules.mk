@@ -233,7 +233,8 @@ define top_stage
 	  || (tail -30 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1)
 endef
 
-$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl $(TOP_SDC_FUNC) $(ABSTRACT_SLOW_LIB)
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl $(TOP_SDC_FUNC) \
+                         $(ABSTRACT_SLOW_LIB)
 	$(call top_stage,scan,5_scan)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \

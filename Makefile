@@ -57,6 +57,35 @@ model:
 	bash scripts/run_models.sh
 
 # ----------------------------------------------------------------------------
+# Tag forwarding proof, outside CI
+# ----------------------------------------------------------------------------
+
+.PHONY: proof proof-selftest
+
+PROOF_BUILD ?= $(BUILD)/formal
+PROOF_BAD   := $(PROOF_BUILD)/bad
+
+proof:
+	bash scripts/run_proofs.sh rtl $(PROOF_BUILD)/rtl
+
+# In a copy of the RTL a miss lets the next lookup into the compare stage,
+# where the allocation's tag write meets it. The base case must fail there.
+proof-selftest:
+	rm -rf $(PROOF_BAD)
+	mkdir -p $(PROOF_BAD)
+	cp -r rtl $(PROOF_BAD)/rtl
+	sed -i 's/(compare_lookup & !miss & queue_room)/(compare_lookup \& queue_room)/' $(PROOF_BAD)/rtl/slice/rfa_tag.sv
+	if cmp -s rtl/slice/rfa_tag.sv $(PROOF_BAD)/rtl/slice/rfa_tag.sv; then \
+	  echo "rfa_tag has no compare_accept term to change"; exit 1; \
+	fi
+	! bash scripts/run_proofs.sh $(PROOF_BAD)/rtl $(PROOF_BAD)/run > $(PROOF_BAD)/check.log 2>&1
+	grep -q "^base case: FAIL" $(PROOF_BAD)/check.log
+	grep -q "^Assert failed.*u_forward.no_meet" $(PROOF_BAD)/check.log
+	! bash scripts/run_proofs.sh $(PROOF_BAD)/missing $(PROOF_BAD)/missing_run > $(PROOF_BAD)/missing.log 2>&1
+	grep -q "^FAIL: Yosys could not build" $(PROOF_BAD)/missing.log
+	@echo "rfa_tag_forward failed on the copy with a lookup behind a miss and on missing sources"
+
+# ----------------------------------------------------------------------------
 # Sign-off: both levels from the RTL to GDS, the command and own checks
 # ----------------------------------------------------------------------------
 

@@ -39,10 +39,13 @@ planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
 The RTL is frozen. From the freeze on, the files under rtl/ and the package
-change only through an ECO, and the slice outline (section 14.3) is fixed
-with it. One change is known to be due by ECO: block_line_max[1:0] of
-rfa_clamp is always 3 and must become a constant, because the register holds
-no reset and the netlist keeps it as a constant.
+change only with a written reason, and the slice outline (section 14.3) is
+fixed with it. One change came after the freeze, in the top only. The rtl
+check of the top's sign-off on the first routed top (run 010) found 8
+registers of u_split that differ from the RTL, because block_line_max[1:0]
+of rfa_clamp was a register without reset that is always loaded with 3, and
+synthesis kept it as a constant. Those two bits are now constants in the
+RTL. The change does not reach the slice, whose sign-off (run 009) stands.
 
 1.1 Top units
 -------------

@@ -24,13 +24,13 @@ slice of run 008 is in [runs/rfa_slice_routed.png](runs/rfa_slice_routed.png).
 
 ## RTL freeze
 
-The RTL is frozen. Files under `rtl/` and `rtl/rfa_pkg.sv` change only
-through an ECO from now on. The runs of the first full pass called for
-changes to constraints, floorplan, grid and tree, and for one RTL change that
-came after the freeze: the top's rtl check (run 010) finds that
-block_line_max[1:0] in rfa_clamp is a register with no reset that is always
-loaded with 1. It is listed in signoff/pending and is left for an ECO of the
-top, which does not touch the slice. The slice outline is fixed with the freeze at 141.264 x 105.84 um
+The RTL is frozen. Files under `rtl/` and `rtl/rfa_pkg.sv` change only with
+a written reason. One change came after the freeze, in the top only: the rtl
+check of the top's sign-off on the first routed top (run 010) found 8
+registers of u_split that differ from the RTL, because block_line_max[1:0] in
+rfa_clamp was a register without reset that is always loaded with 3 and that
+synthesis kept as a constant. Those two bits are now constants in the RTL
+(commit fa4fd49). The slice is untouched by it. The slice outline is fixed with the freeze at 141.264 x 105.84 um
 (4:3, 14,951 um2), where the placed scan netlist measures 53.2 %.
 
 ## Status

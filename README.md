@@ -89,9 +89,13 @@ reach a size.
   runs are listed in `designs/uyuni_rfa.json`; the slice is judged on the same
   runs through `designs/rfa_slice.json`.
 - `signoff run --only lock,design,bench,coverage,mutants` runs in CI and
-  passes at both levels (coverage bar 90 % of lines and branches): 100 % of
-  lines at both, branches 99.7 % (top) and 99.1 % (slice), mutants
-  29 of 30 and 20 of 20 (top), 28 of 30 and 19 of 20 (slice).
+  passes at both levels (coverage bar 90 % of lines and branches). On commit
+  fa4fd49, `signoff run signoff/uyuni_rfa.toml --only
+  lock,design,bench,coverage,mutants -j 3 --out build/verif/top` and the same
+  for `signoff/rfa_slice.toml` with `--out build/verif/slice` measured 100 %
+  of lines at both (834 of 834 top, 298 of 298 slice), branches 99.7 %
+  (352 of 353, top) and 99.1 % (114 of 115, slice), mutants 29 of 30 and
+  20 of 20 (top), 28 of 30 and 19 of 20 (slice).
 - Two Murphi models (`model/murphi/`) check the crossing protocol and the
   slice lookup pipeline: `make model`, outside CI (needs Debian's rumur).
 
@@ -101,7 +105,7 @@ no output that the specification defines:
 | Level | Mutant | Why no run catches it |
 |---|---|---|
 | top | `rfa_clear_fabric.sv:53`, `state == DRAIN` inverted | differs only with a fabric reset shorter than the 6.25 ns minimum |
-| slice | `rfa_tag.sv:299`, `update_tag_match` stuck at 0 | the forwarding of a full tag write into compare is never used, because an allocation always empties the compare stage; the logic looks unused |
+| slice | `rfa_tag.sv:299`, `update_tag_match` stuck at 0 | no full tag write meets a lookup in the compare stage, because the reset walk takes no request and an allocation empties the stage, so no hit or pending decision changes (`make proof PROOF_BUILD=build/verif/formal`: base case of 80 cycles from reset and induction pass; `make proof-selftest` fails it on a copy in which a lookup follows a miss into compare) |
 | slice | tag SRAM of ways 0 and 1 written on the falling edge | the fetch stage's forwarding overwrites the fields that the early write changes |
 | slice | `rfa_data.sv:50`, way 3 read every cycle | changes `row_data` only while `row_valid` is 0 |
 

@@ -57,7 +57,7 @@ model:
 	bash scripts/run_models.sh
 
 # ----------------------------------------------------------------------------
-# Tag forwarding proof, outside CI
+# Tag forwarding proof
 # ----------------------------------------------------------------------------
 
 .PHONY: proof proof-selftest

@@ -12,8 +12,10 @@ source scripts/steps.sh
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
 step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
-# Four-state reset run
+# Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate
+step proof           make proof
+step proof_self      make proof-selftest
 
 # Slice flow through global placement
 step slice_place     make slice-place NUM_CORES="$NUM_CORES"

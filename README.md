@@ -118,7 +118,7 @@ the models. `build/` holds every result and is rebuilt from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: benches, coverage and mutants at both levels, the four-state reset run, the slice flow through placement with its self-tests, floorplan, SLVT and utilization checks, the checks' own self-tests, early constraint checks of both levels, the top's synthesis on views of the placed slice |
+| `make test` | the CI checks: benches, coverage and mutants at both levels, the four-state reset run, the tag forwarding proof and its self-test, the slice flow through placement with its self-tests, floorplan, SLVT and utilization checks, the checks' own self-tests, early constraint checks of both levels, the top's synthesis on views of the placed slice |
 | `make signoff` | both levels from the RTL to GDS with their ECO stages, the hand-off views, `signoff run` on both levels and every project check with its self-test (`scripts/signoff_all.sh`) |
 | `make slice-gds`, `make chip-gds` | the slice to its final GDS; the top to its final GDS with the four slices merged |
 | `make handoff` | every view for the chip in `build/handoff/`, each checked to exist and be non-empty; `HANDOFF_TOP`, `HANDOFF_SLICE` and `HANDOFF_ABSTRACT` can point at copies of the final databases |
@@ -130,6 +130,7 @@ the models. `build/` holds every result and is rebuilt from the committed files.
 | `make check-flat`, `check-skew` | flat timing of both levels with each slice's parasitics, and clock skew across both levels |
 | `make check-ir-sum`, `check-channels`, `check-budgets` | drop summed over both levels, channel widths, slice port budgets against the top's arrivals |
 | `make model` | both Murphi models |
+| `make proof`, `make proof-selftest` | the tag forwarding proof on the slice RTL, and its failure on a copy in which a lookup follows a miss into compare |
 
 CI routes neither level. Its top synthesis and early check read slice views
 written from the placed slice with estimated wires and ideal clocks

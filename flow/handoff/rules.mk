@@ -34,6 +34,9 @@ HANDOFF_ENV = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 
 HANDOFF_OPENROAD = openroad -no_splash -no_init -exit
 
+# Content stamps of the hand-off steps
+HANDOFF_STAMPS = $(HANDOFF_WORK)/stamps
+
 # $(1) is the script, $(2) the corner and $(3) its libraries
 define handoff_session
 	$(HANDOFF_ENV) VIEW_CORNER=$(2) TOP_LIBS="$(3)" $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/$(1).tcl \
@@ -50,8 +53,11 @@ endef
 # view took the slow clock-to-output and hid hold misses at the chip.
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_DIR)/,uyuni_rfa.lef uyuni_rfa_slow.lib uyuni_rfa_fast.lib)
 
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_FLOW)/views.tcl $(TOP_SDC_FUNC) \
-                        $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib $(HANDOFF_ABSTRACT)/rfa_slice_fast.lib
+$(HANDOFF_STAMPS)/views.sha: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_FLOW)/views.tcl $(TOP_SDC_FUNC) \
+                             $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib $(HANDOFF_ABSTRACT)/rfa_slice_fast.lib stamp-inputs
+	$(call content_stamp,$(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS))
+
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_STAMPS)/views.sha
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,views,slow,$(HANDOFF_SLOW_LIBS))
 	$(call handoff_session,views,fast,$(HANDOFF_FAST_LIBS))
@@ -63,8 +69,11 @@ handoff-views: $(HANDOFF_TOP_VIEWS)
 # ----------------------------------------------------------------------------
 
 # The table is checked against the ports of the frozen RTL
-$(HANDOFF_DIR)/pins.csv: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/pins.tcl $(HANDOFF_FLOW)/check_pins.py \
-                         $(TOP_SDC_FUNC) rtl/top/uyuni_rfa.sv rtl/rfa_pkg.sv $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib
+$(HANDOFF_STAMPS)/pins.sha: $(HANDOFF_TOP_DB) $(HANDOFF_FLOW)/pins.tcl $(HANDOFF_FLOW)/check_pins.py $(TOP_SDC_FUNC) \
+                            rtl/top/uyuni_rfa.sv rtl/rfa_pkg.sv $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib stamp-inputs
+	$(call content_stamp,$(HANDOFF_SLOW_LIBS))
+
+$(HANDOFF_DIR)/pins.csv: $(HANDOFF_STAMPS)/pins.sha
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) PIN_TABLE=$(abspath $@).new TOP_LIBS="$(HANDOFF_SLOW_LIBS)" $(HANDOFF_OPENROAD) \
 	  $(HANDOFF_FLOW)/pins.tcl > $(HANDOFF_WORK)/pins.log 2>&1 || (tail -20 $(HANDOFF_WORK)/pins.log; exit 1)
@@ -79,8 +88,11 @@ handoff-pins: $(HANDOFF_DIR)/pins.csv
 
 HANDOFF_STATION_VIEWS = $(addprefix $(HANDOFF_DIR)/,coef_stations.txt coef_bus_slack.csv)
 
-$(HANDOFF_STATION_VIEWS) &: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_FLOW)/stations.tcl $(TOP_SDC_FUNC) \
-                            $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib $(HANDOFF_ABSTRACT)/rfa_slice_fast.lib
+$(HANDOFF_STAMPS)/stations.sha: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_FLOW)/stations.tcl $(TOP_SDC_FUNC) \
+                                $(HANDOFF_ABSTRACT)/rfa_slice_slow.lib $(HANDOFF_ABSTRACT)/rfa_slice_fast.lib stamp-inputs
+	$(call content_stamp,$(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS))
+
+$(HANDOFF_STATION_VIEWS) &: $(HANDOFF_STAMPS)/stations.sha
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_WORK)/coef_bus_slow.csv $(HANDOFF_WORK)/coef_bus_fast.csv
 	$(call handoff_session,stations,slow,$(HANDOFF_SLOW_LIBS))
@@ -96,12 +108,21 @@ handoff-stations: $(HANDOFF_STATION_VIEWS)
 
 # The layout must come from the run that wrote both final databases, so a
 # GDS older than either of them is refused. Pointed at the top build, make
-# streams it again first (chip-gds).
-$(HANDOFF_DIR)/uyuni_rfa.gds: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP_DB) $(HANDOFF_SLICE)/6_final.odb \
-                              $(HANDOFF_FLOW)/gds.py
+# streams it again first (chip-gds). A database written again byte for byte
+# leaves the GDS as it was, so an older GDS still passes when the top's GDS
+# stamp holds the hash of that database and is no newer than the GDS.
+HANDOFF_GDS_STAMP = $(HANDOFF_TOP)/stamps/6_final_gds.sha
+
+$(HANDOFF_STAMPS)/gds.sha: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP_DB) $(HANDOFF_SLICE)/6_final.odb \
+                           $(HANDOFF_FLOW)/gds.py stamp-inputs
+	$(call content_stamp)
+
+$(HANDOFF_DIR)/uyuni_rfa.gds: $(HANDOFF_STAMPS)/gds.sha
 	mkdir -p $(HANDOFF_WORK)
 	for database in $(HANDOFF_TOP_DB) $(HANDOFF_SLICE)/6_final.odb; do \
-	  if [ $(HANDOFF_TOP)/6_final.gds -ot $$database ]; then \
+	  if [ $(HANDOFF_TOP)/6_final.gds -ot $$database ] && \
+	     ! { [ ! $(HANDOFF_GDS_STAMP) -nt $(HANDOFF_TOP)/6_final.gds ] && \
+	         grep -qs "^$$(sha256sum < $$database | cut -c1-64) " $(HANDOFF_GDS_STAMP); }; then \
 	    echo "FAIL  $(HANDOFF_TOP)/6_final.gds is older than $$database"; exit 1; \
 	  fi; \
 	done

@@ -63,6 +63,8 @@ TOP_FAST_LIBS = $(call asap7_libs,FF) $(TOP_MACRO_LIBS) $(abspath $(ABSTRACT_FAS
 # list goes on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+TOP_LAYERS = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+
 # ----------------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------------
@@ -74,8 +76,7 @@ TOP_ENV = NUM_CORES=$(NUM_CORES) \
           TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
           TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
           TOP_DONT_USE="$(TOP_DONT_USE)" \
-          MIN_ROUTING_LAYER=M2 \
-          MAX_ROUTING_LAYER=M7
+          $(TOP_LAYERS)
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_splash -no_init -exit
 
@@ -92,6 +93,19 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            SLICE_SLOW_LIB=$(abspath $(ABSTRACT_SLOW_LIB)) \
            DONT_USE_CELLS="$(TOP_DONT_USE)" \
            NUM_CORES=$(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+include flow/common/stamps.mk
+
+TOP_STAMPS = $(TOP_BUILD)/stamps
+
+# The stage scripts are handed these besides their files. The thread count
+# and the build folder are left out, so neither redoes a stage.
+TOP_SETTINGS = TOP_SLOW_LIBS=$(TOP_SLOW_LIBS) TOP_FAST_LIBS=$(TOP_FAST_LIBS) \
+               TOP_DONT_USE=$(TOP_DONT_USE) $(TOP_LAYERS)
 
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-place \
         top-check-floorplan top-check-floorplan-faults top-images
@@ -148,7 +162,11 @@ top-abstract: $(ABSTRACT_VIEWS)
 
 # ORFS does not track its own configuration, so any change here redoes the
 # whole synthesis.
-$(TOP_BUILD)/synth/1_synth.odb: $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_FLOW)/config.mk $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB)
+$(TOP_STAMPS)/1_synth.sha: $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_FLOW)/config.mk $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) \
+                           stamp-inputs
+	$(call content_stamp,DONT_USE_CELLS=$(TOP_DONT_USE))
+
+$(TOP_BUILD)/synth/1_synth.odb: $(TOP_STAMPS)/1_synth.sha
 	mkdir -p $(TOP_BUILD)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
@@ -160,13 +178,22 @@ top-synth: $(TOP_BUILD)/synth/1_synth.odb
 # Floorplan, power grid and placement
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/1_synth.odb $(TOP_FLOW)/floorplan.tcl
+$(TOP_STAMPS)/2_floorplan.sha: $(TOP_BUILD)/synth/1_synth.odb $(TOP_FLOW)/floorplan.tcl stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan.sha
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log $(TOP_FLOW)/floorplan.tcl
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_STAMPS)/3_pdn.sha: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/3_pdn.sha
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log $(TOP_FLOW)/pdn.tcl
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC_FUNC) $(ABSTRACT_SLOW_LIB)
+$(TOP_STAMPS)/4_place.sha: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC_FUNC) $(ABSTRACT_SLOW_LIB) stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/4_place.sha
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log $(TOP_FLOW)/place.tcl
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -233,23 +260,35 @@ define top_stage
 	  || (tail -30 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1)
 endef
 
-$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl $(TOP_SDC_FUNC) \
-                         $(ABSTRACT_SLOW_LIB)
+$(TOP_STAMPS)/5_scan.sha: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl $(TOP_SDC_FUNC) \
+                          $(ABSTRACT_SLOW_LIB) stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/5_scan.odb: $(TOP_STAMPS)/5_scan.sha
 	$(call top_stage,scan,5_scan)
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
-                        $(TOP_CORNER_VIEWS)
+$(TOP_STAMPS)/6_cts.sha: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
+                         $(TOP_CORNER_VIEWS) stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_STAMPS)/6_cts.sha
 	$(call top_stage,cts,6_cts)
 
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
-                          $(TOP_CORNER_VIEWS)
+$(TOP_STAMPS)/7_route.sha: $(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
+                           $(TOP_CORNER_VIEWS) stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/7_route.sha
 	$(call top_stage,route,7_route)
 
 # When the ECO route cannot be cleared, the routed database stands as the
 # final one and the ECO's repairs are lost, which the log and the stage's
 # summary show.
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_final.tcl \
-                          $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS)
+$(TOP_STAMPS)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_final.tcl \
+                         $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) stamp-inputs
+	$(call content_stamp,$(TOP_SETTINGS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/8_eco.sha
 	$(call top_stage,eco,8_eco) || \
 	  (echo "top ECO stopped: the routed database is written as final"; \
 	   $(TOP_OPENROAD) $(TOP_FLOW)/routed_final.tcl > $(TOP_BUILD)/logs/8_routed_final.log 2>&1)
@@ -306,14 +345,19 @@ TOP_GDS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_GDS      ?= $(abspath $(BUILD))/rfa_slice/6_final.gds
 SLICE_FINAL_DB ?= $(abspath $(BUILD))/rfa_slice/6_final.odb
 
-$(TOP_BUILD)/6_top.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF)
+$(TOP_STAMPS)/6_top_gds.sha: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) stamp-inputs
+	$(call content_stamp)
+
+$(TOP_BUILD)/6_top.gds: $(TOP_STAMPS)/6_top_gds.sha
 	$(TOP_GDS_ORFS) do-klayout_tech do-klayout
 	$(TOP_GDS_ORFS) GDS_ALLOW_EMPTY="fake.*|rfa_slice" do-gds-merged \
 	  > $(TOP_BUILD)/logs/6_top_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_top_gds.log; exit 1)
 	mv $(TOP_BUILD)/6_1_merged.gds $@
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_GDS) $(SLICE_FINAL_DB) \
-                          | $(TOP_BUILD)/6_top.gds
+$(TOP_STAMPS)/6_final_gds.sha: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_GDS) $(SLICE_FINAL_DB) stamp-inputs
+	$(call content_stamp)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds.sha | $(TOP_BUILD)/6_top.gds
 	@if [ $(SLICE_GDS) -ot $(SLICE_FINAL_DB) ]; then \
 	  echo "$(SLICE_GDS) is older than $(SLICE_FINAL_DB), so make slice-gds first"; exit 1; \
 	fi
@@ -324,3 +368,43 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_GDS) 
 
 top-gds:  $(TOP_BUILD)/6_top.gds
 chip-gds: $(TOP_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Stamps of an existing build
+# ----------------------------------------------------------------------------
+
+# Each stage output and its stamp, in flow order
+TOP_STAGES = synth/1_synth.odb:1_synth 2_floorplan.odb:2_floorplan 3_pdn.odb:3_pdn 4_place.odb:4_place \
+             5_scan.odb:5_scan 6_cts.odb:6_cts 7_route.odb:7_route 6_final.odb:8_eco \
+             6_top.gds:6_top_gds 6_final.gds:6_final_gds
+
+top_output = $(TOP_BUILD)/$(firstword $(subst :, ,$(1)))
+top_stamp  = $(TOP_STAMPS)/$(lastword $(subst :, ,$(1))).sha
+top_built  = $(if $(1),$(if $(wildcard $(call top_output,$(firstword $(1)))), \
+               $(firstword $(1)) $(call top_built,$(wordlist 2,$(words $(1)),$(1)))))
+
+TOP_ADOPTED = $(strip $(call top_built,$(TOP_STAGES)))
+
+# A build made before its stages were stamped is taken as it stands. Its
+# stamps are written from today's inputs up to the first stage without
+# output, and each is given the date of its output, so no stage is redone.
+# An output older than one of its inputs keeps a newer stamp and is redone,
+# as the date rules would have done. The sub-make is told that every output
+# and the slice views are old, so it starts no stage.
+.PHONY: top-stamps
+
+top-stamps:
+	@test -n "$(TOP_ADOPTED)" || { echo "top-stamps: $(TOP_BUILD) holds no synthesized top"; exit 1; }
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(foreach stage,$(TOP_STAGES),$(call top_output,$(stage))) $(ABSTRACT_STAMP)) \
+	  $(foreach stage,$(TOP_ADOPTED),$(call top_stamp,$(stage)))
+	@for stage in $(foreach stage,$(TOP_ADOPTED),$(call top_output,$(stage)):$(call top_stamp,$(stage))); do \
+	  output=$${stage%%:*}; stamp=$${stage#*:}; newer=; \
+	  for input in $$(sed -n 's/^[0-9a-f]\{64\}  //p' $$stamp); do \
+	    [ $$input -nt $$output ] && newer=$$input; \
+	  done; \
+	  if [ -n "$$newer" ]; then \
+	    echo "top-stamps: $$output is older than $$newer, so it is left to be redone"; \
+	  else \
+	    touch -r $$output $$stamp && echo "top-stamps: $$output stamped" || exit 1; \
+	  fi; \
+	done

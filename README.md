@@ -121,6 +121,7 @@ the models. `build/` holds every result and is rebuilt from the committed files.
 | `make test` | the CI checks: benches, coverage and mutants at both levels, the four-state reset run, the tag forwarding proof and its self-test, the slice flow through placement with its self-tests, floorplan, SLVT and utilization checks, the checks' own self-tests, early constraint checks of both levels, the top's synthesis on views of the placed slice |
 | `make signoff` | both levels from the RTL to GDS with their ECO stages, the hand-off views, `signoff run` on both levels and every project check with its self-test (`scripts/signoff_all.sh`) |
 | `make slice-gds`, `make chip-gds` | the slice to its final GDS; the top to its final GDS with the four slices merged |
+| `make top-stamps` | the content stamps of a top build made before its stages were stamped, written from the current inputs without running a stage, so that none is redone |
 | `make handoff` | every view for the chip in `build/handoff/`, each checked to exist and be non-empty; `HANDOFF_TOP`, `HANDOFF_SLICE` and `HANDOFF_ABSTRACT` can point at copies of the final databases |
 | `make handoff-gds` | the assembled top GDS of the run, checked for four merged slices |
 | `make handoff-views` | the top LEF and its Liberty views at SS and FF, one corner a session |

@@ -11,27 +11,27 @@ source scripts/steps.sh
 SLICE_FINAL=$BUILD/rfa_slice/6_final.odb
 TOP_FINAL=$BUILD/uyuni_rfa/6_final.odb
 
-# Both levels to their final layout, ECO stages included
+# The slice to its final layout, then its sign-off beside the top's layout
 step slice_layout    make slice-eco slice-gds NUM_CORES="$NUM_CORES"
+step_background signoff_slice signoff run signoff/rfa_slice.toml --record -j 4 --out "$BUILD/signoff/rfa_slice"
 step top_layout      make top-eco top-gds chip-gds NUM_CORES="$NUM_CORES"
 step handoff         make handoff NUM_CORES="$NUM_CORES"
+join
 
-# Sign-off of each level, whole
-step signoff_slice   signoff run signoff/rfa_slice.toml -j "$NUM_CORES" --out "$BUILD/signoff/rfa_slice"
-step signoff_top     signoff run signoff/uyuni_rfa.toml -j "$NUM_CORES" --out "$BUILD/signoff/uyuni_rfa"
-
-# The project's own checks on the final databases
+# The top's sign-off beside the project's own checks on the final databases
+step_background signoff_top signoff run signoff/uyuni_rfa.toml --record -j 6 --out "$BUILD/signoff/uyuni_rfa"
 step fourstate       make check-fourstate
 step slvt_slice      make check-slvt-slice CHECK_SLICE_DB="$SLICE_FINAL"
 step slvt_top        make check-slvt-top CHECK_TOP_DB="$TOP_FINAL"
 step utilization     make check-utilization-slice
 step scan_slice      make check-scan-slice
 step scan_top        make check-scan-top
-step flat            make check-flat NUM_CORES="$NUM_CORES"
-step skew            make check-skew NUM_CORES="$NUM_CORES"
+step flat            make check-flat NUM_CORES=4
+step skew            make check-skew NUM_CORES=4
 step ir_sum          make check-ir-sum
 step channels        make check-channels CHECK_TOP_DB="$TOP_FINAL"
 step budgets         make check-budgets BUDGET_DB="$TOP_FINAL" BUDGET_SPEF="$BUILD/uyuni_rfa/6_final.spef"
-step selftests       make checks-selftest-layout NUM_CORES="$NUM_CORES"
+step selftests       make checks-selftest-layout NUM_CORES=4
+join
 
 summary signoff

@@ -28,6 +28,33 @@ step() {
   fi
 }
 
+# Start one named step in the background; join counts it
+background_steps=()
+step_background() {
+  local name=$1
+  shift
+  echo "=== $name, in the background: $*"
+  ( step "$name" "$@" > "$STEP_LOGS/$name.step" 2>&1
+    [ "$failed" -eq 0 ]; echo $? > "$STEP_LOGS/$name.rc" ) &
+  background_steps+=("$name")
+}
+
+# Wait for the background steps and count them
+join() {
+  wait
+  local name
+  for name in "${background_steps[@]}"; do
+    cat "$STEP_LOGS/$name.step"
+    if [ "$(cat "$STEP_LOGS/$name.rc" 2>/dev/null)" = 0 ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  background_steps=()
+}
+
 # Print the count and fail if any step failed
 summary() {
   echo "$1: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"

@@ -107,11 +107,100 @@ dict for {sink pins} $pins_by_sink {
   incr index
 }
 
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Station clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs the station clock gates on the slice tree, which
+# parts from the register tree at the clock pin. The coefficient bus inputs
+# count from a register on the register tree, so their hold check had no
+# common path to credit, and 5% of OCV on two separate paths of 370 ps took
+# 37 ps at SS (run 010). Each gate gets a buffer of its own, fed from the
+# register tree at the depth that lands the station registers on the mean
+# arrival of the top registers, and the buffers of the old feed go.
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get $times core_clk slow]}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ 0 {*}$values]] / [llength $values]}]
+}
+
+proc station_lateness {station} {
+  set top {}
+  set gated {}
+  dict for {pin arrival} [dict get [clock_arrivals core_clk slow] top] {
+    if {[string match $station/out_data* $pin] || [string match $station/out_side* $pin]} {
+      lappend gated $arrival
+    } elseif {![string match u_coef_station_* $pin]} {
+      lappend top $arrival
+    }
+  }
+  return [expr {[mean $gated] - [mean $top]}]
+}
+
+set gate_buffer_delay 30.0
+set station_figures {}
+foreach station {u_coef_station_north u_coef_station_south} {
+  set gate [$block findInst $station/u_clock_gate/u_icg]
+  set gate_clock [$gate findITerm CLK]
+  set lateness [station_lateness $station]
+  set target [expr {[pin_arrival $gate_clock] - $lateness - $gate_buffer_delay}]
+  lassign [$gate getLocation] gate_x gate_y
+
+  # One ps of arrival counts as much as 5 um of wire to the gate
+  set best ""
+  set best_cost 1e30
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match *core_clk_regs [$net getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    set cost [expr {abs([pin_arrival $output] - $target) + $distance / 5.0}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $inst
+    }
+  }
+
+  set old [$gate_clock getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer_master "${station}_gate_clock_buffer"]
+  set net [odb::dbNet_create $block "${station}_gate_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  $gate_clock disconnect
+  $gate_clock connect $net
+  lassign [$best getLocation] feed_x feed_y
+  $buffer setLocation [expr {($feed_x + $gate_x) / 2}] [expr {($feed_y + $gate_y) / 2}]
+  $buffer setPlacementStatus PLACED
+
+  set net $old
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set unloaded [[$net getFirstOutput] getInst]
+    set upstream [[$unloaded findITerm A] getNet]
+    puts "$station: [$unloaded getName] removed from the old feed"
+    odb::dbInst_destroy $unloaded
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict set station_figures $station [list $lateness [station_lateness $station]]
+  puts [format "%s registers after the mean arrival: %.1f ps, then %.1f ps fed from %s" \
+    $station $lateness [station_lateness $station] [$best getName]]
+}
+
 # The trunk from the west pin to the spine centre is 160 um long. Its repair
 # buffers are kept out of SLVT, because a buffer of another threshold voltage
 # scales differently from SS to FF and moves the skew between the corners.
-detailed_placement
-estimate_parasitics -placement
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 repair_clock_nets
@@ -253,6 +342,10 @@ foreach inst [$block getInsts] {
       [string match *_SL [[$inst getMaster] getName]]} {
     incr slvt_clock_cells
   }
+}
+lappend lines ""
+dict for {station figures} $station_figures {
+  lappend lines [format "%-36s %8.1f %8.1f ps" "$station lateness, before and after" {*}$figures]
 }
 lappend lines "" \
   [format "%-36s %8d" "clock buffers" $clock_buffers] \

@@ -131,40 +131,59 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
       dict set touched $name $net
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   set changed_nets [dict size $touched]
-  puts "ECO nets rerouted: $changed_nets"
+  puts "ECO nets changed: $changed_nets"
 
   global_route -end_incremental
 
-  # detailed_route can stop with DRT-1231 on a pin of an untouched net whose
-  # access a new neighbour took away. That net loses its wires too, and the
-  # route runs again, at most three more times.
+  # Routing only the changed nets left 72 markers in run 010, most of them
+  # between the supply rails and clock root nets at the spine's middle row,
+  # whose wires the ECO never touched. Every signal wire is routed again on
+  # the kept guides, which the first route of this layout did without a
+  # marker.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # detailed_route can stop with DRT-1231 on a pin that a new neighbour took
+  # the access from. That net loses its wires, and the route runs again. The
+  # nets of any marker left are routed once more the same way.
   set attempts 0
+  set marker_rounds 0
   while {1} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {[llength $pins] == 0 || [incr attempts] > 3} {
-      error $message
+    if {$failed} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if {[llength $pins] == 0 || [incr attempts] > 3} {
+        error $message
+      }
+      foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO route again without the wires of [$net getName], after $pin had no access"
+      }
+      continue
     }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
+    set report [open $build/reports/8_eco_drc.rpt]
+    set marker_nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+    close $report
+    set marker_nets [lsearch -all -inline -not -regexp $marker_nets {^net:(VDD|VSS)$}]
+    if {[llength $marker_nets] == 0 || [incr marker_rounds] > 1} break
+    foreach entry $marker_nets {
+      set net [$block findNet [string map {\\ {}} [string range $entry 4 end]]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      incr changed_nets
-      puts "ECO route again without the wires of [$net getName], after $pin had no access"
     }
+    puts "ECO route again without the wires of [llength $marker_nets] nets with markers"
   }
 }
 
@@ -233,6 +252,31 @@ foreach clock $clocks {
     lappend lines [format "  %-34s %8.1f %8.1f ps" $label {*}[dict values [dict get $figures $key $clock]]]
   }
 }
+# The register file views are typical only, so paths into and out of them
+# keep 80 ps of setup beyond sign-off
+lappend lines "" "register file paths, worst setup slack" [format "  %-34s %8s %8s" "" "in" "out"]
+set short 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set worst {in 1e9 out 1e9}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+    set side [expr {[$iterm isInputSignal] ? "in" : "out"}]
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack] && $slack < [dict get $worst $side]} {
+      dict set worst $side $slack
+    }
+  }
+  dict for {side slack} $worst {
+    if {$slack < 80.0} {
+      incr short
+    }
+  }
+  lappend lines [format "  %-34s %8.1f %8.1f ps" [$inst getName] {*}[dict values $worst]]
+}
+lappend lines [format "%-36s %8d" "register file sides under 80 ps" $short]
+
 lappend lines "" [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
 write_summary 8_eco_summary.txt $lines
 

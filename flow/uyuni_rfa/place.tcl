@@ -33,7 +33,38 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -buffer_name input_$port
 }
 
-global_placement -timing_driven -routability_driven -density 0.60
+# At a target density of 0.60, the placer's last 40 iterations took the
+# placement from 230,000 to 435,000 um of HPWL after the RTL change and spread
+# every unit over the whole spine, with or without routability mode. Global
+# routing then needed 25 extra iterations and read -154 ps of setup. At 0.70
+# it ends at 233,000 um, near run 010's 252,000.
+global_placement -timing_driven -routability_driven -density 0.70
+
+# ----------------------------------------------------------------------------
+# Synchronizer pairs
+# ----------------------------------------------------------------------------
+
+# The placer can pull the first stage of a synchronizer towards its far
+# source, once 127 um from its second stage with a repair buffer between
+# them. Each first stage and the inverter behind it are set beside the
+# second stage.
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![string match *_sync/stage1* [$inst getName]]} continue
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    set inverter [$load getInst]
+    if {![$load isInputSignal] || [$inverter findITerm Y] eq "NULL"} continue
+    foreach next [[[$inverter findITerm Y] getNet] getITerms] {
+      if {[$next isInputSignal] && [string match SDFH* [[[$next getInst] getMaster] getName]]} {
+        lassign [[$next getInst] getLocation] x y
+        $inst setLocation $x $y
+        $inverter setLocation $x $y
+        incr pairs
+      }
+    }
+  }
+}
+puts "Synchronizer first stages set beside their second: $pairs"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -49,6 +80,11 @@ estimate_parasitics -placement
 # trunk got an SLVT buffer 70 um from its pin that the tree then kept.
 set clock_nets [get_nets {core_clk fabric_clk}]
 set_dont_touch $clock_nets
+
+# The SDC sets no slew limit at the output pins. A BUFx2 drove scan_out[2]
+# over 118 um of wire across the south-west slice at 388 ps (run 010), so the
+# repair holds the scan outputs to the library's 320 ps as well.
+set_max_transition 320 [get_ports scan_out*]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -41,13 +41,16 @@ foreach clock $clocks {
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# The routed estimate reads setup and hold worse than the placement estimate
-# of the clock tree stage, so both are repaired again before detailed
-# routing, hold first and with the scan enables free as in that stage. The
-# nets that legalization moves are then routed again.
+# The routed estimate reads slew, setup and hold worse than the placement
+# estimate of the clock tree stage, so all three are repaired again before
+# detailed routing, hold with the scan enables free as in that stage. The
+# nets that legalization moves are then routed again. Hold keeps 15 ps here,
+# because legalization, the second global route and extraction took 11 to
+# 14 ps of the 10 ps margin in run 010.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -91,7 +91,10 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
   # extraction. With 5 ps, three coefficient-bus inputs missed by 2.5 ps.
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 10
+  # Every wire is routed again below, and the 132-pin net of a u_req_in
+  # repair buffer went from 282 to 368 ps of slew in that route (run 012),
+  # so slew is repaired to 30 % below the limit first.
+  repair_design -slew_margin 30 -cap_margin 20
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]

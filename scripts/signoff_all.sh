@@ -28,10 +28,12 @@ step scan_slice      make check-scan-slice
 step scan_top        make check-scan-top
 step flat            make check-flat NUM_CORES=4
 step skew            make check-skew NUM_CORES=4
-step ir_sum          make check-ir-sum
 step channels        make check-channels CHECK_TOP_DB="$TOP_FINAL"
 step budgets         make check-budgets BUDGET_DB="$TOP_FINAL" BUDGET_SPEF="$BUILD/uyuni_rfa/6_final.spef"
 step selftests       make checks-selftest-layout NUM_CORES=4
 join
+
+# The summed drop reads both levels' sign-off reports
+step ir_sum          make check-ir-sum
 
 summary signoff

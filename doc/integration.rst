@@ -16,9 +16,10 @@ core. The block uses every metal layer up to M9, so no chip wire crosses it.
 Its function, floorplan and budgets are given in the block specification,
 and its port behaviour in the interface document.
 
-The design is not signed off. Until the release run, the views and the
-figures below come from the final databases of run 009 (slice) and run 010
-(top), and each figure names its run in its table. Figures marked as
+The views and the figures below come from the release run, run 013, which
+built both levels from the RTL to GDS. The slice signed off in that run with
+the figures of run 009. The top did not, and its misses are listed in
+section 12. Each figure names its run in its table. Figures marked as
 estimates rest on the typical-only SRAM views or on the slice abstract
 (section 11).
 
@@ -75,7 +76,8 @@ The die is 304.528 x 276.68 um. The slices stand at (5.04, 10.0) and
 unmirrored. The spine spans y = 115.84 to 160.84 um, and the channels between
 the slices span x = 146.304 to 158.304 um.
 
-The pins are grouped by side as below (pin table, run 010).
+The pins are grouped by side as below (pin table, run 013, identical to
+that of run 010).
 
 =========================  =====  ======  ============  ================================
 Ports                      Pins   Side    Layers        Place (um)
@@ -100,8 +102,8 @@ The two clocks are asynchronous to each other.
 ==========  ======  =========  ==========  ======================================  ========
 Clock       Side    Func       Shift       Tree in the SS view (min to max)        Run
 ==========  ======  =========  ==========  ======================================  ========
-core_clk    west    0.943 ns   5.0 ns      131.2 to 321.2 ps                       010
-fabric_clk  east    1.25 ns    5.0 ns      94.7 to 125.2 ps                        010
+core_clk    west    0.943 ns   5.0 ns      129.9 to 320.7 ps                       013
+fabric_clk  east    1.25 ns    5.0 ns      89.1 to 105.6 ps                        013
 ==========  ======  =========  ==========  ======================================  ========
 
 core_clk at the block must be the clock of the prediction unit and of the
@@ -158,24 +160,23 @@ scan_in*, scan_out* (func mode)       700 ps      600 ps
 scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
-``make check-budgets`` times the routed top against these budgets. The
-figures of each position come from run 010 (top routed on the run 009
-slice), at SS on the sign-off extraction, and were repeated unchanged on the
-final SPEF for this hand-off. They rest on the slice abstract, so they are
-estimates.
+``make check-budgets`` times the final top against these budgets. The
+figures of each position come from run 013, at SS on the final extraction of
+the top and with a slice insertion delay of 150.4 ps in the slice view. They
+rest on the slice abstract, so they are estimates.
 
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
-u_slice_nw  326.2 ps   fill_data[48]    460.4  +59.6   scan_out[1]      465.8  +134.2  010
-u_slice_ne  317.5 ps   req_line[25]     376.0  +74.0   scan_out[0]      604.4  -4.4    010
-u_slice_sw  326.1 ps   fill_data[48]    459.4  +60.6   row_valid        498.8  +101.2  010
-u_slice_se  317.5 ps   scan_in[0]       625.7  +74.3   scan_out[1]      576.6  +23.4   010
+u_slice_nw  319.4 ps   fill_data[28]    474.1  +45.9   req_ready        495.2  +104.8  013
+u_slice_ne  313.1 ps   scan_in[0]       672.7  +27.3   scan_out[1]      576.1  +23.9   013
+u_slice_sw  319.4 ps   fill_data[28]    473.0  +47.0   req_ready        492.2  +107.8  013
+u_slice_se  313.1 ps   scan_in[0]       688.4  +11.6   scan_out[0]      567.5  +32.5   013
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 
 Times are in ps, and the clock is the mean arrival at the slice registers.
-scan_out[0] of u_slice_ne is over its budget by 4.4 ps in func mode, which
-is listed in section 12.
+Every slice pin is within its budget in func mode. The smallest margin is
+that of scan_in[0] of u_slice_se (11.6 ps of its 700 ps).
 
 7. Power grid
 =============
@@ -183,24 +184,28 @@ is listed in section 12.
 VDD and VSS are on M9 straps, a pair every 10.8 um over the whole die. M7
 and M8 straps join them to the M6 pins of each slice. In the spine the M1
 and M2 rails climb to M5 and M6 stripes, which join M7, M8 and the M9
-straps. The block expects flip-chip
-bumps of 16 um on a 50 um pitch for each rail, and its static drop is
+straps. The block expects flip-chip bumps of 16 um on a 50 um pitch for each rail, and its static drop is
 counted from the bump footprints on the M9 straps. The chip's drop ahead of
 the bumps comes on top.
 
 The limit of 3 % per rail is shared between the levels, and the drops of
 the two levels are summed as below. Each slice is loaded at its own
-signed-off power of 47.3 mW (run 009), and the block draws 221.0 mW at the
-workload (run 010). These drops rest on the typical-only SRAM power, so they
+signed-off power of 47.28 mW, and the block draws 221.4 mW at the workload
+(both run 013). These drops rest on the typical-only SRAM power, so they
 are estimates.
 
 =================  ======  ==========  ==========  ========
 Item               Share   VDD         VSS         Run
 =================  ======  ==========  ==========  ========
-slice              1 %     0.65 %                  009
-top                2 %     1.87 %                  010
-sum of both        3 %     2.49 %      2.14 %      010, 011
+slice              1 %     0.63 %      0.65 %      013
+top                2 %     1.87 %      1.49 %      013
+sum of both        3 %     2.49 %      2.14 %      013
 =================  ======  ==========  ==========  ========
+
+The drops of both levels come from the sign-off ir items of run 013, and
+the sum is that of the same two reports. The run's own summing step failed
+because it read the top's report before the top's sign-off had written it
+(section 12).
 
 8. Test
 =======
@@ -212,17 +217,18 @@ The tester takes 1250 ps of the shift period on each side of the chip.
 =========  ===========  ==========  =============================  ========
 Chain      Domain       Flops       Through                        Run
 =========  ===========  ==========  =============================  ========
-0, 1       core_clk     872, 871    u_slice_nw                     009
-2, 3       core_clk     872, 871    u_slice_ne                     009
-4, 5       core_clk     872, 871    u_slice_sw                     009
-6, 7       core_clk     872, 871    u_slice_se                     009
-8, 9, 10   core_clk     908, 908,   top, stations included         010
+0, 1       core_clk     872, 871    u_slice_nw                     013
+2, 3       core_clk     872, 871    u_slice_ne                     013
+4, 5       core_clk     872, 871    u_slice_sw                     013
+6, 7       core_clk     872, 871    u_slice_se                     013
+8, 9, 10   core_clk     908, 908,   top, stations included         013
                         907
-11         fabric_clk   255         top                            010
+11         fabric_clk   255         top                            013
 =========  ===========  ==========  =============================  ========
 
 Chain n runs from scan_in[n] to scan_out[n]. ``make check-scan-top`` shifts
-through all 12 chains of the final netlists and passes (run 010).
+through all 12 chains of the final netlists and passes (run 013), and
+``make check-scan-slice`` passes on chains 0 and 1 of the slice alone.
 
 9. Coefficient bus
 ==================
@@ -230,8 +236,8 @@ through all 12 chains of the final netlists and passes (run 010).
 The bus owner drives cb_in_* on the north edge and takes cb_out_* on the
 south edge, both on core_clk, two cycles later. The bus has no ready and no
 reset, and it is not defined while scan_en is 1. The figures of this section
-come from the hand-off report of the run 010 database (coef_stations.txt
-and coef_bus_slack.csv).
+come from the station report and the bus slack table of the hand-off of
+run 013.
 
 The two stations are the only flops on the bus. Each holds 265 SDFHx1
 registers. The valid register is clocked by the core_clk tree, and the 264
@@ -240,17 +246,18 @@ data and side registers by an ICGx1 gate whose test enable is scan_en.
 =====================  ======================================  ==========================
 Station                Cell extent (um)                        Gate enable
 =====================  ======================================  ==========================
-u_coef_station_north   x = 134.784 to 164.214,                 port cb_in_valid
-                       y = 142.830 to 160.650
-u_coef_station_south   x = 141.804 to 172.260,                 valid register of the
-                       y = 116.100 to 134.460                  north station
+u_coef_station_north   x = 140.400 to 166.968,                 port cb_in_valid
+                       y = 151.200 to 160.650
+u_coef_station_south   x = 141.912 to 165.780,                 valid register of the
+                       y = 116.100 to 125.550                  north station
 =====================  ======================================  ==========================
 
 The 265 cb_in_* pins stand at the top edge over x = 141.776 to 167.248 um,
 200 on M7 and 65 on M5. Each cb_out_* pin stands at the bottom edge at the
 x and on the layer of its cb_in_* bit. The bus runs in the channels at
-x = 146.304 to 158.304 um, where its wires stay within x = 146.493 to
-158.172 um, and jogs to its pins in the 10 um margins.
+x = 146.304 to 158.304 um, where its wires stay within x = 146.412 to
+158.172 um in the north channel and x = 146.493 to 158.172 um in the south
+channel, and jogs to its pins in the 10 um margins.
 
 The three stages have the slack below, at SS and FF on the extracted top,
 each corner in its own session. Stages 1 and 3 include the owner's budgets
@@ -260,16 +267,17 @@ of 470 ps.
 Stage                           Setup   Hold    Setup   Hold    Run
                                 SS      SS      FF      FF
 ==============================  ======  ======  ======  ======  ====
-1  cb_in_* to north station     +72.9   -9.0    +220.7  +1.1    010
-2  north to south station       +560.6  +40.5   +726.4  +13.2   010
-3  south station to cb_out_*    +110.9  +143.9  +260.5  +72.8   010
+1  cb_in_* to north station     +91.1   +19.1   +215.6  +9.4    013
+2  north to south station       +579.1  +52.4   +749.7  +21.7   013
+3  south station to cb_out_*    +136.7  +140.9  +248.1  +75.3   013
 ==============================  ======  ======  ======  ======  ====
 
-Stage 1 misses hold at SS on 6 data inputs (worst cb_in_data[62]), because
-the gated clock reaches the north station about 61 ps after the mean
-arrival that the budget refers to. Until an ECO repairs it, the owner must
-hold cb_in_* for at least 9.0 ps after the reference edge at SS, which is a
-minimum input delay of 9.0 ps rather than 0.
+Every stage meets setup and hold at both corners, so the minimum input
+delay of 0 on cb_in_* stands. The smallest margin is the hold of stage 1 at
+FF (+9.4 ps on cb_in_data[77]). The hold miss of stage 1 in run 010
+(-9.0 ps at SS) went when the station clock gates were fed from the register
+tree, which gives the bus inputs and the north station a common clock path
+(run 012).
 
 10. Slice abstract
 ==================
@@ -278,54 +286,53 @@ The top was built and timed on the slice abstract: an LEF whose obstructions
 cover the whole slice outline (141.264 x 105.84 um), and Liberty views
 written at SS and FF from the routed slice and its SPEF. The views carry the
 slice tree at its core_clk pin, 131.7 to 169.1 ps at SS and 82.7 to 114.0 ps
-at FF (run 009 slice).
+at FF (run 013, as in run 009).
 
 11. Estimates
 =============
 
 These figures rest on the typical-only SRAM views or on the slice abstract,
-and are estimates until the release run measures them otherwise.
+so they are estimates also in run 013.
 
 ==============================  ==========================================  ==========
 Figure                          Basis                                       Run
 ==============================  ==========================================  ==========
-SRAM path timing                typical views with 10 % derate and 80 ps    009, 010
+SRAM path timing                typical views with 10 % derate and 80 ps    009, 013
                                 of required extra setup slack
-IR drops and power              macro power 4, 1.5 and 2 mW, all active     009, 010
-top timing and views            slice abstract in place of the slices       010
-slice budget figures            slice abstract timing at the slice pins     010
-cell counts                     slice 11,353 and top 15,040 synthesized     009, 010
+IR drops and power              macro power 4, 1.5 and 2 mW, all active     013
+top timing and views            slice abstract in place of the slices       013
+slice budget figures            slice abstract timing at the slice pins     013
+cell counts                     slice 11,353 and top 15,040 synthesized     013
 ==============================  ==========================================  ==========
 
-12. Open items and weaknesses
-=============================
+12. Misses and weaknesses
+=========================
 
-The items below stand against the views of run 010. The first five are the
-entries of signoff/pending.
+Run 013 ended with 15 of its 17 steps passed. The two failed steps were the
+top's sign-off, which failed its rtl, slack and clocks checks and left its
+electrical check open, and the summed drop check. The slice signed off. The
+misses below are those of run 013, followed by the weaknesses of its views.
 
 =====================  =====================================================  =====
 Item                   State                                                  Run
 =====================  =====================================================  =====
-top slack              hold -9.0 ps at SS on cb_in_data into the north        010
-                       station (6 endpoints), -0.5 ps at FF into a reorder
-                       buffer pointer synchronizer
-top electrical         27 pins over the 320 ps slew limit at SS, worst        010
-                       339 ps in u_req_in
-top rtl                8 registers of u_split differ from the RTL, fed by     010
-                       block_line_max[1:0] of rfa_clamp. The RTL fix is
-                       committed and not yet built, so these views still
-                       carry the registers.
-flat timing            hold -2.8 ps at SS on cb_in_data and -0.5 ps at FF     010
-                       into the same synchronizer
-slice port budgets     scan_out[0] of u_slice_ne uses 604.4 of 600 ps in      010
-                       func mode
-top ECO stage          its route kept 72 markers, so the routed database      010
-                       stands as final without the ECO's 177 hold and 11
-                       slew buffers
-SRAM paths at the top  not reported apart, so DR-14 is open at the top        011
-FF view clock tree     core_clk min clock tree path 167.2 ps above its max    010
-                       103.1 ps; the arrivals at FF span 68.2 to 205.8 ps
-SRAM layout            the kit's SRAMs are empty cells in the GDS             010
-shift-mode resets      bounds corrected after the sign-off run, which has     010
-                       not been repeated
+top clocks             7 of 2984 clock pins over the 60 ps clock slew limit   013
+                       at TT in both modes, worst 80.8 ps at the clock pin
+                       of u_split/tiles_per_row[0]
+top electrical         2 pins over the 320 ps slew limit at SS in both        013
+                       modes, wire7291/A at 325.0 ps and input499/A at
+                       320.5 ps. The check is open under the entry of run
+                       010 (27 pins) in the sign-off's pending list.
+top rtl and slack      both fail only because their entries in the pending    013
+                       list now cover nothing. The top matches the RTL, and
+                       its worst slack is +38.7 ps setup at SS and +9.4 ps
+                       hold at FF.
+summed drop check      ``make check-ir-sum`` runs beside the top's sign-off   013
+                       and found no top report. The two reports of the run
+                       sum within 3 % (section 7).
+FF view clock tree     core_clk min clock tree path 169.0 ps above its max    013
+                       100.2 ps
+SRAM layout            the kit's SRAMs and register files are empty cells     013
+                       in the GDS, taken as their LEF pins by DRC and LVS
+                       at both levels
 =====================  =====================================================  =====

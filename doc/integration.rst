@@ -327,7 +327,7 @@ top rtl and slack      both fail only because their entries in the pending    01
                        list now cover nothing. The top matches the RTL, and
                        its worst slack is +38.7 ps setup at SS and +9.4 ps
                        hold at FF.
-summed drop check      ``make check-ir-sum`` runs beside the top's sign-off   013
+summed drop check      ``make check-ir-sum`` ran beside the top's sign-off    013
                        and found no top report. The two reports of the run
                        sum within 3 % (section 7).
 FF view clock tree     core_clk min clock tree path 169.0 ps above its max    013

@@ -25,4 +25,6 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 009  rfa_slice  sign-off      +42.0     0         +8.3       0         0      53.2 % util.  c5205be
 010  uyuni_rfa  sign-off      +8.7      0         -9.0       0         0      75.1 % core   1932b65
 011  both       review items  -         -         -          -         -      -             52b217c
+012  uyuni_rfa  ECO           +38.7     0         +9.4       0         0      75.3 % core   fd03019
+013  both       sign-off      +38.7     0         +9.4       0         0      75.3 % core   fd03019
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -135,5 +135,5 @@ hold after the ECO, SS and FF   routed DB     +19.0, +9.4 ps
 
 The worst setup path at SS after the ECO runs from u_split
 (tile_rows_left[2]) into u_req_in (spare[51]), at +38.7 ps, and the worst
-fabric_clk path from the axi_arready port into u_req_cdc, at +138.3 ps. The
+fabric_clk path from the axi_arready port into u_rob (issue_binary[4]), at +138.3 ps. The
 release run (run 013) repeats this ECO from a clean checkout.

@@ -17,10 +17,25 @@ the port-level view [doc/interface.rst](doc/interface.rst), the plan review
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/uyuni_rfa_routed.png" width="420" alt="routed top with the four slices">
+**Release 1.0 (commit fd03019) is not signed off.** The slice `rfa_slice` is
+signed off (SIGNOFF PASS). The top `uyuni_rfa` is open on two items, each in
+[signoff/pending](signoff/pending) with its figure and cause:
 
-The picture is the routed top of run 010 with its four slices; the routed
-slice of run 008 is in [runs/rfa_slice_routed.png](runs/rfa_slice_routed.png).
+- clock slew at TT: 80.8 ps against 60 ps on 7 of 2984 clock pins, worst
+  u_split/tiles_per_row[0]/CLK, on one leaf net that spans 138 um of the
+  spine (sign-off clocks);
+- data slew at SS: 2 pins over 320 ps, worst 325.0 ps, the first buffers on
+  scan_in[5] and scan_in[0], whose wires cross 118 um of the south-west slice
+  with no row on the way (sign-off electrical).
+
+The release run (run 013, `make signoff` from a clean checkout) ended with
+the top in SIGNOFF FAIL, because the clock slew had no pending row and the
+rows of two fixed checks (slack, rtl) were stale; those rows are now
+removed. Every project check passed in that run.
+
+<img src="runs/uyuni_rfa_routed.png" width="320" alt="routed top with the four slices">
+
+The routed top of run 013 with its four slices.
 
 ## RTL freeze
 
@@ -30,53 +45,37 @@ check of the top's sign-off on the first routed top (run 010) found 8
 registers of u_split that differ from the RTL, because block_line_max[1:0] in
 rfa_clamp was a register without reset that is always loaded with 3 and that
 synthesis kept as a constant. Those two bits are now constants in the RTL
-(commit fa4fd49). The slice is untouched by it. The slice outline is fixed with the freeze at 141.264 x 105.84 um
-(4:3, 14,951 um2), where the placed scan netlist measures 53.2 %.
-
-## Status
-
-The design is **not signed off**. The slice is signed off: its whole
-`signoff run` ends in SIGNOFF PASS (run 009). The top reaches GDS with its
-four slices merged, routed with no DRC marker, and its whole sign-off run is
-open on three checks: hold misses of up to 9 ps on the coefficient bus input
-(slack), 27 pins over the slew limit (electrical), and 8 registers of u_split
-that differ from the RTL (rtl, caused by a constant register in rfa_clamp).
-The top's ECO stage repairs the hold and slew misses but leaves 72 routing
-markers, so the routed database stands as the final one. Every open item
-stands in [signoff/pending](signoff/pending) with its figure, and so do the
-project's two failing checks: flat timing (the same hold misses) and the
-slice port budgets (one scan output 4.4 ps over in func mode).
-
-`make signoff` rebuilds both levels and runs everything above. With the top's
-ECO route not converging, it writes the routed top as final
-(`flow/uyuni_rfa/routed_final.tcl`), which is the database that was signed
-off.
+(commit fa4fd49), and the rtl check of run 013 passes. The slice outline is
+fixed with the freeze at 141.264 x 105.84 um (4:3, 14,951 um2).
 
 ## Targets and measured results
 
-Figures name the run that made them; runs are listed in
-[runs/runs.rst](runs/runs.rst), and sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv). Figures that rest on the
-typical-only SRAM views or on the slice's abstract are estimates.
+Every figure comes from run 013 at commit fd03019 unless the row says
+otherwise; runs are listed in [runs/runs.rst](runs/runs.rst), and sign-off
+figures are in [runs/signoff.csv](runs/signoff.csv). Figures that rest on
+the typical-only SRAM views or on the slice's abstract are estimates.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS | 0.943 ns | slice WNS +42.0 ps (sign-off); top WNS +8.7 ps (sign-off) | 009 c5205be; 010 1932b65 |
-| Fabric clock at SS | 1.25 ns | top WNS +142.2 ps (flow, extracted) | 010 1932b65 |
-| Hold at FF | met | slice +8.3 ps (sign-off); top -0.5 ps at FF and -9.0 ps at SS (sign-off, open) | 009 c5205be; 010 1932b65 |
-| Skew in a slice | 40 ps | 29.4 ps (sign-off clock_skew) | 009 |
-| Skew at the top | 60 ps | 44.7 ps (sign-off clock_skew); top registers 44.0 ps SS, 31.8 ps FF (`make check-skew`) | 010 1932b65 |
-| Skew across both levels | 100 ps | 56.4 ps at SS, 53.4 ps at FF (`make check-skew`) | 010 1932b65 |
-| Hit latency | at most 14 cycles | 13 cycles | sign-off bench, test=workload |
-| Hit throughput | 1000 rows per kcycle | 1000 | sign-off bench, test=workload |
-| Slice outline | 4:3 at 53 % | 141.264 x 105.84 um, 53.2 % placed (`make check-utilization-slice`) | 007 1869b60 |
-| Top die | follows the slice | 304.528 x 276.68 um (84,257 um2) | 010 1932b65 |
-| Channels between slices | 12 um | 12.000 um, spine 45.000 um (`make check-channels`) | 010 1932b65 |
-| Routing layers | slice M6, top M7 | slice M2 to M6 (sign-off routing); top signals M2 to M7 (sign-off routing) | 009; 010 1932b65 |
-| SLVT share | at most 25 % | slice 0.1 %; top 20.4 % (`scripts/slvt_share.tcl`, final) | 009; 010 1932b65 |
-| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.65 % (sign-off); top 1.87 % (sign-off); sum 2.49 % VDD, 2.14 % VSS (`make check-ir-sum`) | 009; 010 1932b65 |
-| Slice cells | about 22,000 planned | 11,353 synthesized, 10,228 logic cells | 009 |
-| Top cells | about 16,000 planned | 15,040 synthesized, 13,988 logic cells | 010 1932b65 |
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock at SS | 0.943 ns | setup slack: slice +42.0 ps, top +38.7 ps (sign-off); flat +36.1 ps (`make check-flat`) |
+| Fabric clock at SS | 1.25 ns | top setup slack +138.3 ps (flow, extracted) |
+| Hold at SS and FF | met | slice +8.3 ps; top +19.1 ps SS, +9.4 ps FF (sign-off); flat +22.1 ps SS, +8.3 ps FF |
+| Skew in a slice | 40 ps | 29.4 ps SS, 26.3 ps FF (`make check-skew`) |
+| Skew at the top | 60 ps | 42.1 ps (sign-off); top registers 42.1 ps SS, 32.9 ps FF |
+| Skew across both levels | 100 ps | 48.6 ps SS, 48.4 ps FF |
+| Clock slew at TT | 60 ps | slice within; top 80.8 ps (open) |
+| Data slew at SS | 320 ps | slice within; top 325.0 ps on 2 pins (open) |
+| Slice port budgets | SDC budgets, all four positions | all within, least margin 11.6 ps (`make check-budgets`) |
+| Hit latency | at most 14 cycles | 13 cycles (sign-off bench) |
+| Hit throughput | 1000 rows per kcycle | 1000 (sign-off bench) |
+| Slice outline | 4:3 at 53 % | 141.264 x 105.84 um, 53.2 % placed |
+| Top die | follows the slice | 304.528 x 276.68 um (84,257 um2) |
+| Channels between slices | 12 um | 12.000 um, spine 45.000 um |
+| SLVT share | at most 25 % | slice 0.0 %, top 19.3 % |
+| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.63 %, top 1.87 % (sign-off); sum 2.49 % VDD, 2.14 % VSS |
+| Power at the workload | - | 221.4 mW for the block, 210.8 mW of it in SRAMs and slices (estimate) |
+| Register file paths (DR-14) | 80 ps of setup beyond sign-off | least 210.8 ps at SS after the ECO |
+| Cells | about 22,000 slice, 16,000 top planned | 11,353 slice and 15,040 top synthesized |
 
 The slice is half its planned size. The request-queue depth was set to 24,
 the depth nearest the plan, from the counts of run 001; no logic is added to
@@ -138,6 +137,14 @@ written from the placed slice with estimated wires and ideal clocks
 (`ABSTRACT_SOURCE=place`), kept in `build/rfa_slice/abstract_place` with the
 top in `build/uyuni_rfa_place`. Every other top target, `make signoff`
 included, reads the routed slice's views in `build/rfa_slice/abstract`.
+
+Each level's ECO stage repairs its routed database and routes it again. If
+the top's ECO route leaves a marker, `flow/uyuni_rfa/routed_final.tcl` writes
+the routed database as final instead, without the ECO's repairs, and the make
+log says so. The release run did not use it.
+
+`make signoff` took 85 min 53 s on 7 cores in run 013, and `make test` about
+10 minutes.
 
 The project's own checks cover only what the sign-off command does not
 measure: scan shift, the four-state reset run, flat timing and skew across

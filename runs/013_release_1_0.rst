@@ -58,8 +58,10 @@ electrical check are the design's misses.
   on the way (run 012).
 
 Both are in signoff/pending with these figures, and the rows of slack and
-rtl are removed. ``signoff run --release`` was started on both levels in the
-same clone after the run.
+rtl are removed. ``signoff run --release`` on both levels in the same clone
+after the run gave SIGNOFF PASS for rfa_slice (28 checks) and SIGNOFF FAIL
+for uyuni_rfa (25 passed; failed rtl and slack on the stale rows, clocks, and
+electrical, which the release bars do not let stand open).
 
 Figures
 -------

@@ -49,10 +49,131 @@ foreach clock {core_clk fabric_clk} {
 # registers and one for the four slice clock pins, which starts at the spine
 # centre and is balanced to the insertion delay that the slice views give at
 # their clock pin. fabric_clk has its sinks at the east end only.
+set cluster_diameter 30
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers 25
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Wide leaf clusters
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few leaf nets far wider than the cluster
+# diameter (138 and 124 um in run 013), and their far registers saw 81 ps of
+# clock slew at TT against 60. Such a net keeps the group of registers
+# nearest its buffer, and every other register moves to the nearest leaf
+# buffer of the same tree that has room. Copies of the leaf buffer were
+# tried first, but their inputs lengthened the branch nets and put 26 ps on
+# the top's spread.
+proc pin_span {pins} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+proc pin_groups {pins diameter} {
+  lassign [pin_span $pins] width height
+  if {[llength $pins] == 1 || $width + $height <= $diameter} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set pins [lsort -real -index $axis $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [concat [pin_groups [lrange $pins 0 [expr {$half - 1}]] $diameter] \
+    [pin_groups [lrange $pins $half end] $diameter]]
+}
+
+# Leaf nets of each tree, with only register clock pins as loads
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set pins {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {[llength $pins] > 0} {
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaf_nets $net [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $pins] $pins $tree]
+  }
+}
+
+set leaf_loads 20
+set moved_pins 0
+set wide_nets 0
+dict for {net leaf} $leaf_nets {
+  lassign $leaf leaf_x leaf_y count pins tree
+  lassign [pin_span $pins] width height
+  if {$width + $height <= 1.5 * $cluster_diameter} continue
+  incr wide_nets
+
+  set groups {}
+  foreach group [pin_groups $pins $cluster_diameter] {
+    set centre_x [expr {[::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+    set centre_y [expr {[::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+    lappend groups [list [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}] $group]
+  }
+  set farthest 0.0
+  foreach group [lrange [lsort -real -index 0 $groups] 1 end] {
+    foreach pin [lindex $group 1] {
+      lassign $pin iterm pin_x pin_y
+      set nearest ""
+      set best 1e30
+      dict for {other candidate} $leaf_nets {
+        lassign $candidate other_x other_y other_count other_pins other_tree
+        if {$other eq $net || $other_count >= $leaf_loads || $other_tree ne $tree} continue
+        set distance [expr {abs($other_x - $pin_x) + abs($other_y - $pin_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $other
+        }
+      }
+      if {$nearest eq ""} continue
+      $iterm disconnect
+      $iterm connect $nearest
+      set candidate [dict get $leaf_nets $nearest]
+      lset candidate 2 [expr {[lindex $candidate 2] + 1}]
+      dict set leaf_nets $nearest $candidate
+      set farthest [expr {max($farthest, $best)}]
+      incr moved_pins
+    }
+  }
+  puts [format "%s: %.1f um wide and %.1f um tall, registers moved up to %.1f um from their new leaf buffer" \
+    [$net getName] $width $height $farthest]
+}
+puts "Wide leaf nets: $wide_nets, registers moved to other leaf buffers: $moved_pins"
+
+# ----------------------------------------------------------------------------
+# Slice branch buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the buffers that drive the slice clock pins near
+# the spine centre, about 52 um from the pins, and the pins saw 81 ps of
+# slew at TT. Each buffer is moved to the middle of the pins that it drives,
+# which moves that wire to its input net, driven by the branch root.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rfa_slice"} continue
+  set iterm [$inst findITerm core_clk]
+  lassign [$iterm getAvgXY] found x y
+  dict lappend slice_pins [[[$iterm getNet] getFirstOutput] getInst] [list $x $y]
+}
+dict for {buffer pins} $slice_pins {
+  set x [expr {round([::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins]))}]
+  set y [expr {round([::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]))}]
+  $buffer setLocation $x $y
+  puts [format "%s moved to the middle of its %d slice clock pins at (%.1f, %.1f)" [$buffer getName] [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # Leaf buffers drive the clock pins of flops that were clocked straight from
 # a port

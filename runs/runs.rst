@@ -27,4 +27,6 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 011  both       review items  -         -         -          -         -      -             52b217c
 012  uyuni_rfa  ECO           +38.7     0         +9.4       0         0      75.3 % core   fd03019
 013  both       sign-off      +38.7     0         +9.4       0         0      75.3 % core   fd03019
+014  uyuni_rfa  sign-off      +41.2     0         +6.6       0         0      75.3 % core   a7471c0
+015  both       sign-off      +40.2     0         +7.1       0         0      75.3 % core   e7e7703
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -17,16 +17,16 @@ rfa_slice,wire_length_um,109323
 uyuni_rfa,bench_cycles,74148
 uyuni_rfa,bench_hit_latency_cycles,13
 uyuni_rfa,bench_hit_rows_per_kcycle,1000
-uyuni_rfa,cell_area_um2,2704.08
+uyuni_rfa,cell_area_um2,2707.78
 uyuni_rfa,core_area_um2,84189.8
 uyuni_rfa,die_area_um2,84256.8
 uyuni_rfa,excepted_endpoints,262
 uyuni_rfa,exceptions,25
-uyuni_rfa,hold_slack_ns,0.009359
+uyuni_rfa,hold_slack_ns,0.007108
 uyuni_rfa,max_delays_ns,3.136
 uyuni_rfa,period_ns,0.943
-uyuni_rfa,power_mw,221.389
-uyuni_rfa,setup_slack_ns,0.038677
+uyuni_rfa,power_mw,221.386
+uyuni_rfa,setup_slack_ns,0.040234
 uyuni_rfa,synth_cells,15040
 uyuni_rfa,timed_endpoints,14742
-uyuni_rfa,wire_length_um,286010
+uyuni_rfa,wire_length_um,285899

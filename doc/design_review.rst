@@ -26,9 +26,9 @@ unclear.
 The table gives each finding with its fix and the test or run that covers
 it, and the run that covered it with its figure. Bench runs are named by
 their plusargs, the Murphi models by their name under make model, and flow
-runs by their stage. Figures come from runs 007 to 013, and run 013 is the
-release run, which built both levels from the RTL to GDS and ran the
-sign-off of each.
+runs by their stage. Figures come from runs 007 to 015, and run 015 is the
+release run, which built both levels from the RTL to GDS and signed off
+both.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ sign-off of each.
        it, on M5 and M7, and jog in within 10 um north and south margins.
      - top floorplan and pin placement, global route with no overflow at
        the channel ends
-     - run 013, overflow 0, channels 12.000 um, and the bus wires stay
-       within x = 146.412 to 158.172 um (hand-off)
+     - run 015, overflow 0, channels 12.000 um, and the bus wires stay
+       within x = 146.412 to 158.160 um (hand-off)
    * - DR-13
      - The platform gives M8 and M9 no resistance, so the top's drop
        analysis stops or reads near zero. The top carries at least 129 mA of
@@ -164,7 +164,7 @@ sign-off of each.
        current.
      - flow power-grid analysis at both levels, sign-off ir at both levels,
        sum of the two levels' drops
-     - run 013, worst drops 0.65 % in the slice and 1.87 % at the top, sum
+     - run 015, worst drops 0.65 % in the slice and 1.87 % at the top, sum
        2.49 % VDD and 2.14 % VSS of the two sign-off reports (estimates)
    * - DR-14
      - The SRAM views are typical only. At SS an SRAM would take about
@@ -174,11 +174,11 @@ sign-off of each.
      - Paths launched or captured by an SRAM keep 80 ps of setup slack at SS
        beyond sign-off.
      - routed timing reports of the SRAM paths at both levels
-     - slice: run 009, +228.9 ps from and +331.2 ps into the SRAMs at SS.
-       Top: run 013 after the ECO, worst +210.8 ps out of u_ref_table and
-       +577.4 ps into it, and at least +588.8 ps in and out of both reorder
-       buffer register files at SS. Every side keeps 80 ps, so DR-14 is
-       closed.
+     - slice: run 015, the same as in run 009, +228.9 ps from and +331.2 ps
+       into the SRAMs at SS. Top: run 015 after the ECO, worst +212.9 ps out
+       of u_ref_table and +582.0 ps into it, and at least +587.2 ps in and
+       out of both reorder buffer register files at SS. Every side keeps
+       80 ps, so DR-14 is closed.
    * - DR-15
      - A tree balanced at SS over 440 um of wire to the far slice's SRAMs
        can spread by 42 to 59 ps at FF, half the skew budget.
@@ -186,8 +186,8 @@ sign-off of each.
      - A trunk to the spine centre and a balanced tree from there. The
        budget is 40 ps in a slice and 60 ps at the top, checked at SS and FF.
      - skew script on the flat timing run at SS and FF
-     - run 013, 48.6 ps at SS and 48.4 ps at FF across both levels, 42.1
-       and 32.9 ps over the top registers
+     - run 015, 39.4 ps at SS and 36.5 ps at FF across both levels, 37.4
+       and 27.9 ps over the top registers
    * - DR-16
      - The logic band under the 84 um data SRAMs is 25 um, and a
        fakeregfile_64x64 is 28 um tall.
@@ -203,7 +203,7 @@ sign-off of each.
      - Utilization is standard cells (taps included) plus macros over the
        core area, on the placed scan netlist before repair.
      - utilization script on the slice
-     - run 013, 53.2 %, as in run 007
+     - run 015, 53.2 %, as in run 007
    * - DR-18
      - A hit waits for its data read while the row port is stalled. A later
        miss in the same set finds the hit's way neither pending nor queued,
@@ -234,5 +234,5 @@ sign-off of each.
        slice at an estimated 32 mW (run 002). A slice with no load is an
        error.
      - sign-off ir at the top with the slice load
-     - run 013, sign-off ir at the top 1.87 % VDD and 1.49 % VSS with each
+     - run 015, sign-off ir at the top 1.87 % VDD and 1.49 % VSS with each
        slice at 47.28 mW (estimate)

@@ -16,12 +16,12 @@ core. The block uses every metal layer up to M9, so no chip wire crosses it.
 Its function, floorplan and budgets are given in the block specification,
 and its port behaviour in the interface document.
 
-The views and the figures below come from the release run, run 013, which
-built both levels from the RTL to GDS. The slice signed off in that run with
-the figures of run 009. The top did not, and its misses are listed in
-section 12. Each figure names its run in its table. Figures marked as
-estimates rest on the typical-only SRAM views or on the slice abstract
-(section 11).
+The views and the figures below come from run 015, the release run of
+release 1.1, which built both levels from the RTL to GDS at commit e7e7703.
+Both levels signed off in that run, the slice with the same figures as in
+run 009. The weaknesses that remain are listed in section 12. Each figure
+names its run in its table. Figures marked as estimates rest on the
+typical-only SRAM views or on the slice abstract (section 11).
 
 2. Hand-off views
 =================
@@ -76,8 +76,8 @@ The die is 304.528 x 276.68 um. The slices stand at (5.04, 10.0) and
 unmirrored. The spine spans y = 115.84 to 160.84 um, and the channels between
 the slices span x = 146.304 to 158.304 um.
 
-The pins are grouped by side as below (pin table, run 013, identical to
-that of run 010).
+The pins are grouped by side as below (pin table, run 015, unchanged since
+run 010).
 
 =========================  =====  ======  ============  ================================
 Ports                      Pins   Side    Layers        Place (um)
@@ -102,8 +102,8 @@ The two clocks are asynchronous to each other.
 ==========  ======  =========  ==========  ======================================  ========
 Clock       Side    Func       Shift       Tree in the SS view (min to max)        Run
 ==========  ======  =========  ==========  ======================================  ========
-core_clk    west    0.943 ns   5.0 ns      129.9 to 320.7 ps                       013
-fabric_clk  east    1.25 ns    5.0 ns      89.1 to 105.6 ps                        013
+core_clk    west    0.943 ns   5.0 ns      137.8 to 319.2 ps                       015
+fabric_clk  east    1.25 ns    5.0 ns      88.2 to 107.8 ps                        015
 ==========  ======  =========  ==========  ======================================  ========
 
 core_clk at the block must be the clock of the prediction unit and of the
@@ -161,22 +161,24 @@ scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
 ``make check-budgets`` times the final top against these budgets. The
-figures of each position come from run 013, at SS on the final extraction of
+figures of each position come from run 015, at SS on the final extraction of
 the top and with a slice insertion delay of 150.4 ps in the slice view. They
 rest on the slice abstract, so they are estimates.
 
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
-u_slice_nw  319.4 ps   fill_data[28]    474.1  +45.9   req_ready        495.2  +104.8  013
-u_slice_ne  313.1 ps   scan_in[0]       672.7  +27.3   scan_out[1]      576.1  +23.9   013
-u_slice_sw  319.4 ps   fill_data[28]    473.0  +47.0   req_ready        492.2  +107.8  013
-u_slice_se  313.1 ps   scan_in[0]       688.4  +11.6   scan_out[0]      567.5  +32.5   013
+u_slice_nw  323.9 ps   fill_data[12]    493.5  +26.5   req_ready        493.9  +106.1  015
+u_slice_ne  322.0 ps   scan_in[1]       677.3  +22.7   scan_out[0]      596.9  +3.1    015
+u_slice_sw  323.9 ps   fill_data[12]    492.8  +27.2   req_ready        503.1  +96.9   015
+u_slice_se  322.0 ps   scan_in[0]       678.7  +21.3   scan_out[1]      575.4  +24.6   015
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 
 Times are in ps, and the clock is the mean arrival at the slice registers.
 Every slice pin is within its budget in func mode. The smallest margin is
-that of scan_in[0] of u_slice_se (11.6 ps of its 700 ps).
+that of scan_out[0] of u_slice_ne, 3.1 ps of its 600 ps output budget. This
+is the scan path from the north-east slice to the scan pins at the
+south-west corner.
 
 7. Power grid
 =============
@@ -191,21 +193,20 @@ the bumps comes on top.
 The limit of 3 % per rail is shared between the levels, and the drops of
 the two levels are summed as below. Each slice is loaded at its own
 signed-off power of 47.28 mW, and the block draws 221.4 mW at the workload
-(both run 013). These drops rest on the typical-only SRAM power, so they
+(both run 015). These drops rest on the typical-only SRAM power, so they
 are estimates.
 
 =================  ======  ==========  ==========  ========
 Item               Share   VDD         VSS         Run
 =================  ======  ==========  ==========  ========
-slice              1 %     0.63 %      0.65 %      013
-top                2 %     1.87 %      1.49 %      013
-sum of both        3 %     2.49 %      2.14 %      013
+slice              1 %     0.63 %      0.65 %      015
+top                2 %     1.87 %      1.49 %      015
+sum of both        3 %     2.49 %      2.14 %      015
 =================  ======  ==========  ==========  ========
 
-The drops of both levels come from the sign-off ir items of run 013, and
-the sum is that of the same two reports. The run's own summing step failed
-because it read the top's report before the top's sign-off had written it
-(section 12).
+The drops of both levels come from the sign-off ir items of run 015. The
+sum was formed from the same two reports by ``make check-ir-sum`` in that
+run, which passed.
 
 8. Test
 =======
@@ -217,17 +218,17 @@ The tester takes 1250 ps of the shift period on each side of the chip.
 =========  ===========  ==========  =============================  ========
 Chain      Domain       Flops       Through                        Run
 =========  ===========  ==========  =============================  ========
-0, 1       core_clk     872, 871    u_slice_nw                     013
-2, 3       core_clk     872, 871    u_slice_ne                     013
-4, 5       core_clk     872, 871    u_slice_sw                     013
-6, 7       core_clk     872, 871    u_slice_se                     013
-8, 9, 10   core_clk     908, 908,   top, stations included         013
+0, 1       core_clk     872, 871    u_slice_nw                     015
+2, 3       core_clk     872, 871    u_slice_ne                     015
+4, 5       core_clk     872, 871    u_slice_sw                     015
+6, 7       core_clk     872, 871    u_slice_se                     015
+8, 9, 10   core_clk     908, 908,   top, stations included         015
                         907
-11         fabric_clk   255         top                            013
+11         fabric_clk   255         top                            015
 =========  ===========  ==========  =============================  ========
 
 Chain n runs from scan_in[n] to scan_out[n]. ``make check-scan-top`` shifts
-through all 12 chains of the final netlists and passes (run 013), and
+through all 12 chains of the final netlists and passes (run 015), and
 ``make check-scan-slice`` passes on chains 0 and 1 of the slice alone.
 
 9. Coefficient bus
@@ -237,7 +238,7 @@ The bus owner drives cb_in_* on the north edge and takes cb_out_* on the
 south edge, both on core_clk, two cycles later. The bus has no ready and no
 reset, and it is not defined while scan_en is 1. The figures of this section
 come from the station report and the bus slack table of the hand-off of
-run 013.
+run 015.
 
 The two stations are the only flops on the bus. Each holds 265 SDFHx1
 registers. The valid register is clocked by the core_clk tree, and the 264
@@ -256,7 +257,7 @@ The 265 cb_in_* pins stand at the top edge over x = 141.776 to 167.248 um,
 200 on M7 and 65 on M5. Each cb_out_* pin stands at the bottom edge at the
 x and on the layer of its cb_in_* bit. The bus runs in the channels at
 x = 146.304 to 158.304 um, where its wires stay within x = 146.412 to
-158.172 um in the north channel and x = 146.493 to 158.172 um in the south
+158.160 um in the north channel and x = 146.412 to 158.124 um in the south
 channel, and jogs to its pins in the 10 um margins.
 
 The three stages have the slack below, at SS and FF on the extracted top,
@@ -267,14 +268,14 @@ of 470 ps.
 Stage                           Setup   Hold    Setup   Hold    Run
                                 SS      SS      FF      FF
 ==============================  ======  ======  ======  ======  ====
-1  cb_in_* to north station     +91.1   +19.1   +215.6  +9.4    013
-2  north to south station       +579.1  +52.4   +749.7  +21.7   013
-3  south station to cb_out_*    +136.7  +140.9  +248.1  +75.3   013
+1  cb_in_* to north station     +100.0  +23.3   +225.2  +14.1   015
+2  north to south station       +587.7  +52.7   +753.6  +22.0   015
+3  south station to cb_out_*    +131.7  +139.7  +256.5  +73.6   015
 ==============================  ======  ======  ======  ======  ====
 
 Every stage meets setup and hold at both corners, so the minimum input
 delay of 0 on cb_in_* stands. The smallest margin is the hold of stage 1 at
-FF (+9.4 ps on cb_in_data[77]). The hold miss of stage 1 in run 010
+FF (+14.1 ps on cb_in_data[239]). The hold miss of stage 1 in run 010
 (-9.0 ps at SS) went when the station clock gates were fed from the register
 tree, which gives the bus inputs and the north station a common clock path
 (run 012).
@@ -286,53 +287,47 @@ The top was built and timed on the slice abstract: an LEF whose obstructions
 cover the whole slice outline (141.264 x 105.84 um), and Liberty views
 written at SS and FF from the routed slice and its SPEF. The views carry the
 slice tree at its core_clk pin, 131.7 to 169.1 ps at SS and 82.7 to 114.0 ps
-at FF (run 013, as in run 009).
+at FF (run 015, the same as in run 009).
 
 11. Estimates
 =============
 
 These figures rest on the typical-only SRAM views or on the slice abstract,
-so they are estimates also in run 013.
+so they are estimates also in run 015.
 
 ==============================  ==========================================  ==========
 Figure                          Basis                                       Run
 ==============================  ==========================================  ==========
-SRAM path timing                typical views with 10 % derate and 80 ps    009, 013
+SRAM path timing                typical views with 10 % derate and 80 ps    009, 015
                                 of required extra setup slack
-IR drops and power              macro power 4, 1.5 and 2 mW, all active     013
-top timing and views            slice abstract in place of the slices       013
-slice budget figures            slice abstract timing at the slice pins     013
-cell counts                     slice 11,353 and top 15,040 synthesized     013
+IR drops and power              macro power 4, 1.5 and 2 mW, all active     015
+top timing and views            slice abstract in place of the slices       015
+slice budget figures            slice abstract timing at the slice pins     015
+cell counts                     slice 11,353 and top 15,040 synthesized     015
 ==============================  ==========================================  ==========
 
 12. Misses and weaknesses
 =========================
 
-Run 013 ended with 15 of its 17 steps passed. The two failed steps were the
-top's sign-off, which failed its rtl, slack and clocks checks and left its
-electrical check open, and the summed drop check. The slice signed off. The
-misses below are those of run 013, followed by the weaknesses of its views.
+Run 015 passed all 17 of its steps. Both levels signed off, the slice with
+27 checks passed and the top with 28, and every project check passed as
+well, the summed drop check included. The top has no open miss. Its worst
+slack at sign-off is +40.2 ps setup at SS and +7.1 ps hold at FF, and its
+clock slew at TT is 26.5 ps against the limit of 60 ps. The worst data slew
+at SS is 314.1 ps against the limit of 320 ps, at hold7480/A, a hold buffer
+on cb_in_data[118]. The weaknesses below remain in the views and the layout
+of run 015.
 
 =====================  =====================================================  =====
 Item                   State                                                  Run
 =====================  =====================================================  =====
-top clocks             7 of 2984 clock pins over the 60 ps clock slew limit   013
-                       at TT in both modes, worst 80.8 ps at the clock pin
-                       of u_split/tiles_per_row[0]
-top electrical         2 pins over the 320 ps slew limit at SS in both        013
-                       modes, wire7291/A at 325.0 ps and input499/A at
-                       320.5 ps. The check is open under the entry of run
-                       010 (27 pins) in the sign-off's pending list.
-top rtl and slack      both fail only because their entries in the pending    013
-                       list now cover nothing. The top matches the RTL, and
-                       its worst slack is +38.7 ps setup at SS and +9.4 ps
-                       hold at FF.
-summed drop check      ``make check-ir-sum`` ran beside the top's sign-off    013
-                       and found no top report. The two reports of the run
-                       sum within 3 % (section 7).
-FF view clock tree     core_clk min clock tree path 169.0 ps above its max    013
-                       100.2 ps
-SRAM layout            the kit's SRAMs and register files are empty cells     013
+FF view clock tree     core_clk min clock tree path 169.9 ps above its max    015
+                       96.3 ps
+slice port budget      scan_out[0] of u_slice_ne uses 596.9 ps of its 600 ps  015
+                       budget, an estimate on the slice abstract (section 6)
+SRAM views             typical only, so the SRAM path timing, the IR drops    015
+                       and the power are estimates (section 11)
+SRAM layout            the kit's SRAMs and register files are empty cells     015
                        in the GDS, taken as their LEF pins by DRC and LVS
                        at both levels
 =====================  =====================================================  =====

@@ -99,7 +99,7 @@ The port budgets are given in the specification, section 16.2.
 The block is a rectangle of 304.528 x 276.68 um (84,257 um2) with the
 four slices at its corners. Each slice has an outline of 141.264 x 105.84 um
 and is placed as below, the south slices mirrored so that all four keep one
-pin order towards the spine. The figures are those of run 013.
+pin order towards the spine. The figures are those of run 015.
 
 ==========  ===================  ===========
 Slice       Lower left (um)      Orientation
@@ -110,7 +110,7 @@ u_slice_sw  (5.04, 10.0)         MX
 u_slice_se  (158.304, 10.0)      MX
 ==========  ===================  ===========
 
-The pins of each side stand in these ranges (run 013, unchanged from run
+The pins of each side stand in these ranges (run 015, unchanged since run
 010), and the pin table of the hand-off gives the place, layer and clock of
 every pin.
 

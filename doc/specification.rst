@@ -38,11 +38,9 @@ depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
 planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
-This specification describes release 1.0 (commit fd03019). Its release run
-(run 013) signs off the slice. The top is not signed off: it misses the
-clock slew limit at TT on 7 clock pins (80.8 ps against 60 ps) and the data
-slew limit at SS on 2 scan input wires (325.0 ps against 320 ps), as the
-integration notes list.
+This specification describes release 1.1 (commit e7e7703). Its release run
+(run 015) built both levels from the RTL to GDS and signed off the slice and
+the top, and every check of the project passed in it.
 
 The RTL is frozen. From the freeze on, the files under rtl/ and the package
 change only with a written reason, and the slice outline (section 14.3) is

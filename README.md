@@ -17,25 +17,16 @@ the port-level view [doc/interface.rst](doc/interface.rst), the plan review
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0 (commit fd03019) is not signed off.** The slice `rfa_slice` is
-signed off (SIGNOFF PASS). The top `uyuni_rfa` is open on two items, each in
-[signoff/pending](signoff/pending) with its figure and cause:
-
-- clock slew at TT: 80.8 ps against 60 ps on 7 of 2984 clock pins, worst
-  u_split/tiles_per_row[0]/CLK, on one leaf net that spans 138 um of the
-  spine (sign-off clocks);
-- data slew at SS: 2 pins over 320 ps, worst 325.0 ps, the first buffers on
-  scan_in[5] and scan_in[0], whose wires cross 118 um of the south-west slice
-  with no row on the way (sign-off electrical).
-
-The release run (run 013, `make signoff` from a clean checkout) ended with
-the top in SIGNOFF FAIL, because the clock slew had no pending row and the
-rows of two fixed checks (slack, rtl) were stale; those rows are now
-removed. Every project check passed in that run.
+**Release 1.1 (commit e7e7703) is signed off.** Its release run (run 015,
+`make signoff` from a clean checkout with an empty build folder) gave SIGNOFF
+PASS at `rfa_slice` (27 checks) and at `uyuni_rfa` (28 checks), with the ECO
+stages in, and every project check passed. [signoff/pending](signoff/pending)
+is empty. Release 1.0 (run 013) left the top open on clock slew at TT and on
+the slew of two scan input wires; run 014 records their causes and fixes.
 
 <img src="runs/uyuni_rfa_routed.png" width="320" alt="routed top with the four slices">
 
-The routed top of run 013 with its four slices.
+The routed top of run 015 with its four slices.
 
 ## RTL freeze
 
@@ -45,27 +36,27 @@ check of the top's sign-off on the first routed top (run 010) found 8
 registers of u_split that differ from the RTL, because block_line_max[1:0] in
 rfa_clamp was a register without reset that is always loaded with 3 and that
 synthesis kept as a constant. Those two bits are now constants in the RTL
-(commit fa4fd49), and the rtl check of run 013 passes. The slice outline is
+(commit fa4fd49), and the rtl check of run 015 passes. The slice outline is
 fixed with the freeze at 141.264 x 105.84 um (4:3, 14,951 um2).
 
 ## Targets and measured results
 
-Every figure comes from run 013 at commit fd03019 unless the row says
+Every figure comes from run 015 at commit e7e7703 unless the row says
 otherwise; runs are listed in [runs/runs.rst](runs/runs.rst), and sign-off
 figures are in [runs/signoff.csv](runs/signoff.csv). Figures that rest on
 the typical-only SRAM views or on the slice's abstract are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS | 0.943 ns | setup slack: slice +42.0 ps, top +38.7 ps (sign-off); flat +36.1 ps (`make check-flat`) |
-| Fabric clock at SS | 1.25 ns | top setup slack +138.3 ps (flow, extracted) |
-| Hold at SS and FF | met | slice +8.3 ps; top +19.1 ps SS, +9.4 ps FF (sign-off); flat +22.1 ps SS, +8.3 ps FF |
+| Core clock at SS | 0.943 ns | setup slack: slice +42.0 ps, top +40.2 ps (sign-off); flat +40.2 ps (`make check-flat`) |
+| Fabric clock at SS | 1.25 ns | top setup slack +144.5 ps (flat) |
+| Hold at SS and FF | met | slice +8.3 ps; top +23.3 ps SS, +7.1 ps FF (sign-off); flat +24.7 ps SS, +7.1 ps FF |
 | Skew in a slice | 40 ps | 29.4 ps SS, 26.3 ps FF (`make check-skew`) |
-| Skew at the top | 60 ps | 42.1 ps (sign-off); top registers 42.1 ps SS, 32.9 ps FF |
-| Skew across both levels | 100 ps | 48.6 ps SS, 48.4 ps FF |
-| Clock slew at TT | 60 ps | slice within; top 80.8 ps (open) |
-| Data slew at SS | 320 ps | slice within; top 325.0 ps on 2 pins (open) |
-| Slice port budgets | SDC budgets, all four positions | all within, least margin 11.6 ps (`make check-budgets`) |
+| Skew at the top | 60 ps | 37.4 ps (sign-off); top registers 37.4 ps SS, 27.9 ps FF |
+| Skew across both levels | 100 ps | 39.4 ps SS, 36.5 ps FF |
+| Clock slew at TT | 60 ps | slice 40.6 ps, top 26.5 ps (sign-off) |
+| Data slew at SS | 320 ps | slice 280.7 ps, top 314.1 ps (sign-off) |
+| Slice port budgets | SDC budgets, all four positions | all within, least margin 3.1 ps (scan_out[0] of u_slice_ne, `make check-budgets`) |
 | Hit latency | at most 14 cycles | 13 cycles (sign-off bench) |
 | Hit throughput | 1000 rows per kcycle | 1000 (sign-off bench) |
 | Slice outline | 4:3 at 53 % | 141.264 x 105.84 um, 53.2 % placed |
@@ -74,7 +65,7 @@ the typical-only SRAM views or on the slice's abstract are estimates.
 | SLVT share | at most 25 % | slice 0.0 %, top 19.3 % |
 | Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.63 %, top 1.87 % (sign-off); sum 2.49 % VDD, 2.14 % VSS |
 | Power at the workload | - | 221.4 mW for the block, 210.8 mW of it in SRAMs and slices (estimate) |
-| Register file paths (DR-14) | 80 ps of setup beyond sign-off | least 210.8 ps at SS after the ECO |
+| Register file paths (DR-14) | 80 ps of setup beyond sign-off | least 212.9 ps at SS after the ECO |
 | Cells | about 22,000 slice, 16,000 top planned | 11,353 slice and 15,040 top synthesized |
 
 The slice is half its planned size. The request-queue depth was set to 24,
@@ -141,9 +132,9 @@ included, reads the routed slice's views in `build/rfa_slice/abstract`.
 Each level's ECO stage repairs its routed database and routes it again. If
 the top's ECO route leaves a marker, `flow/uyuni_rfa/routed_final.tcl` writes
 the routed database as final instead, without the ECO's repairs, and the make
-log says so. The release run did not use it.
+log says so. The release run (run 015) did not use it.
 
-`make signoff` took 85 min 53 s on 7 cores in run 013, and `make test` about
+`make signoff` took 85 min 18 s on 8 cores in run 015, and `make test` about
 10 minutes.
 
 The project's own checks cover only what the sign-off command does not

@@ -156,14 +156,14 @@ set sides {
   fabric_rst_n east
   cb_in_*      north
   cb_out_*     south
-  scan_*       south
-  test_mode    south
+  scan_*       west
+  test_mode    west
 }
 
 set wrong {}
 set bus_outside {}
 set bus_layers {}
-set scan_near_channel {}
+set south_near_channel {}
 set spine_outside {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -193,7 +193,7 @@ foreach bterm [$block getBTerms] {
           lappend bus_layers $name
         }
       } elseif {$side eq "south" && abs($x - $channel_middle) <= $bus_window / 2} {
-        lappend scan_near_channel $name
+        lappend south_near_channel $name
       } elseif {$side in {west east} && ($y < $spine_bottom || $y > $spine_top)} {
         lappend spine_outside $name
       }
@@ -204,8 +204,8 @@ judge [expr {[llength $wrong] == 0}] "pins on the wrong side: [llength $wrong] [
 judge [expr {[llength $bus_outside] == 0}] \
   "coefficient pins beyond $bus_window um centred on the channel: [llength $bus_outside] [lrange $bus_outside 0 4]"
 judge [expr {[llength $bus_layers] == 0}] "coefficient pins off M5 and M7: [llength $bus_layers] [lrange $bus_layers 0 4]"
-judge [expr {[llength $scan_near_channel] == 0}] \
-  "south pins at the channel: [llength $scan_near_channel] [lrange $scan_near_channel 0 4]"
+judge [expr {[llength $south_near_channel] == 0}] \
+  "south pins at the channel: [llength $south_near_channel] [lrange $south_near_channel 0 4]"
 judge [expr {[llength $spine_outside] == 0}] \
   "west and east pins beside the slices: [llength $spine_outside] [lrange $spine_outside 0 4]"
 

@@ -39,6 +39,10 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeregfile_64x64 */
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Every port is held to the library's 320 ps, so that repair buffers the
+# long port wires and the sign-off counts the ports with the cell pins
+set_max_transition 320 [get_ports *]
+
 # ----------------------------------------------------------------------------
 # Prediction unit port, west, core_clk
 # ----------------------------------------------------------------------------

@@ -43,7 +43,6 @@ proc read_constraints {} {
 }
 
 read_constraints
-set_max_transition 320 [get_ports scan_out*]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # The platform's clock wire is 51 ohm/um, and the tree is routed on M5

@@ -196,7 +196,9 @@ foreach {station edge} {u_coef_station_north north u_coef_station_south south} {
 # The prediction unit is on the west edge and AXI on the east edge, both
 # within the spine. Each end of the coefficient bus is spread over 30 um
 # centred on its channel, and the south end mirrors the north end bit for
-# bit. Scan pins sit at the south-west corner, away from the channel.
+# bit. The scan and test pins take the lowest 8 um of the west edge in the
+# spine. At the south-west corner they were over 100 um of wire from the
+# nearest row, and scan_out reached 381 ps of slew at SS (run 015).
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -210,11 +212,13 @@ proc port_names {patterns} {
 }
 
 set spine_range "[expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]"
+set scan_range  "[expr {$spine_bottom + 1.0}]-[expr {$spine_bottom + 9.0}]"
+set pu_range    "[expr {$spine_bottom + 10.0}]-[expr {$spine_top - 1.0}]"
 set bus_range   "[expr {$channel_middle - 15.0}]-[expr {$channel_middle + 15.0}]"
 
-set_io_pin_constraint -region left:$spine_range  -pin_names [port_names {pu_* core_clk core_rst_n}]
+set_io_pin_constraint -region left:$pu_range     -pin_names [port_names {pu_* core_clk core_rst_n}]
+set_io_pin_constraint -region left:$scan_range   -pin_names [port_names {scan_* test_mode}]
 set_io_pin_constraint -region right:$spine_range -pin_names [port_names {axi_* fabric_clk fabric_rst_n}]
-set_io_pin_constraint -region bottom:1-21        -pin_names [port_names {scan_* test_mode}]
 
 set mirrored {}
 foreach name [port_names cb_in_*] {

@@ -81,10 +81,6 @@ estimate_parasitics -placement
 set clock_nets [get_nets {core_clk fabric_clk}]
 set_dont_touch $clock_nets
 
-# The SDC sets no slew limit at the output pins. A BUFx2 drove scan_out[2]
-# over 118 um of wire across the south-west slice at 388 ps (run 010), so the
-# repair holds the scan outputs to the library's 320 ps as well.
-set_max_transition 320 [get_ports scan_out*]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -15,24 +15,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The scan pins sit on the south edge below the south-west slice, and their
-# wires climb the 5 um west margin to the spine. On M3 there they ran 109 um
-# side by side, 3.4 kohm each, and two first buffers saw 325 ps of slew at
-# SS (run 013). M3 and M5 are closed in that margin, so the climb takes M7,
-# which has a third of M3's resistance.
-set south_west ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rfa_slice"} continue
-  set box [$inst getBBox]
-  if {$south_west eq "" || [$box xMin] + [$box yMin] < [$south_west xMin] + [$south_west yMin]} {
-    set south_west $box
-  }
-}
-set west_margin [list 0 0 [expr {[$south_west xMin] / double($dbu)}] [expr {[$south_west yMax] / double($dbu)}]]
-foreach layer {M3 M5} {
-  set_global_routing_region_adjustment $west_margin -layer $layer -adjustment 1.0
-}
-
 # The router stops with an error when overflow remains after its
 # congestion iterations, so a layout that will not route ends here.
 utl::teeStringBegin

@@ -123,8 +123,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
+# optimize_mirroring is left out. After the repairs in the same session it
+# mirrored a different set of cells from one run to the next, though it
+# repeats on a database read afresh (run 016).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -362,8 +362,10 @@ repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
+# optimize_mirroring is left out. After the repairs in the same session it
+# mirrored a different set of cells from one run to the next, though it
+# repeats on a database read afresh (run 016).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

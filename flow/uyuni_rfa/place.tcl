@@ -99,8 +99,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 150 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_touch $clock_nets
+
+# optimize_mirroring is left out. After the repairs in the same session it
+# mirrored a different set of cells from one run to the next, though it
+# repeats on a database read afresh (run 016).
 detailed_placement
-optimize_mirroring
 
 # The station fences are dropped once their cells are legal, because
 # check_placement stops on a fence when the rows do not fill the core.

@@ -10,6 +10,12 @@ PYTHON    ?= python3
 
 export ROOT BUILD NUM_CORES
 
+# Every layout and view-writing stage runs on FLOW_THREADS, whatever NUM_CORES
+# or make -j say, because detailed placement, repair and routing give other
+# databases on another thread count. The figure is in every stage stamp, so
+# a new figure redoes the layout.
+FLOW_THREADS := 8
+
 .PHONY: all test ci model bench mutants slice-flow-selftest
 
 all: test
@@ -18,6 +24,7 @@ all: test
 # Flow stages of both levels
 # ----------------------------------------------------------------------------
 
+include flow/common/stamps.mk
 include flow/rfa_slice/rules.mk
 include flow/uyuni_rfa/rules.mk
 include flow/handoff/rules.mk

@@ -16,30 +16,13 @@ SLICE_RTL       := $(ROOT)/rtl/rfa_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(SLICE_CONFIG) ROOT=$(abspath $(ROOT)) NUM_CORES=$(NUM_CORES) \
+	DESIGN_CONFIG=$(SLICE_CONFIG) ROOT=$(abspath $(ROOT)) NUM_CORES=$(FLOW_THREADS) \
 	WORK_HOME=$(abspath $(SLICE_BUILD)) \
 	RESULTS_DIR=$(abspath $(SLICE_BUILD)) \
 	OBJECTS_DIR=$(abspath $(SLICE_BUILD))/objects \
 	LOG_DIR=$(abspath $(SLICE_BUILD))/logs \
 	REPORTS_DIR=$(abspath $(SLICE_BUILD))/reports \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)"
-
-# ----------------------------------------------------------------------------
-# Content stamps
-# ----------------------------------------------------------------------------
-
-# A stamp holds the hash of every file a stage reads, and of $(1), its
-# settings. The stamp is remade on every run but rewritten only when the
-# hashes differ, so a stage that depends on it is redone on a change of
-# content and never on a change of date alone.
-define slice_stamp
-	@mkdir -p $(SLICE_STAMPS)
-	@sha256sum $(filter-out slice-content,$^) > $@.new
-	@echo '$(1)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
-endef
-
-.PHONY: slice-content
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -49,7 +32,7 @@ endef
 # the end of its log and leaves no output behind.
 define slice_stage
 	mkdir -p $(SLICE_BUILD)/logs
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_SDC=$(3) ROOT=$(abspath $(ROOT)) NUM_CORES=$(NUM_CORES) \
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_SDC=$(3) ROOT=$(abspath $(ROOT)) NUM_CORES=$(FLOW_THREADS) \
 	  openroad -no_init -exit $(SLICE_FLOW)/$(1).tcl \
 	  > $(SLICE_BUILD)/logs/$(2).log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/$(2).log; rm -f $@; exit 1)
 endef
@@ -65,8 +48,8 @@ slice-place: $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/reports/4_place_shift.txt
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SLICE_STAMPS)/1_synth.sha: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp,DONT_USE_CELLS=$(SLICE_DONT_USE))
+$(SLICE_STAMPS)/1_synth.sha: $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp,DONT_USE_CELLS=$(SLICE_DONT_USE))
 
 # ORFS does not track its own configuration, so it starts from clean
 $(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/1_synth.sha
@@ -79,30 +62,30 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/1_synth.sha
 # ----------------------------------------------------------------------------
 
 $(SLICE_STAMPS)/2_floorplan.sha: $(SLICE_BUILD)/1_synth.v $(SLICE_FLOW)/floorplan.tcl \
-                                 $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                                 $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_STAMPS)/2_floorplan.sha
 	$(call slice_stage,floorplan,2_floorplan,$(SLICE_SDC_FUNC))
 
 $(SLICE_STAMPS)/3_pdn.sha: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_FLOW)/pdn.tcl \
-                           $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                           $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/3_pdn.odb: $(SLICE_STAMPS)/3_pdn.sha
 	$(call slice_stage,pdn,3_pdn,$(SLICE_SDC_FUNC))
 
 $(SLICE_STAMPS)/4_place.sha: $(SLICE_BUILD)/3_pdn.odb $(SLICE_FLOW)/place.tcl \
-                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/4_place.odb: $(SLICE_STAMPS)/4_place.sha
 	$(call slice_stage,place,4_place,$(SLICE_SDC_FUNC))
 
 # The shift constraints are read once, on the placed slice, to check them
 $(SLICE_STAMPS)/4_place_shift.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/shift.tcl \
-                                   $(SLICE_FLOW)/load.tcl $(SLICE_SDC_SHIFT) slice-content
-	$(call slice_stamp)
+                                   $(SLICE_FLOW)/load.tcl $(SLICE_SDC_SHIFT) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/reports/4_place_shift.txt: $(SLICE_STAMPS)/4_place_shift.sha
 	$(call slice_stage,shift,4_place_shift,$(SLICE_SDC_SHIFT))
@@ -121,22 +104,22 @@ slice-eco: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/8_final_func.txt \
            $(SLICE_BUILD)/reports/8_final_shift.txt
 
 $(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl \
-                            $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                            $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/5_scan.odb: $(SLICE_STAMPS)/5_scan.sha
 	$(call slice_stage,scan,5_scan,$(SLICE_SDC_FUNC))
 
 $(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl \
-                           $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                           $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/6_cts.odb: $(SLICE_STAMPS)/6_cts.sha
 	$(call slice_stage,cts,6_cts,$(SLICE_SDC_FUNC))
 
 $(SLICE_STAMPS)/7_route.sha: $(SLICE_BUILD)/6_cts.odb $(SLICE_FLOW)/route.tcl \
-                             $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                             $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/7_route.odb: $(SLICE_STAMPS)/7_route.sha
 	$(call slice_stage,route,7_route,$(SLICE_SDC_FUNC))
@@ -144,45 +127,74 @@ $(SLICE_BUILD)/7_route.odb: $(SLICE_STAMPS)/7_route.sha
 # The ECO stage repairs what the routed slice misses and writes the final
 # database, netlist and parasitics
 $(SLICE_STAMPS)/8_eco.sha: $(SLICE_BUILD)/7_route.odb $(SLICE_FLOW)/eco.tcl \
-                           $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                           $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/8_eco.sha
 	$(call slice_stage,eco,8_eco,$(SLICE_SDC_FUNC))
 
 # Final timing is reported in both modes from the extracted parasitics
 $(SLICE_STAMPS)/8_final_func.sha: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/timing.tcl \
-                                  $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) slice-content
-	$(call slice_stamp)
+                                  $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/reports/8_final_func.txt: $(SLICE_STAMPS)/8_final_func.sha
 	$(call slice_stage,timing,8_final_func,$(SLICE_SDC_FUNC))
 
 $(SLICE_STAMPS)/8_final_shift.sha: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/timing.tcl \
-                                   $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_SHIFT) slice-content
-	$(call slice_stamp)
+                                   $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_SHIFT) stamp-inputs
+	$(call content_stamp)
 
 $(SLICE_BUILD)/reports/8_final_shift.txt: $(SLICE_STAMPS)/8_final_shift.sha
 	$(call slice_stage,timing,8_final_shift,$(SLICE_SDC_SHIFT))
 
 # The GDS is streamed by ORFS from the final DEF. Its LEF and GDS lists
 # name every threshold voltage, because repair and fill use all three.
-SLICE_GDS_ORFS = $(SLICE_ORFS) ASAP7_USE_VT="LVT RVT SLVT"
+SLICE_VT       := LVT RVT SLVT
+SLICE_GDS_ORFS  = $(SLICE_ORFS) ASAP7_USE_VT="$(SLICE_VT)"
 
 .PHONY: slice-gds slice-image
 
 slice-gds: $(SLICE_BUILD)/6_final.gds
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb
+$(SLICE_STAMPS)/6_final_gds.sha: $(SLICE_BUILD)/6_final.odb stamp-inputs
+	$(call content_stamp,ASAP7_USE_VT=$(SLICE_VT))
+
+# The stamp is copied beside a GDS once it is streamed. The top merges the
+# GDS only if that copy holds the hash of the slice's final database.
+$(SLICE_BUILD)/6_final.gds: $(SLICE_STAMPS)/6_final_gds.sha
+	rm -f $@.sha
 	$(SLICE_GDS_ORFS) $(abspath $(SLICE_BUILD))/objects/klayout_tech.lef
 	$(SLICE_GDS_ORFS) do-klayout
 	$(SLICE_GDS_ORFS) do-gds-merged > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1)
 	cp $(SLICE_BUILD)/6_1_merged.gds $@
+	cp $< $@.sha
 
 slice-image: $(SLICE_BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_FILE=$(abspath runs)/rfa_slice_routed.png \
 	  openroad -no_splash -no_init -gui -exit $(SLICE_FLOW)/image.tcl
+
+# ----------------------------------------------------------------------------
+# Stamps of an existing build
+# ----------------------------------------------------------------------------
+
+# The chain of databases, then the reports and the GDS read from them
+SLICE_CHAIN := 1_synth.v:1_synth 2_floorplan.odb:2_floorplan 3_pdn.odb:3_pdn 4_place.odb:4_place \
+               5_scan.odb:5_scan 6_cts.odb:6_cts 7_route.odb:7_route 6_final.odb:8_eco
+SLICE_SIDE  := reports/4_place_shift.txt:4_place_shift reports/8_final_func.txt:8_final_func \
+               reports/8_final_shift.txt:8_final_shift 6_final.gds:6_final_gds
+
+SLICE_STAGES  = $(call stage_paths,$(SLICE_CHAIN) $(SLICE_SIDE),$(SLICE_BUILD),$(SLICE_STAMPS))
+SLICE_OUTPUTS = $(foreach stage,$(SLICE_STAGES),$(call stage_output,$(stage)))
+SLICE_ADOPTED = $(strip $(call stages_built,$(call stage_paths,$(SLICE_CHAIN),$(SLICE_BUILD),$(SLICE_STAMPS))) \
+                  $(call stages_present,$(call stage_paths,$(SLICE_SIDE),$(SLICE_BUILD),$(SLICE_STAMPS))))
+
+.PHONY: slice-stamps
+
+slice-stamps:
+	@test -n "$(SLICE_ADOPTED)" || { echo "slice-stamps: $(SLICE_BUILD) holds no synthesized slice"; exit 1; }
+	$(call stamp_adopt,$(SLICE_ADOPTED),$(SLICE_OUTPUTS),$(SLICE_BUILD)/6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -69,7 +69,7 @@ TOP_LAYERS = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
 # Tools
 # ----------------------------------------------------------------------------
 
-TOP_ENV = NUM_CORES=$(NUM_CORES) \
+TOP_ENV = NUM_CORES=$(FLOW_THREADS) \
           FLOW_HOME=$(FLOW_HOME) \
           TOP_BUILD=$(abspath $(TOP_BUILD)) \
           TOP_SDC_FUNC=$(abspath $(TOP_SDC_FUNC)) \
@@ -92,18 +92,16 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            SLICE_LEF=$(abspath $(ABSTRACT_LEF)) \
            SLICE_SLOW_LIB=$(abspath $(ABSTRACT_SLOW_LIB)) \
            DONT_USE_CELLS="$(TOP_DONT_USE)" \
-           NUM_CORES=$(NUM_CORES)
+           NUM_CORES=$(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
-include flow/common/stamps.mk
-
 TOP_STAMPS = $(TOP_BUILD)/stamps
 
-# The stage scripts are handed these besides their files. The thread count
-# and the build folder are left out, so neither redoes a stage.
+# The stage scripts are handed these besides their files. The build folder
+# is left out, so a build moved elsewhere redoes no stage.
 TOP_SETTINGS = TOP_SLOW_LIBS=$(TOP_SLOW_LIBS) TOP_FAST_LIBS=$(TOP_FAST_LIBS) \
                TOP_DONT_USE=$(TOP_DONT_USE) $(TOP_LAYERS)
 
@@ -119,14 +117,16 @@ TOP_SETTINGS = TOP_SLOW_LIBS=$(TOP_SLOW_LIBS) TOP_FAST_LIBS=$(TOP_FAST_LIBS) \
 # slice carry the insertion delay of the slice tree at its core_clk pin, which
 # the top tree balances to. Those of the placed slice have ideal clocks and
 # placement parasitics. Each view is written aside and copied in only when
-# its content differs, so a change to the slice that leaves the views as they
-# were does not start the top again.
+# its content differs, and views.stamp marks the sessions done, so a change
+# to the slice that leaves the views as they were does not start the top
+# again.
 ABSTRACT_VIEWS = $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYP_LIB)
-ABSTRACT_STAMP = $(ABSTRACT_DIR)/views.stamp
+ABSTRACT_STAMP = $(ABSTRACT_DIR)/views.sha
+ABSTRACT_DONE  = $(ABSTRACT_DIR)/views.stamp
 ABSTRACT_LOG   = $(TOP_BUILD)/logs/$(notdir $(ABSTRACT_DIR))
 
-# A view that is missing has all of them written again, even where the stamp
-# is newer than the slice
+# A view that is missing has all of them written again, even where the
+# stamp is unchanged
 ABSTRACT_MISSING = $(filter-out $(wildcard $(ABSTRACT_VIEWS)),$(ABSTRACT_VIEWS))
 
 ABSTRACT_ENV = $(TOP_ENV) \
@@ -135,24 +135,30 @@ ABSTRACT_ENV = $(TOP_ENV) \
                SLICE_SDC=$(abspath $(ABSTRACT_SDC)) \
                SLICE_VIEWS=$(abspath $(ABSTRACT_DIR))/new
 
+abstract_libs = $(call asap7_libs,$(1)) $(ABSTRACT_MACRO_LIBS)
+
 .PHONY: top-abstract-missing
 
-$(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl \
-                   $(if $(ABSTRACT_MISSING),top-abstract-missing)
+$(ABSTRACT_STAMP): $(ABSTRACT_DB) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_FLOW)/abstract.tcl stamp-inputs
+	$(call content_stamp,$(foreach corner,SS FF TT,$(call abstract_libs,$(corner))))
+
+$(ABSTRACT_DONE): $(ABSTRACT_STAMP) $(if $(ABSTRACT_MISSING),top-abstract-missing)
 	mkdir -p $(ABSTRACT_DIR)/new $(TOP_BUILD)/logs
-	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call asap7_libs,SS) $(ABSTRACT_MACRO_LIBS)" \
+	$(ABSTRACT_ENV) ABSTRACT_CORNER=slow SLICE_LIBS="$(call abstract_libs,SS)" \
 	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_slow.log $(TOP_FLOW)/abstract.tcl
-	$(ABSTRACT_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call asap7_libs,FF) $(ABSTRACT_MACRO_LIBS)" \
+	$(ABSTRACT_ENV) ABSTRACT_CORNER=fast SLICE_LIBS="$(call abstract_libs,FF)" \
 	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_fast.log $(TOP_FLOW)/abstract.tcl
-	$(ABSTRACT_ENV) ABSTRACT_CORNER=typical SLICE_LIBS="$(call asap7_libs,TT) $(ABSTRACT_MACRO_LIBS)" \
+	$(ABSTRACT_ENV) ABSTRACT_CORNER=typical SLICE_LIBS="$(call abstract_libs,TT)" \
 	  openroad -no_splash -no_init -exit -log $(ABSTRACT_LOG)_typical.log $(TOP_FLOW)/abstract.tcl
 	for view in $(notdir $(ABSTRACT_VIEWS)); do \
 	  cmp -s $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || cp $(ABSTRACT_DIR)/new/$$view $(ABSTRACT_DIR)/$$view || exit 1; \
 	done
 	touch $@
 
-$(ABSTRACT_VIEWS): $(ABSTRACT_STAMP)
-	@:
+# The views are older than the mark of the sessions that wrote them. Their
+# rule runs under make -n and -q as well, so neither lists it.
+$(ABSTRACT_VIEWS): $(ABSTRACT_DONE)
+	+@:
 
 top-abstract: $(ABSTRACT_VIEWS)
 
@@ -332,6 +338,7 @@ top-eco:   $(TOP_BUILD)/6_final.odb
 
 TOP_GDS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+               NUM_CORES=$(FLOW_THREADS) \
                WORK_HOME=$(abspath $(TOP_BUILD)) \
                RESULTS_DIR=$(abspath $(TOP_BUILD)) \
                OBJECTS_DIR=$(abspath $(TOP_BUILD))/objects \
@@ -340,8 +347,9 @@ TOP_GDS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                SLICE_LEF=$(abspath $(ABSTRACT_LEF)) \
                SLICE_SLOW_LIB=$(abspath $(ABSTRACT_SLOW_LIB))
 
-# The slice GDS is taken as it stands, like the other slice files, so one
-# older than the slice's final database is refused rather than merged
+# The slice GDS is taken as it stands, like the other slice files. One that
+# was not streamed from the slice's final database is refused rather than
+# merged, which the stamp copied beside it tells.
 SLICE_GDS      ?= $(abspath $(BUILD))/rfa_slice/6_final.gds
 SLICE_FINAL_DB ?= $(abspath $(BUILD))/rfa_slice/6_final.odb
 
@@ -358,13 +366,14 @@ $(TOP_STAMPS)/6_final_gds.sha: $(TOP_BUILD)/6_final.odb $(ABSTRACT_LEF) $(SLICE_
 	$(call content_stamp)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds.sha | $(TOP_BUILD)/6_top.gds
-	@if [ $(SLICE_GDS) -ot $(SLICE_FINAL_DB) ]; then \
-	  echo "$(SLICE_GDS) is older than $(SLICE_FINAL_DB), so make slice-gds first"; exit 1; \
-	fi
+	rm -f $@.sha
+	@grep -qs "^$$(sha256sum < $(SLICE_FINAL_DB) | cut -c1-64)  " $(SLICE_GDS).sha || { \
+	  echo "$(SLICE_GDS) was not streamed from $(SLICE_FINAL_DB), so make slice-gds first"; exit 1; }
 	$(TOP_GDS_ORFS) do-klayout_tech do-klayout
 	$(TOP_GDS_ORFS) ADDITIONAL_GDS=$(abspath $(SLICE_GDS)) do-gds-merged \
 	  > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/6_final_gds.log; exit 1)
 	mv $(TOP_BUILD)/6_1_merged.gds $@
+	cp $< $@.sha
 
 top-gds:  $(TOP_BUILD)/6_top.gds
 chip-gds: $(TOP_BUILD)/6_final.gds
@@ -374,37 +383,20 @@ chip-gds: $(TOP_BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # Each stage output and its stamp, in flow order
-TOP_STAGES = synth/1_synth.odb:1_synth 2_floorplan.odb:2_floorplan 3_pdn.odb:3_pdn 4_place.odb:4_place \
+TOP_CHAIN := synth/1_synth.odb:1_synth 2_floorplan.odb:2_floorplan 3_pdn.odb:3_pdn 4_place.odb:4_place \
              5_scan.odb:5_scan 6_cts.odb:6_cts 7_route.odb:7_route 6_final.odb:8_eco \
              6_top.gds:6_top_gds 6_final.gds:6_final_gds
 
-top_output = $(TOP_BUILD)/$(firstword $(subst :, ,$(1)))
-top_stamp  = $(TOP_STAMPS)/$(lastword $(subst :, ,$(1))).sha
-top_built  = $(if $(1),$(if $(wildcard $(call top_output,$(firstword $(1)))), \
-               $(firstword $(1)) $(call top_built,$(wordlist 2,$(words $(1)),$(1)))))
+TOP_STAGES     = $(call stage_paths,$(TOP_CHAIN),$(TOP_BUILD),$(TOP_STAMPS))
+ABSTRACT_STAGE = $(ABSTRACT_DONE):$(ABSTRACT_STAMP)
+TOP_ADOPTED    = $(strip $(call stages_present,$(ABSTRACT_STAGE)) $(call stages_built,$(TOP_STAGES)))
 
-TOP_ADOPTED = $(strip $(call top_built,$(TOP_STAGES)))
+# The slice's outputs are held old as well, because with an absolute BUILD
+# the top names the slice's files as the slice rules do
+TOP_HELD = $(foreach stage,$(ABSTRACT_STAGE) $(TOP_STAGES),$(call stage_output,$(stage))) $(SLICE_OUTPUTS)
 
-# A build made before its stages were stamped is taken as it stands. Its
-# stamps are written from today's inputs up to the first stage without
-# output, and each is given the date of its output, so no stage is redone.
-# An output older than one of its inputs keeps a newer stamp and is redone,
-# as the date rules would have done. The sub-make is told that every output
-# and the slice views are old, so it starts no stage.
 .PHONY: top-stamps
 
 top-stamps:
-	@test -n "$(TOP_ADOPTED)" || { echo "top-stamps: $(TOP_BUILD) holds no synthesized top"; exit 1; }
-	@$(MAKE) --no-print-directory $(addprefix -o ,$(foreach stage,$(TOP_STAGES),$(call top_output,$(stage))) $(ABSTRACT_STAMP)) \
-	  $(foreach stage,$(TOP_ADOPTED),$(call top_stamp,$(stage)))
-	@for stage in $(foreach stage,$(TOP_ADOPTED),$(call top_output,$(stage)):$(call top_stamp,$(stage))); do \
-	  output=$${stage%%:*}; stamp=$${stage#*:}; newer=; \
-	  for input in $$(sed -n 's/^[0-9a-f]\{64\}  //p' $$stamp); do \
-	    [ $$input -nt $$output ] && newer=$$input; \
-	  done; \
-	  if [ -n "$$newer" ]; then \
-	    echo "top-stamps: $$output is older than $$newer, so it is left to be redone"; \
-	  else \
-	    touch -r $$output $$stamp && echo "top-stamps: $$output stamped" || exit 1; \
-	  fi; \
-	done
+	@test -n "$(call stages_built,$(TOP_STAGES))" || { echo "top-stamps: $(TOP_BUILD) holds no synthesized top"; exit 1; }
+	$(call stamp_adopt,$(TOP_ADOPTED),$(TOP_HELD))

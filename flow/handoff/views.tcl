@@ -46,7 +46,12 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name uyuni_rfa_$corner -cell_name uyuni_rfa $views/uyuni_rfa_$corner.lib
+# Model and corrected view
+set model $::env(HANDOFF_WORK)/uyuni_rfa_model_$corner.lib
+set view  $views/uyuni_rfa_$corner.lib
+write_timing_model -library_name uyuni_rfa_$corner -cell_name uyuni_rfa $model
+source [file dirname [info script]]/tree_paths.tcl
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/uyuni_rfa.lef
 }

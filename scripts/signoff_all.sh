@@ -16,6 +16,7 @@ step slice_layout    make slice-eco slice-gds NUM_CORES="$NUM_CORES"
 step_background signoff_slice signoff run signoff/rfa_slice.toml --record -j 4 --out "$BUILD/signoff/rfa_slice"
 step top_layout      make top-eco top-gds chip-gds NUM_CORES="$NUM_CORES"
 step handoff         make handoff NUM_CORES="$NUM_CORES"
+step handoff_sdc     make handoff-sdc-selftest
 join
 
 # The top's sign-off beside the project's own checks on the final databases

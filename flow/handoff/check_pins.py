@@ -15,8 +15,8 @@ GROUPS = [
     ("fabric_", "east", None),
     ("cb_in_", "north", "core_clk"),
     ("cb_out_", "south", "core_clk"),
-    ("scan_", "south", None),
-    ("test_mode", "south", None),
+    ("scan_", "west", None),
+    ("test_mode", "west", None),
 ]
 CLOCKS = {"core_clk", "fabric_clk", "constant"}
 

@@ -74,7 +74,7 @@ proc net_pins {net} {
 # legalization and freed after it. A net keeps its wires unless its pins, or
 # the cells they belong to, changed.
 set changed_nets 0
-if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+if {$setup_before < 20 || $hold_before < 0 || $electrical_before > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -98,7 +98,9 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup
+  # Setup is repaired to 20 ps, because a pu_row_ready path came out of
+  # routing at +2 ps (run 016) and each extraction moves slack by a few ps
+  repair_timing -setup -setup_margin 20
 
   set locked {}
   foreach inst [$block getInsts] {

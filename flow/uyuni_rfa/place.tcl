@@ -12,6 +12,9 @@ foreach library $::env(TOP_SLOW_LIBS) {
 read_db $build/3_pdn.odb
 read_sdc $::env(TOP_SDC_FUNC)
 
+# Held below the SDC's limit, as in corners.tcl
+set_max_transition 200 [get_ports cb_out_*]
+
 # The routing layers are left to the routing stages, because once they are
 # set repair_design sizes with their layer RC while the placement estimate
 # keeps the platform's wire RC, and long nets stay over the slew limit.

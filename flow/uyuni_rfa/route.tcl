@@ -15,6 +15,47 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The coefficient bus runs in the channels between the slices, whose width
+# counts M5 and M7 tracks only. The router took M3 there as well, at 36
+# ohm/um against 19 and 13, and cb_out pins saw up to 428 ps of slew at SS
+# (run 016). M3 is closed in both channels and in the margins at their ends.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rfa_slice"} {
+    lappend slices [$inst getBBox]
+  }
+}
+set die          [$block getDieArea]
+set channel_west 1e12
+set channel_east 0
+set spine_bottom 0
+set spine_top    1e12
+set end_bottom   1e12
+set end_top      0
+foreach box $slices {
+  if {[$box xMin] < [$die xMax] / 2} {
+    set channel_west [expr {min($channel_west, [$box xMax])}]
+  } else {
+    set channel_east [expr {max($channel_east, [$box xMin])}]
+  }
+  if {[$box yMin] < [$die yMax] / 2} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    set end_bottom   [expr {min($end_bottom, [$box yMin])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+    set end_top   [expr {max($end_top, [$box yMax])}]
+  }
+}
+set bus_west [expr {($channel_west + $channel_east) / 2 - 16 * $dbu}]
+set bus_east [expr {($channel_west + $channel_east) / 2 + 16 * $dbu}]
+foreach box [list \
+    [list $channel_west 0 $channel_east $spine_bottom] \
+    [list $channel_west $spine_top $channel_east [$die yMax]] \
+    [list $bus_west 0 $bus_east $end_bottom] \
+    [list $bus_west $end_top $bus_east [$die yMax]]] {
+  set_global_routing_region_adjustment [lmap value $box {expr {$value / double($dbu)}}] -layer M3 -adjustment 1.0
+}
+
 # The router stops with an error when overflow remains after its
 # congestion iterations, so a layout that will not route ends here.
 utl::teeStringBegin
@@ -46,13 +87,13 @@ foreach clock $clocks {
 # detailed routing, hold with the scan enables free as in that stage. The
 # nets that legalization moves are then routed again. Hold keeps 15 ps here,
 # because legalization, the second global route and extraction took 11 to
-# 14 ps of the 10 ps margin in run 010.
+# 14 ps of the 10 ps margin in run 010, and setup keeps 20 ps.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repair.rpt
 

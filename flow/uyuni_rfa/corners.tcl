@@ -45,12 +45,6 @@ proc read_constraints {} {
 read_constraints
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# The estimates read the cb_out wires down the channel up to 40 % below
-# their extraction, which counts the coupling to the bus beside them (252
-# against 428 ps at SS in run 016), so repair holds those ports to 200 ps.
-# The ECO reads the SDC again and counts its misses at the SDC's limit.
-set_max_transition 200 [get_ports cb_out_*]
-
 # The platform's clock wire is 51 ohm/um, and the tree is routed on M5
 set_wire_rc -clock -layer M5
 

@@ -50,6 +50,7 @@ foreach bterm [$block getBTerms] {
 foreach driver $bus_drivers {
   replace_cell $driver BUFx16f_ASAP7_75t_R
 }
+global_connect
 set_dont_touch [get_cells $bus_drivers]
 puts "cb_out port buffers set to BUFx16f: [llength $bus_drivers]"
 

@@ -27,8 +27,9 @@ The table gives each finding with its fix and the test or run that covers
 it, and the run that covered it with its figure. Bench runs are named by
 their plusargs, the Murphi models by their name under make model, and flow
 runs by their stage. Figures come from runs 007 to 015, and run 015 is the
-release run, which built both levels from the RTL to GDS and signed off
-both.
+release run of release 1.1, which built both levels from the RTL to GDS and
+signed off both. Run 018, the release run of release 1.2, passed the same
+checks, and its figures are in the README and the integration notes.
 
 .. list-table::
    :header-rows: 1

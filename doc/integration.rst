@@ -16,12 +16,33 @@ core. The block uses every metal layer up to M9, so no chip wire crosses it.
 Its function, floorplan and budgets are given in the block specification,
 and its port behaviour in the interface document.
 
-The views and the figures below come from run 015, the release run of
-release 1.1, which built both levels from the RTL to GDS at commit e7e7703.
-Both levels signed off in that run, the slice with the same figures as in
-run 009. The weaknesses that remain are listed in section 12. Each figure
-names its run in its table. Figures marked as estimates rest on the
-typical-only SRAM views or on the slice abstract (section 11).
+The views and the figures below come from run 018, the release run of
+release 1.2, which built both levels from the RTL to GDS at commit b698331.
+Both levels signed off in that run. The weaknesses that remain are listed
+in section 12. Each figure names its run in its table. Figures marked as
+estimates rest on the typical-only SRAM views or on the slice abstract
+(section 11).
+
+1.1 Changes from release 1.1
+----------------------------
+
+Release 1.2 has the RTL of release 1.1. The chip team takes every view
+again, because the layout changed. The changes that reach the chip are
+these.
+
+====================  ===============================================  ===============================================
+Item                  Release 1.1 (run 015)                            Release 1.2 (run 018)
+====================  ===============================================  ===============================================
+scan and test pins    south edge, x = 1.0 to 21.0 um, M5 and M7        west edge, y = 116.9 to 124.8 um, M4 and M6
+prediction unit pins  west edge, y = 121.5 to 159.8 um                 west edge, y = 125.9 to 159.8 um
+port slew             not limited, scan_out up to 381 ps at SS         320 ps on every port in both modes' SDCs
+hand-off SDCs         copies of the flow's, which need the sign-off    self-contained, port delays against named
+                      tool's at_mean_arrival                           register clock pins, read back in sta
+FF view, core_clk     min tree path 169.9 ps above max 96.3 ps         min 169.5 ps, max 211.8 ps (rise)
+SS view, core_clk     min 137.8 ps, max 319.2 ps (rise)                min 267.3 ps, max 321.3 ps (rise)
+SS view, fabric_clk   max 107.8 ps (rise)                              max 121.5 ps, SRAM write clocks counted
+top setup, hold       +40.2 ps SS, +7.1 ps FF                          +21.7 ps SS, +2.9 ps FF
+====================  ===============================================  ===============================================
 
 2. Hand-off views
 =================
@@ -41,8 +62,9 @@ uyuni_rfa_slow.lib      timing model at SS, func mode           final top databa
 uyuni_rfa_fast.lib      timing model at FF, func mode           final top database and its SPEF
 uyuni_rfa.v             gate netlist                            final top database
 uyuni_rfa.spef          parasitics, SS and FF                   extraction of the routed top
-uyuni_rfa.func.sdc      constraints, func mode                  flow/constraints
-uyuni_rfa.shift.sdc     constraints, shift mode                 flow/constraints
+uyuni_rfa.func.sdc      constraints, func mode                  flow constraints with the reference pins of
+                                                                the final database, read back in sta
+uyuni_rfa.shift.sdc     constraints, shift mode                 as above
 pins.csv                pin assignment                          final top database and func constraints
 coef_stations.txt       coefficient bus stations, pins and      final top database
                         channel
@@ -53,20 +75,39 @@ rfa_slice_slow.lib      slice timing model at SS                slice abstract t
 rfa_slice_fast.lib      slice timing model at FF                slice abstract the top was built on
 rfa_slice.v             slice gate netlist                      final slice database
 rfa_slice.spef          slice parasitics, SS and FF             extraction of the routed slice
-rfa_slice.func.sdc      slice budgets, func mode                flow/constraints
-rfa_slice.shift.sdc     slice budgets, shift mode               flow/constraints
+rfa_slice.func.sdc      slice budgets, func mode                flow constraints with the reference pin of
+                                                                the final slice, read back in sta
+rfa_slice.shift.sdc     slice budgets, shift mode               as above
 ======================  ======================================  ==============================================
 
 Each Liberty view is written in an openroad session of its own corner, from
 the func constraints without set_driving_cell and without derates, because
 write_timing_model would add the driving cell to every arc and the chip
-derates the view again. ASAP7 has one set of extraction rules, so one
-extraction serves both corners and each level has one SPEF.
+derates the view again. write_timing_model leaves the slices' own tree
+latency out of the clock tree paths that it writes and does not count the
+SRAM write clocks, so flow/handoff/tree_paths.tcl rewrites the min and max
+tree path of each clock from the earliest and latest sink of the final
+database in the same session (section 4). ASAP7 has one set of extraction
+rules, so one extraction serves both corners and each level has one SPEF.
+
+The flow's constraints count the port budgets from the mean clock arrival
+through at_mean_arrival, a procedure of the sign-off tool. The hand-off
+SDCs are self-contained. flow/handoff/sdc.tcl reads the flow SDC on the final
+database with both corners loaded, and writes each at_mean_arrival as the
+register clock pin that it chose, named as in the handed-off netlist, with
+that register's arrival at SS and FF in a comment. Each SDC is then read
+in sta with only the handed-off netlist, Liberty and SPEF, at SS and at FF,
+and make stops on any warning, a port without input or output delays, or
+an unconstrained endpoint. In shift mode OpenSTA passes no clock edge
+through the station clock gates, whose test enable scan_en holds at 1, so
+the 1056 station registers behind them are reported apart in that read and
+are not timed by a stock OpenSTA session. The sign-off times them.
 
 The pin table has one row per pin with its direction, side, layer, centre
 and the clock that times it (constant for scan_en and test_mode, which are
 held by case analysis). It is checked against the ports of the RTL. The
-GDS is refused when it is older than either final database.
+GDS is refused unless the stamp that the chip GDS step leaves beside it
+holds the hashes of both final databases.
 
 3. Outline and pins
 ===================
@@ -76,22 +117,25 @@ The die is 304.528 x 276.68 um. The slices stand at (5.04, 10.0) and
 unmirrored. The spine spans y = 115.84 to 160.84 um, and the channels between
 the slices span x = 146.304 to 158.304 um.
 
-The pins are grouped by side as below (pin table, run 015, unchanged since
-run 010).
+The pins are grouped by side as below (pin table, run 017). Release 1.2
+moved the scan and test pins from the south edge at x = 1.0 to 21.0 um to
+the lowest 8 um of the west edge within the spine, so that their port
+buffers stand beside them. The other groups kept their sides, and the
+prediction unit pins moved up by up to 4.4 um to make room.
 
 =========================  =====  ======  ============  ================================
 Ports                      Pins   Side    Layers        Place (um)
 =========================  =====  ======  ============  ================================
 pu_req_*                   98     west    M4            y = 131.196 to 140.508
-pu_row_*                   133    west    M4, M6        y = 121.500 to 140.368
+pu_row_*                   133    west    M4, M6        y = 125.904 to 139.088
 core_clk, core_rst_n       2      west    M4            y = 159.804, 140.604
+scan_in, scan_en           13     west    M4, M6        y = 116.892 to 124.764
+scan_out, test_mode        13     west    M4, M6        y = 117.180 to 124.496
 axi_ar*                    59     east    M4            y = 136.188 to 154.620
 axi_r*                     133    east    M4            y = 136.092 to 154.524
 fabric_clk, fabric_rst_n   2      east    M4            y = 153.276, 141.564
 cb_in_*                    265    north   M5, M7        x = 141.776 to 167.248
 cb_out_*                   265    south   M5, M7        x = 141.776 to 167.248
-scan_in, scan_en           13     south   M5            x = 1.020 to 20.988
-scan_out, test_mode        13     south   M7            x = 19.408 to 20.944
 =========================  =====  ======  ============  ================================
 
 4. Clocks and resets
@@ -100,16 +144,41 @@ scan_out, test_mode        13     south   M7            x = 19.408 to 20.944
 The two clocks are asynchronous to each other.
 
 ==========  ======  =========  ==========  ======================================  ========
-Clock       Side    Func       Shift       Tree in the SS view (min to max)        Run
+Clock       Side    Func       Shift       Tree in the SS view (min to max, rise)  Run
 ==========  ======  =========  ==========  ======================================  ========
-core_clk    west    0.943 ns   5.0 ns      137.8 to 319.2 ps                       015
-fabric_clk  east    1.25 ns    5.0 ns      88.2 to 107.8 ps                        015
+core_clk    west    0.943 ns   5.0 ns      267.3 to 321.3 ps                       017
+fabric_clk  east    1.25 ns    5.0 ns      91.5 to 121.5 ps                        017
 ==========  ======  =========  ==========  ======================================  ========
 
 core_clk at the block must be the clock of the prediction unit and of the
 coefficient bus owner. The chip tree is balanced to the insertion delay of
-the SS view. The FF view must not be used for this, because its core_clk
-tree values are inconsistent (section 12).
+the SS view.
+
+Each view gives every clock a min and a max clock tree path that bracket
+the latency of every sink of the final database at its corner: the top's
+registers, the SRAM read and write clocks, and the slices' registers, whose
+latency is that of the slice pin plus the slice tree from the slice view.
+write_timing_model alone wrote the slice pin latency without the slice tree
+and left the SRAM write clocks out, so in release 1.1 the FF view gave
+core_clk a min of 169.9 ps above a max of 96.3 ps. The figures below are
+those of the release 1.2 views (run 017), as written by write_timing_model
+and as rewritten from the sinks, in ps, rise then fall.
+
+=======  ==========  ===============  ===============  ===============  ===============
+Corner   Clock       min written      min in view      max written      max in view
+=======  ==========  ===============  ===============  ===============  ===============
+SS       core_clk    267.3 / 148.8    267.3 / 293.8    321.3 / 353.2    321.3 / 353.2
+SS       fabric_clk  91.5 / 101.6     91.5 / 101.6     121.5 / 129.9    121.5 / 129.9
+FF       core_clk    169.5 / 176.6    169.5 / 176.6    98.5 / 103.9     211.8 / 223.5
+FF       fabric_clk  56.2 / 57.9      56.2 / 57.9      79.0 / 80.9      79.0 / 80.9
+=======  ==========  ===============  ===============  ===============  ===============
+
+The earliest core_clk sink is u_miss_arb/held_line[9] at both corners for
+a rising edge. The latest is a register of u_coef_station_south at SS and
+a register of u_slice_sw at FF. In flat timing with both netlists, read on
+the release 1.1 build, the slices' registers came up to 5.1 ps later than
+the slice view gives, because the slice views are written with an ideal
+slew at the slice clock pin (section 12).
 
 core_rst_n and fabric_rst_n are active low. Each may be asserted alone and
 at any time, and is released inside the block through its own three-stage
@@ -127,10 +196,14 @@ each reference again. pu_req_ready shows when the block accepts packets.
 ===============
 
 Every port budget is an input or output delay referenced to the mean clock
-arrival at the block's own port registers (at_mean_arrival in the
-constraints), so a budget does not change when the block's tree changes.
-Minimum delays are 0. The ports are driven by BUFx4_ASAP7_75t_R and load
-4 fF. The budgets below are those of the committed constraints.
+arrival over the top's registers of its clock, the SRAMs and slices left
+out, so a budget does not change when the block's tree changes. The hand-off
+SDCs give that reference as the register clock pin nearest the mean at both
+corners (-reference_pin), which the func SDC names with its arrival:
+u_req_cdc/entries[4][1] for core_clk and u_axi_rd/address_line[4] for
+fabric_clk in run 018. Minimum delays are 0. The ports are driven by
+BUFx4_ASAP7_75t_R, load 4 fF and are held to a slew of 320 ps. The budgets
+below are those of the committed constraints.
 
 ===================================  ==========  =========  ==========  ==========
 Ports                                Clock       Input max  Output max  Shift mode
@@ -161,24 +234,26 @@ scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
 ``make check-budgets`` times the final top against these budgets. The
-figures of each position come from run 015, at SS on the final extraction of
-the top and with a slice insertion delay of 150.4 ps in the slice view. They
+figures of each position come from run 018, at SS on the final extraction of
+the top and with a slice insertion delay of 150.1 ps in the slice view. They
 rest on the slice abstract, so they are estimates.
 
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
-u_slice_nw  323.9 ps   fill_data[12]    493.5  +26.5   req_ready        493.9  +106.1  015
-u_slice_ne  322.0 ps   scan_in[1]       677.3  +22.7   scan_out[0]      596.9  +3.1    015
-u_slice_sw  323.9 ps   fill_data[12]    492.8  +27.2   req_ready        503.1  +96.9   015
-u_slice_se  322.0 ps   scan_in[0]       678.7  +21.3   scan_out[1]      575.4  +24.6   015
+u_slice_nw  329.9 ps   fill_data[36]    477.6  +42.4   req_ready        527.8  +72.2   018
+u_slice_ne  327.3 ps   req_line[3]      335.0  +115.0  row_valid        527.0  +73.0   018
+u_slice_sw  329.9 ps   fill_data[85]    475.6  +44.4   req_ready        517.4  +82.6   018
+u_slice_se  327.3 ps   req_line[3]      330.7  +119.3  row_valid        518.6  +81.4   018
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 
 Times are in ps, and the clock is the mean arrival at the slice registers.
 Every slice pin is within its budget in func mode. The smallest margin is
-that of scan_out[0] of u_slice_ne, 3.1 ps of its 600 ps output budget. This
-is the scan path from the north-east slice to the scan pins at the
-south-west corner.
+that of fill_data[36] of u_slice_nw, 42.4 ps of its 520 ps input budget. In
+release 1.1 it was scan_out[0] of u_slice_ne with 3.1 ps, on the way to the
+scan pins at the south-west corner. With those pins on the west edge, no
+scan pin is the worst of its position any more, so every slice scan pin
+keeps at least the margins above.
 
 7. Power grid
 =============
@@ -192,19 +267,19 @@ the bumps comes on top.
 
 The limit of 3 % per rail is shared between the levels, and the drops of
 the two levels are summed as below. Each slice is loaded at its own
-signed-off power of 47.28 mW, and the block draws 221.4 mW at the workload
-(both run 015). These drops rest on the typical-only SRAM power, so they
+signed-off power of 47.29 mW, and the block draws 221.7 mW at the workload
+(both run 018). These drops rest on the typical-only SRAM power, so they
 are estimates.
 
 =================  ======  ==========  ==========  ========
 Item               Share   VDD         VSS         Run
 =================  ======  ==========  ==========  ========
-slice              1 %     0.63 %      0.65 %      015
-top                2 %     1.87 %      1.49 %      015
-sum of both        3 %     2.49 %      2.14 %      015
+slice              1 %     0.65 %      0.67 %      018
+top                2 %     1.87 %      1.49 %      018
+sum of both        3 %     2.52 %      2.17 %      018
 =================  ======  ==========  ==========  ========
 
-The drops of both levels come from the sign-off ir items of run 015. The
+The drops of both levels come from the sign-off ir items of run 018. The
 sum was formed from the same two reports by ``make check-ir-sum`` in that
 run, which passed.
 
@@ -218,17 +293,17 @@ The tester takes 1250 ps of the shift period on each side of the chip.
 =========  ===========  ==========  =============================  ========
 Chain      Domain       Flops       Through                        Run
 =========  ===========  ==========  =============================  ========
-0, 1       core_clk     872, 871    u_slice_nw                     015
-2, 3       core_clk     872, 871    u_slice_ne                     015
-4, 5       core_clk     872, 871    u_slice_sw                     015
-6, 7       core_clk     872, 871    u_slice_se                     015
-8, 9, 10   core_clk     908, 908,   top, stations included         015
+0, 1       core_clk     872, 871    u_slice_nw                     018
+2, 3       core_clk     872, 871    u_slice_ne                     018
+4, 5       core_clk     872, 871    u_slice_sw                     018
+6, 7       core_clk     872, 871    u_slice_se                     018
+8, 9, 10   core_clk     908, 908,   top, stations included         018
                         907
-11         fabric_clk   255         top                            015
+11         fabric_clk   255         top                            018
 =========  ===========  ==========  =============================  ========
 
 Chain n runs from scan_in[n] to scan_out[n]. ``make check-scan-top`` shifts
-through all 12 chains of the final netlists and passes (run 015), and
+through all 12 chains of the final netlists and passes (run 018), and
 ``make check-scan-slice`` passes on chains 0 and 1 of the slice alone.
 
 9. Coefficient bus
@@ -238,7 +313,7 @@ The bus owner drives cb_in_* on the north edge and takes cb_out_* on the
 south edge, both on core_clk, two cycles later. The bus has no ready and no
 reset, and it is not defined while scan_en is 1. The figures of this section
 come from the station report and the bus slack table of the hand-off of
-run 015.
+run 018.
 
 The two stations are the only flops on the bus. Each holds 265 SDFHx1
 registers. The valid register is clocked by the core_clk tree, and the 264
@@ -247,18 +322,21 @@ data and side registers by an ICGx1 gate whose test enable is scan_en.
 =====================  ======================================  ==========================
 Station                Cell extent (um)                        Gate enable
 =====================  ======================================  ==========================
-u_coef_station_north   x = 140.400 to 166.968,                 port cb_in_valid
+u_coef_station_north   x = 140.454 to 165.888,                 port cb_in_valid
                        y = 151.200 to 160.650
-u_coef_station_south   x = 141.912 to 165.780,                 valid register of the
+u_coef_station_south   x = 141.426 to 164.268,                 valid register of the
                        y = 116.100 to 125.550                  north station
 =====================  ======================================  ==========================
 
 The 265 cb_in_* pins stand at the top edge over x = 141.776 to 167.248 um,
 200 on M7 and 65 on M5. Each cb_out_* pin stands at the bottom edge at the
 x and on the layer of its cb_in_* bit. The bus runs in the channels at
-x = 146.304 to 158.304 um, where its wires stay within x = 146.412 to
-158.160 um in the north channel and x = 146.412 to 158.124 um in the south
-channel, and jogs to its pins in the 10 um margins.
+x = 146.304 to 158.304 um, where its wires stay within x = 146.349 to
+158.229 um in the north channel and x = 146.349 to 158.193 um in the south
+channel, and jogs to its pins in the 10 um margins. M3 is closed to global
+routing in the channels and in those margins, so the bus runs mainly on M5
+and M7 there. Each cb_out_* pin is driven by a BUFx16f at the south edge of
+the spine, about 120 um of wire away, because no row stands in the channel.
 
 The three stages have the slack below, at SS and FF on the extracted top,
 each corner in its own session. Stages 1 and 3 include the owner's budgets
@@ -268,17 +346,17 @@ of 470 ps.
 Stage                           Setup   Hold    Setup   Hold    Run
                                 SS      SS      FF      FF
 ==============================  ======  ======  ======  ======  ====
-1  cb_in_* to north station     +100.0  +23.3   +225.2  +14.1   015
-2  north to south station       +587.7  +52.7   +753.6  +22.0   015
-3  south station to cb_out_*    +131.7  +139.7  +256.5  +73.6   015
+1  cb_in_* to north station     +21.7   +10.6   +192.3  +11.1   018
+2  north to south station       +559.5  +51.4   +726.7  +20.3   018
+3  south station to cb_out_*    +155.2  +130.5  +256.9  +72.5   018
 ==============================  ======  ======  ======  ======  ====
 
 Every stage meets setup and hold at both corners, so the minimum input
-delay of 0 on cb_in_* stands. The smallest margin is the hold of stage 1 at
-FF (+14.1 ps on cb_in_data[239]). The hold miss of stage 1 in run 010
-(-9.0 ps at SS) went when the station clock gates were fed from the register
-tree, which gives the bus inputs and the north station a common clock path
-(run 012).
+delay of 0 on cb_in_* stands. The smallest margin is the setup of stage 1
+at SS (+21.7 ps, cb_in_valid into the enable of the north station's clock
+gate), which is also the worst setup path of the top. The gate is clocked
+about 140 ps before the mean arrival, so its enable has that much less of
+the period than a register would.
 
 10. Slice abstract
 ==================
@@ -286,48 +364,61 @@ tree, which gives the bus inputs and the north station a common clock path
 The top was built and timed on the slice abstract: an LEF whose obstructions
 cover the whole slice outline (141.264 x 105.84 um), and Liberty views
 written at SS and FF from the routed slice and its SPEF. The views carry the
-slice tree at its core_clk pin, 131.7 to 169.1 ps at SS and 82.7 to 114.0 ps
-at FF (run 015, the same as in run 009).
+slice tree at its core_clk pin, 131.8 to 168.3 ps at SS and 82.3 to 113.3 ps
+at FF for a rising edge (run 018). The views are written with an ideal slew
+at that pin, so the slice tree reads a few ps earlier in them than in flat
+timing, where the top tree drives the pin.
 
 11. Estimates
 =============
 
 These figures rest on the typical-only SRAM views or on the slice abstract,
-so they are estimates also in run 015.
+so they are estimates also in run 018.
 
 ==============================  ==========================================  ==========
 Figure                          Basis                                       Run
 ==============================  ==========================================  ==========
-SRAM path timing                typical views with 10 % derate and 80 ps    009, 015
+SRAM path timing                typical views with 10 % derate and 80 ps    009, 018
                                 of required extra setup slack
-IR drops and power              macro power 4, 1.5 and 2 mW, all active     015
-top timing and views            slice abstract in place of the slices       015
-slice budget figures            slice abstract timing at the slice pins     015
-cell counts                     slice 11,353 and top 15,040 synthesized     015
+IR drops and power              macro power 4, 1.5 and 2 mW, all active     018
+top timing and views            slice abstract in place of the slices       018
+slice budget figures            slice abstract timing at the slice pins     018
+cell counts                     slice 11,353 and top 15,040 synthesized     018
 ==============================  ==========================================  ==========
 
 12. Misses and weaknesses
 =========================
 
-Run 015 passed all 17 of its steps. Both levels signed off, the slice with
-27 checks passed and the top with 28, and every project check passed as
-well, the summed drop check included. The top has no open miss. Its worst
-slack at sign-off is +40.2 ps setup at SS and +7.1 ps hold at FF, and its
-clock slew at TT is 26.5 ps against the limit of 60 ps. The worst data slew
-at SS is 314.1 ps against the limit of 320 ps, at hold7480/A, a hold buffer
-on cb_in_data[118]. The weaknesses below remain in the views and the layout
-of run 015.
+Run 018 passed all 18 of its steps. Both levels signed off, the slice
+with 27 checks passed and the top with 28, and every project check passed
+as well, the summed drop check included. The top has no open miss. Its
+worst slack at sign-off is +21.7 ps setup at SS and +2.9 ps hold at FF, and
+its clock slew at TT is 53.7 ps against the limit of 60 ps. The worst data
+slew at SS is 317.3 ps against the limit of 320 ps, at u_miss_arb/_1501_/A1.
+No port of either level is over its slew limit. The weaknesses below remain
+in the views and the layout of run 018.
 
 =====================  =====================================================  =====
 Item                   State                                                  Run
 =====================  =====================================================  =====
-FF view clock tree     core_clk min clock tree path 169.9 ps above its max    015
-                       96.3 ps
-slice port budget      scan_out[0] of u_slice_ne uses 596.9 ps of its 600 ps  015
-                       budget, an estimate on the slice abstract (section 6)
-SRAM views             typical only, so the SRAM path timing, the IR drops    015
+thin margins           hold +2.9 ps at FF on fabric_clk, data slew 2.7 ps     018
+                       under its limit, clock slew 6.3 ps under its limit,
+                       all passed by sign-off and by the project's checks
+slice views            written with an ideal slew at the slice clock pin,     015
+                       so flat timing put the slice registers up to 5.1 ps
+                       later than the views' max tree path (read on the
+                       release 1.1 build)
+shift mode in sta      the station clock gates pass no clock edge in stock    018
+                       OpenSTA while scan_en holds their test enable at 1,
+                       so the hand-off SDC read-back counts 1056 endpoints
+                       behind them apart, and a stock sta session leaves
+                       them untimed in shift mode (section 2)
+cb_out port slews      about 120 um of wire from the spine to each pin with   018
+                       no row for a repeater, so the wire sets the slew
+                       even behind a BUFx16f
+SRAM views             typical only, so the SRAM path timing, the IR drops    018
                        and the power are estimates (section 11)
-SRAM layout            the kit's SRAMs and register files are empty cells     015
+SRAM layout            the kit's SRAMs and register files are empty cells     018
                        in the GDS, taken as their LEF pins by DRC and LVS
                        at both levels
 =====================  =====================================================  =====

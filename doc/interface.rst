@@ -24,8 +24,9 @@ cited here by section.
 2.1 West side
 -------------
 
-The west side carries the prediction unit's ports and the core clock and
-reset. Every signal except the clock and reset is synchronous to core_clk.
+The west side carries the prediction unit's ports, the core clock and
+reset, and below them the scan and test ports. Every prediction unit signal
+is synchronous to core_clk.
 
 ===============  =====  =====  ==============================================
 Port             Dir    Width  Description
@@ -41,6 +42,10 @@ pu_row_data      out    128    16 row bytes, byte 0 in [7:0]
 pu_row_last      out    1      last row of a block
 pu_row_header    out    1      compression header row
 pu_row_error     out    1      error row, data zero
+scan_en          in     1      scan shift enable, 0 in use
+test_mode        in     1      test mode, 0 in use
+scan_in          in     12     scan chain inputs
+scan_out         out    12     scan chain outputs
 ===============  =====  =====  ==============================================
 
 2.2 East side
@@ -73,8 +78,7 @@ axi_rlast        in     1      R last
 -------------------------
 
 The coefficient bus enters on the north side and leaves on the south side,
-both on core_clk. The scan and test ports stand at the west end of the south
-side, away from the bus.
+both on core_clk. No other port stands on these sides.
 
 ===============  =====  =====  ==============================================
 Port             Dir    Width  Description
@@ -85,10 +89,6 @@ cb_in_side       in     8      coefficient sideband
 cb_out_valid     out    1      coefficient beat valid
 cb_out_data      out    256    coefficient data
 cb_out_side      out    8      coefficient sideband
-scan_en          in     1      scan shift enable, 0 in use
-test_mode        in     1      test mode, 0 in use
-scan_in          in     12     scan chain inputs
-scan_out         out    12     scan chain outputs
 ===============  =====  =====  ==============================================
 
 The port budgets are given in the specification, section 16.2.
@@ -99,7 +99,7 @@ The port budgets are given in the specification, section 16.2.
 The block is a rectangle of 304.528 x 276.68 um (84,257 um2) with the
 four slices at its corners. Each slice has an outline of 141.264 x 105.84 um
 and is placed as below, the south slices mirrored so that all four keep one
-pin order towards the spine. The figures are those of run 015.
+pin order towards the spine. The figures are those of run 018.
 
 ==========  ===================  ===========
 Slice       Lower left (um)      Orientation
@@ -110,18 +110,20 @@ u_slice_sw  (5.04, 10.0)         MX
 u_slice_se  (158.304, 10.0)      MX
 ==========  ===================  ===========
 
-The pins of each side stand in these ranges (run 015, unchanged since run
-010), and the pin table of the hand-off gives the place, layer and clock of
-every pin.
+The pins of each side stand in these ranges (run 018, release 1.2), and the
+pin table of the hand-off gives the place, layer and clock of every pin.
+Release 1.2 moved the scan and test pins from the south-west corner (x = 1.0
+to 21.0 um on the south edge) to the west edge within the spine, where port
+buffers stand beside them.
 
 =====  ==========================================  ==================================
 Side   Ports                                       Place (um)
 =====  ==========================================  ==================================
-west   pu_req_*, pu_row_*, core_clk, core_rst_n    y = 121.5 to 159.8, M4 and M6
+west   pu_req_*, pu_row_*, core_clk, core_rst_n    y = 125.9 to 159.8, M4 and M6
+west   scan_en, test_mode, scan_in, scan_out       y = 116.9 to 124.8, M4 and M6
 east   axi_*, fabric_clk, fabric_rst_n             y = 136.1 to 154.6, M4
 north  cb_in_*                                     x = 141.8 to 167.2, M5 and M7
 south  cb_out_*                                    x = 141.8 to 167.2, M5 and M7
-south  scan_en, test_mode, scan_in, scan_out       x = 1.0 to 21.0, M5 and M7
 =====  ==========================================  ==================================
 
 3. Transfers

@@ -38,9 +38,12 @@ depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
 planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
-This specification describes release 1.1 (commit e7e7703). Its release run
-(run 015) built both levels from the RTL to GDS and signed off the slice and
-the top, and every check of the project passed in it.
+This specification describes release 1.2 (commit b698331). Its release run
+(run 018) built both levels from the RTL to GDS and signed off the slice and
+the top, and every check of the project passed in it. Release 1.2 has the
+RTL of release 1.1 and differs from it in layout and views only: the scan
+and test pins stand on the west edge, every port has a slew limit, and the
+hand-off constraints and timing views changed form.
 
 The RTL is frozen. From the freeze on, the files under rtl/ and the package
 change only with a written reason, and the slice outline (section 14.3) is
@@ -274,8 +277,8 @@ cb_in_side         in     8       core_clk
 cb_out_valid       out    1       core_clk   coefficient bus out (south)
 cb_out_data        out    256     core_clk
 cb_out_side        out    8       core_clk
-scan_en            in     1                  scan shift enable (south)
-test_mode          in     1                  test mode (south)
+scan_en            in     1                  scan shift enable (west)
+test_mode          in     1                  test mode (west)
 scan_in            in     12                 scan chain inputs
 scan_out           out    12                 scan chain outputs
 =================  =====  ======  =========  ==================================
@@ -899,7 +902,8 @@ The figures are derived as follows.
   under a slice, in a margin or in a channel.
 - West and east margins. The port pins on these edges sit at the spine, which
   reaches the die edge, so the 5 um beside the slices only keeps them clear of
-  the edge.
+  the edge. The scan and test pins take the lowest 8 um of the west edge in
+  the spine, so that their port buffers stand within a few um of them.
 
 The data flow runs west to east along the spine. The request port, the front
 end, the reference table and the row merge sit at the west end. The miss

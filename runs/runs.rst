@@ -31,4 +31,5 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 015  both       sign-off      +40.2     0         +7.1       0         0      75.3 % core   e7e7703
 016  both       sign-off      +2.1      0         +9.7       0         0      75.2 % core   962b88e
 017  both       sign-off      +21.7     0         +2.9       0         0      75.3 % core   f3261f9
+018  both       sign-off      +21.7     0         +2.9       0         0      75.3 % core   b698331
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -17,16 +17,20 @@ the port-level view [doc/interface.rst](doc/interface.rst), the plan review
 [doc/design_review.rst](doc/design_review.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.1 (commit e7e7703) is signed off.** Its release run (run 015,
+**Release 1.2 (commit b698331) is signed off.** Its release run (run 018,
 `make signoff` from a clean checkout with an empty build folder) gave SIGNOFF
-PASS at `rfa_slice` (27 checks) and at `uyuni_rfa` (28 checks), with the ECO
-stages in, and every project check passed. [signoff/pending](signoff/pending)
-is empty. Release 1.0 (run 013) left the top open on clock slew at TT and on
-the slew of two scan input wires; run 014 records their causes and fixes.
+PASS at `rfa_slice` (27 checks) and at `uyuni_rfa` (28 checks), and every
+project check passed. `signoff run --release` passed at both levels after
+it. [signoff/pending](signoff/pending) is empty. Release 1.2 keeps the RTL
+of release 1.1 and changes the layout and the hand-off views: the scan and
+test pins moved to the west edge, every port has a 320 ps slew limit, the
+hand-off SDCs no longer need the sign-off tool, the Liberty views' clock
+tree paths bracket the tree, and the flow repeats byte for byte. Release
+1.1 (run 015) is superseded. Runs 016 and 017 record how 1.2 was reached.
 
 <img src="runs/uyuni_rfa_routed.png" width="320" alt="routed top with the four slices">
 
-The routed top of run 015 with its four slices.
+The routed top of run 018 with its four slices.
 
 ## RTL freeze
 
@@ -36,37 +40,46 @@ check of the top's sign-off on the first routed top (run 010) found 8
 registers of u_split that differ from the RTL, because block_line_max[1:0] in
 rfa_clamp was a register without reset that is always loaded with 3 and that
 synthesis kept as a constant. Those two bits are now constants in the RTL
-(commit fa4fd49), and the rtl check of run 015 passes. The slice outline is
-fixed with the freeze at 141.264 x 105.84 um (4:3, 14,951 um2).
+(commit fa4fd49), and the rtl check of run 018 passes. The slice outline is
+fixed with the freeze at 141.264 x 105.84 um (4:3, 14,951 um2). The RTL of
+release 1.1 is locked, and the sign-off's lock check compares `rtl/` with
+it, so release 1.2 has the same RTL. A later functional change is made as
+an ECO on the released database, with its RTL change as a patch.
 
 ## Targets and measured results
 
-Every figure comes from run 015 at commit e7e7703 unless the row says
+Every figure comes from run 018 at commit b698331 unless the row says
 otherwise; runs are listed in [runs/runs.rst](runs/runs.rst), and sign-off
 figures are in [runs/signoff.csv](runs/signoff.csv). Figures that rest on
 the typical-only SRAM views or on the slice's abstract are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS | 0.943 ns | setup slack: slice +42.0 ps, top +40.2 ps (sign-off); flat +40.2 ps (`make check-flat`) |
-| Fabric clock at SS | 1.25 ns | top setup slack +144.5 ps (flat) |
-| Hold at SS and FF | met | slice +8.3 ps; top +23.3 ps SS, +7.1 ps FF (sign-off); flat +24.7 ps SS, +7.1 ps FF |
-| Skew in a slice | 40 ps | 29.4 ps SS, 26.3 ps FF (`make check-skew`) |
-| Skew at the top | 60 ps | 37.4 ps (sign-off); top registers 37.4 ps SS, 27.9 ps FF |
-| Skew across both levels | 100 ps | 39.4 ps SS, 36.5 ps FF |
-| Clock slew at TT | 60 ps | slice 40.6 ps, top 26.5 ps (sign-off) |
-| Data slew at SS | 320 ps | slice 280.7 ps, top 314.1 ps (sign-off) |
-| Slice port budgets | SDC budgets, all four positions | all within, least margin 3.1 ps (scan_out[0] of u_slice_ne, `make check-budgets`) |
+| Core clock at SS | 0.943 ns | setup slack: slice +45.5 ps, top +21.7 ps (sign-off); flat +21.1 ps (`make check-flat`) |
+| Fabric clock at SS | 1.25 ns | top setup slack +153.3 ps (flat) |
+| Hold at SS and FF | met | slice +34.6 ps SS, +15.5 ps FF; top +10.6 ps SS, +2.9 ps FF (sign-off); flat +11.3 ps SS, +2.9 ps FF |
+| Skew in a slice | 40 ps | 28.4 ps SS, 26.0 ps FF (`make check-skew`) |
+| Skew at the top | 60 ps | 42.2 ps (sign-off); top registers 42.2 ps SS, 32.9 ps FF |
+| Skew across both levels | 100 ps | 44.6 ps SS, 38.4 ps FF |
+| Clock slew at TT | 60 ps | slice 40.5 ps, top 53.7 ps (sign-off) |
+| Data slew at SS | 320 ps | slice 272.6 ps, top 317.3 ps (sign-off) |
+| Port slew | 320 ps on every port (SDC) | no port over at either level (sign-off); worst cb_out 276.0 ps and scan_out 47.7 ps at SS in an sta read without derate (run record), against 364.3 and 350.6 ps in run 015 |
+| Slice port budgets | SDC budgets, all four positions | all within, least margin 42.4 ps (fill_data[36] of u_slice_nw, `make check-budgets`) |
 | Hit latency | at most 14 cycles | 13 cycles (sign-off bench) |
 | Hit throughput | 1000 rows per kcycle | 1000 (sign-off bench) |
 | Slice outline | 4:3 at 53 % | 141.264 x 105.84 um, 53.2 % placed |
 | Top die | follows the slice | 304.528 x 276.68 um (84,257 um2) |
 | Channels between slices | 12 um | 12.000 um, spine 45.000 um |
-| SLVT share | at most 25 % | slice 0.0 %, top 19.3 % |
-| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.63 %, top 1.87 % (sign-off); sum 2.49 % VDD, 2.14 % VSS |
-| Power at the workload | - | 221.4 mW for the block, 210.8 mW of it in SRAMs and slices (estimate) |
-| Register file paths (DR-14) | 80 ps of setup beyond sign-off | least 212.9 ps at SS after the ECO |
+| SLVT share | at most 25 % | slice 0.0 %, top 19.7 % |
+| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.65 % VDD, 0.67 % VSS; top 1.87 % VDD, 1.49 % VSS (sign-off); sum 2.52 % VDD, 2.17 % VSS |
+| Power at the workload | - | 221.7 mW for the block, 210.8 mW of it in SRAMs and slices (estimate) |
+| Register file paths (DR-14) | 80 ps of setup beyond sign-off | least 197.5 ps at SS (u_ref_table output) |
 | Cells | about 22,000 slice, 16,000 top planned | 11,353 slice and 15,040 top synthesized |
+
+The top's margins are thin in three places in run 018: hold +2.9 ps at FF
+on fabric_clk, the worst data slew 2.7 ps and the worst clock slew 6.3 ps
+under their limits. All three passed the sign-off and the project's checks.
+The integration notes (section 12) list them with the other weaknesses.
 
 The slice is half its planned size. The request-queue depth was set to 24,
 the depth nearest the plan, from the counts of run 001; no logic is added to
@@ -111,10 +124,11 @@ the models. `build/` holds every result and is rebuilt from the committed files.
 | `make test` | the CI checks: benches, coverage and mutants at both levels, the four-state reset run, the tag forwarding proof and its self-test, the slice flow through placement with its self-tests, floorplan, SLVT and utilization checks, the checks' own self-tests, early constraint checks of both levels, the top's synthesis on views of the placed slice |
 | `make signoff` | both levels from the RTL to GDS with their ECO stages, the hand-off views, `signoff run` on both levels and every project check with its self-test (`scripts/signoff_all.sh`) |
 | `make slice-gds`, `make chip-gds` | the slice to its final GDS; the top to its final GDS with the four slices merged |
-| `make top-stamps` | the content stamps of a top build made before its stages were stamped, written from the current inputs without running a stage, so that none is redone |
+| `make slice-stamps`, `make top-stamps` | the content stamps of a kept build, written from the current inputs without running a stage; a stage whose inputs changed since it was built is left to be redone |
 | `make handoff` | every view for the chip in `build/handoff/`, each checked to exist and be non-empty; `HANDOFF_TOP`, `HANDOFF_SLICE` and `HANDOFF_ABSTRACT` can point at copies of the final databases |
 | `make handoff-gds` | the assembled top GDS of the run, checked for four merged slices |
-| `make handoff-views` | the top LEF and its Liberty views at SS and FF, one corner a session |
+| `make handoff-views` | the top LEF and its Liberty views at SS and FF, one corner a session, with each clock's tree paths rewritten from the sinks of the final database |
+| `make handoff-sdc`, `handoff-sdc-selftest` | the four hand-off SDCs with the mean clock arrival resolved to named register pins, each read back in sta with only the handed-off netlist, Liberty and SPEF; and the read-back failing on a misspelled port, a missing output delay, a `source` line and a missing file |
 | `make handoff-pins` | the pin table with the clock of each pin, checked against the RTL ports |
 | `make handoff-stations` | the coefficient bus stations, pins and channel, and the slack of the bus stages at SS and FF |
 | `make check-scan-slice`, `check-scan-top` | a shift through every scan chain of the final netlists |
@@ -129,13 +143,32 @@ written from the placed slice with estimated wires and ideal clocks
 top in `build/uyuni_rfa_place`. Every other top target, `make signoff`
 included, reads the routed slice's views in `build/rfa_slice/abstract`.
 
+The placed slice has no scan chains yet, because they are stitched after
+placement, and its scan_out pins are still tied low as in the RTL. Its
+views therefore have no arc on scan_in or scan_out, and the CI top leaves
+the paths between the slices' scan pins and the top's scan ports untimed.
+No CI result is handed off or signed off. The views of the routed slice
+carry both arcs, and the top's sign-off, `make check-flat` and
+`make check-budgets` time those paths in `make signoff`.
+
 Each level's ECO stage repairs its routed database and routes it again. If
 the top's ECO route leaves a marker, `flow/uyuni_rfa/routed_final.tcl` writes
 the routed database as final instead, without the ECO's repairs, and the make
-log says so. The release run (run 015) did not use it.
+log says so. The release run (run 018) did not need it, because the top's
+routed database met its targets and the ECO had nothing to repair.
 
-`make signoff` took 85 min 18 s on 8 cores in run 015, and `make test` about
-10 minutes.
+Every layout and view-writing stage runs on 8 threads, `FLOW_THREADS` in the
+`Makefile`, whatever `NUM_CORES` or `make -j` say, because detailed
+placement, repair and routing give other databases on another thread count.
+Release 1.2 was built at that figure. The figure is in every stage stamp,
+so changing it redoes the layout. Every stage is redone on a change of the
+content of its inputs and never on a date alone. With the thread count
+fixed and optimize_mirroring left out (run 016), the same commit gives the
+same databases: the slice of runs 016, 017 and 018 and the top's clock
+stage run again from one input were byte-identical.
+
+`make signoff` took 65 min 42 s on 8 cores in run 018, and `make test` about
+11 minutes.
 
 The project's own checks cover only what the sign-off command does not
 measure: scan shift, the four-state reset run, flat timing and skew across

@@ -41,7 +41,7 @@ pu_row_ready     in     1      row ready
 pu_row_data      out    128    16 row bytes, byte 0 in [7:0]
 pu_row_last      out    1      last row of a block
 pu_row_header    out    1      compression header row
-pu_row_error     out    1      error row, data zero
+pu_row_error     out    1      error row (section 6.1)
 scan_en          in     1      scan shift enable, 0 in use
 test_mode        in     1      test mode, 0 in use
 scan_in          in     12     scan chain inputs
@@ -226,9 +226,15 @@ Type                   pu_row_data                   header     error  last
 =====================  ============================  =========  =====  =========
 data row               chunk rotated by xb0 mod 16   0          0      per split
 header row             16 header bytes, unrotated    1          0      0
-row of a failed line   zero                          per split  1      per split
-error block            zero                          0          1      1
+row of a failed line   grey, or zero if a header     per split  1      per split
+error block            grey                          0          1      1
 =====================  ============================  =========  =====  =========
+
+Grey is the mid-grey of the block's sample size: 0x80 in every byte when
+wide is 0, and 0x0200 in every little-endian 16-bit sample (bytes 0x00,
+0x02 repeated) when wide is 1. A failed header row carries zero data. In
+release 1.2 every error row carried zero data, and that is the only
+difference in behaviour from release 2.0.
 
 A row of a failed line keeps the header and last bits that the split gave it.
 A header row is never last, because each tile that the area touches has at

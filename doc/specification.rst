@@ -69,7 +69,7 @@ rfa_clamp         request sums and clamp of the area to the padded picture
 rfa_split         tile-by-tile walk of the area, tile-row multiply
 rfa_translate     data and header address, carry-save index then 40-bit add
 rfa_steer         slice request register with a skid entry, invalidates
-rfa_order_fifo    slice and row code of each row in flight (64 entries)
+rfa_order_fifo    slice, row code and sample size of each row in flight (64)
 rfa_row_merge     rows from the slices in request order, row port register
 rfa_clear_core    core half of the crossing clear handshake
 rfa_clear_fabric  fabric half of the crossing clear handshake
@@ -81,10 +81,12 @@ rfa_fill          fills from completed lines to the slice that missed
 rfa_coef_station  one station of the coefficient bus (two instances)
 ================  ============================================================
 
-The order FIFO holds the slice of each row and a code for data row, last
-data row, header row or error row, so that rfa_row_merge can restore request
-order and drive pu_row_last and pu_row_header. Error rows never reach a slice
-and are formed by rfa_row_merge itself.
+The order FIFO holds the slice of each row, a code for data row, last data
+row, header row or error row, and the sample size of the row's block, so
+that rfa_row_merge can restore request order, drive pu_row_last and
+pu_row_header, and fill error rows (section 12.3). Error rows of blocks that
+make no memory access never reach a slice and are formed by rfa_row_merge
+itself.
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 rfa_sram_1rw_256x128, rfa_sram_2p_64x64, rfa_sram_2p_128x64, rfa_clock_gate,
@@ -256,7 +258,7 @@ pu_row_ready       in     1       core_clk   row ready
 pu_row_data        out    128     core_clk   16 row bytes, byte 0 in [7:0]
 pu_row_last        out    1       core_clk   last row of the block
 pu_row_header      out    1       core_clk   compression header row
-pu_row_error       out    1       core_clk   error row, data zero
+pu_row_error       out    1       core_clk   error row (section 12.3)
 fabric_clk         in     1                  fabric clock (east)
 fabric_rst_n       in     1                  fabric reset, ARESETn (east)
 axi_arvalid        out    1       fabric     AR valid
@@ -298,9 +300,9 @@ transfer, unless a core reset intervenes.
 
 Each block returns its rows in the order of section 6.3, and the rows of all
 blocks leave in the order in which the blocks were accepted, whatever slice
-holds them. An error row has pu_row_error set and zero data, and keeps the
-header and last bits that the split gave it. Table writes, invalidates and
-reserved packets return no row.
+holds them. An error row has pu_row_error set, carries the data of section
+12.3, and keeps the header and last bits that the split gave it. Table
+writes, invalidates and reserved packets return no row.
 
 4. Request packet
 =================
@@ -812,15 +814,33 @@ blocks read it.
 -----------
 
 - A block whose reference is not loaded, or whose way mask is empty, is not
-  clamped, split or translated. It returns one row with pu_row_error and
-  pu_row_last set, zero data and pu_row_header clear, and makes no memory
-  access.
+  clamped, split or translated. It returns one data row with pu_row_error and
+  pu_row_last set and pu_row_header clear, and makes no memory access.
 - A block on a plane of zero width or height (padded_width or padded_height
   below 2 for chroma, or zero for luma) is handled in the same way.
 - A line whose AXI read returned an error on any beat is not cached. Every
-  row that waited on it returns with pu_row_error set and zero data. A later
-  access reads it again.
+  row that waited on it returns with pu_row_error set. A later access reads
+  it again.
 - A reserved packet kind is accepted and dropped.
+
+An error row that is a data row carries mid-grey samples of its block's
+sample size (the wide bit of the request), so that a lost or failed
+reference predicts grey rather than black. An error row that is a
+compression header row carries zero data, because a header holds no
+samples. The slices return their failed rows with zero data, and
+rfa_row_merge fills them on the way to the row port.
+
+=========================  ===============================================
+Error row                  pu_row_data (byte 0 in [7:0])
+=========================  ===============================================
+data row, wide = 0         0x80 in every byte
+data row, wide = 1         0x0200 in every 16-bit sample, little-endian
+                           (bytes 0x00, 0x02 repeated)
+header row                 zero
+=========================  ===============================================
+
+Release 1.2 returned every error row with zero data. This is the only
+difference in behaviour between releases 1.2 and 2.0.
 
 13. Memories
 ============

@@ -12,6 +12,12 @@ source scripts/steps.sh
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
 step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
+# Release 2.0: the patched copy's bench, coverage and mutants, and its
+# four-state reset run
+step bench_eco       make eco-src
+step bench_eco_run   signoff run signoff/uyuni_rfa_eco.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_eco"
+step fourstate_eco   make eco-check-fourstate
+
 # Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate
 step proof           make proof

@@ -11,16 +11,20 @@ source scripts/steps.sh
 SLICE_FINAL=$BUILD/rfa_slice/6_final.odb
 TOP_FINAL=$BUILD/uyuni_rfa/6_final.odb
 
-# The slice to its final layout, then its sign-off beside the top's layout
+# The slice to its final layout, then its sign-off beside the top's layout,
+# release 1.2, and the ECO of release 2.0 on it
 step slice_layout    make slice-eco slice-gds NUM_CORES="$NUM_CORES"
 step_background signoff_slice signoff run signoff/rfa_slice.toml --record -j 4 --out "$BUILD/signoff/rfa_slice"
 step top_layout      make top-eco top-gds chip-gds NUM_CORES="$NUM_CORES"
+step eco_layout      make eco NUM_CORES="$NUM_CORES"
 step handoff         make handoff NUM_CORES="$NUM_CORES"
+step handoff_1_2     make handoff-1.2 NUM_CORES="$NUM_CORES"
 step handoff_sdc     make handoff-sdc-selftest
 join
 
-# The top's sign-off beside the project's own checks on the final databases
+# Both tops' sign-off beside the project's own checks on the final databases
 step_background signoff_top signoff run signoff/uyuni_rfa.toml --record -j 6 --out "$BUILD/signoff/uyuni_rfa"
+step_background signoff_eco signoff run signoff/uyuni_rfa_eco.toml --record -j 6 --out "$BUILD/signoff/uyuni_rfa_eco"
 step fourstate       make check-fourstate
 step slvt_slice      make check-slvt-slice CHECK_SLICE_DB="$SLICE_FINAL"
 step slvt_top        make check-slvt-top CHECK_TOP_DB="$TOP_FINAL"
@@ -32,9 +36,19 @@ step skew            make check-skew NUM_CORES=4
 step channels        make check-channels CHECK_TOP_DB="$TOP_FINAL"
 step budgets         make check-budgets BUDGET_DB="$TOP_FINAL" BUDGET_SPEF="$BUILD/uyuni_rfa/6_final.spef"
 step selftests       make checks-selftest-layout NUM_CORES=4
+step eco_fourstate   make eco-check-fourstate
+step eco_slvt        make eco-check-slvt
+step eco_scan        make eco-check-scan
+step eco_flat        make eco-check-flat NUM_CORES=4
+step eco_skew        make eco-check-skew NUM_CORES=4
+step eco_channels    make eco-check-channels
+step eco_budgets     make eco-check-budgets
+step eco_lef         make eco-check-lef
+step eco_lef_selftest make eco-check-lef-selftest
 join
 
-# The summed drop reads both levels' sign-off reports
+# The summed drop reads both levels' sign-off reports, of each top
 step ir_sum          make check-ir-sum
+step eco_ir_sum      make eco-check-ir-sum
 
 summary signoff

@@ -16,14 +16,51 @@ core. The block uses every metal layer up to M9, so no chip wire crosses it.
 Its function, floorplan and budgets are given in the block specification,
 and its port behaviour in the interface document.
 
-The views and the figures below come from run 018, the release run of
-release 1.2, which built both levels from the RTL to GDS at commit b698331.
-Both levels signed off in that run. The weaknesses that remain are listed
-in section 12. Each figure names its run in its table. Figures marked as
-estimates rest on the typical-only SRAM views or on the slice abstract
-(section 11).
+Release 2.0 is a functional ECO on the top of release 1.2. An error row
+that is a data row now carries mid-grey samples of its block's sample size
+in place of zero data (block specification, section 12.3), and nothing
+else in the block's behaviour changed. The change is made in the top's row
+path and order record only. The four slices are the released master, with
+the same netlist, GDS and sign-off.
 
-1.1 Changes from release 1.1
+The views and the figures below come from run RUN2, the release run of
+release 2.0, which built release 1.2 from the RTL to GDS at commit COMMIT2,
+signed it off, applied the ECO to its top and signed off the result. Both
+levels and the ECO'd top signed off in that run. Figures of release 1.2
+come from the same run unless a table names run 018. The weaknesses that
+remain are listed in section 12. Figures marked as estimates rest on the
+typical-only SRAM views or on the slice abstract (section 11).
+
+1.1 Changes from release 1.2
+----------------------------
+
+Release 2.0 is the layout of release 1.2 with cells added. No cell of 1.2
+was moved or removed, ports, pins and outline are the same, and the top
+LEF is pin for pin equal to that of 1.2 (``make eco-check-lef``). The chip
+team takes these views again and keeps the rest.
+
+======================  ====================================================
+View                    Release 2.0 against 1.2
+======================  ====================================================
+uyuni_rfa.v             take again: ADDED cells added, none removed
+uyuni_rfa.spef          take again: NETS nets rerouted
+uyuni_rfa_slow.lib,     take again: the timing arcs of the row port and the
+uyuni_rfa_fast.lib      tree paths moved by the new loads
+uyuni_rfa.gds           take again: the new cells, their wires and the fill
+                        around them
+uyuni_rfa.func.sdc,     take again: the mean core_clk arrival is 2.1 ps later
+uyuni_rfa.shift.sdc     with the 68 new registers, so the SDCs name another
+                        reference register; every port delay is unchanged
+uyuni_rfa.lef           keep: byte-identical
+pins.csv                keep: byte-identical
+rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
+                        SDCs)
+======================  ====================================================
+
+``make handoff`` writes the views of release 2.0 into build/handoff, and
+``make handoff-1.2`` those of release 1.2 into build/handoff_1_2.
+
+1.2 Changes from release 1.1
 ----------------------------
 
 Release 1.2 has the RTL of release 1.1. The chip team takes every view

@@ -17,6 +17,7 @@ step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench
 step bench_eco       make eco-src
 step bench_eco_run   signoff run signoff/uyuni_rfa_eco.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_eco"
 step fourstate_eco   make eco-check-fourstate
+step fourstate_eco_self make eco-check-fourstate-selftest
 
 # Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate

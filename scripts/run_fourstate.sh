@@ -7,11 +7,12 @@ cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
 work=${2:-${BUILD:-build}/checks/fourstate}
+bench=${3:-scripts/fourstate_reset.sv}
 mkdir -p "$work"
 
 if ! iverilog -g2012 -o "$work/fourstate.vvp" -s fourstate_reset \
     "$rtl/rfa_pkg.sv" "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
-    sim/macros/*.v sim/cells/ICGx1_ASAP7_75t_R.v scripts/fourstate_reset.sv \
+    sim/macros/*.v sim/cells/ICGx1_ASAP7_75t_R.v "$bench" \
     > "$work/compile.log" 2>&1; then
   cat "$work/compile.log"
   echo "FAIL: Icarus could not compile $rtl"

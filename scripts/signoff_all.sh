@@ -17,6 +17,7 @@ step slice_layout    make slice-eco slice-gds NUM_CORES="$NUM_CORES"
 step_background signoff_slice signoff run signoff/rfa_slice.toml --record -j 4 --out "$BUILD/signoff/rfa_slice"
 step top_layout      make top-eco top-gds chip-gds NUM_CORES="$NUM_CORES"
 step eco_layout      make eco NUM_CORES="$NUM_CORES"
+step eco_cones_selftest make eco-cones-selftest
 step handoff         make handoff NUM_CORES="$NUM_CORES"
 step handoff_1_2     make handoff-1.2 NUM_CORES="$NUM_CORES"
 step handoff_sdc     make handoff-sdc-selftest
@@ -37,6 +38,7 @@ step channels        make check-channels CHECK_TOP_DB="$TOP_FINAL"
 step budgets         make check-budgets BUDGET_DB="$TOP_FINAL" BUDGET_SPEF="$BUILD/uyuni_rfa/6_final.spef"
 step selftests       make checks-selftest-layout NUM_CORES=4
 step eco_fourstate   make eco-check-fourstate
+step eco_fourstate_selftest make eco-check-fourstate-selftest
 step eco_slvt        make eco-check-slvt
 step eco_scan        make eco-check-scan
 step eco_flat        make eco-check-flat NUM_CORES=4

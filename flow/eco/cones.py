@@ -198,9 +198,7 @@ class Netlist:
                     continue
                 name = self.leaf(net)
                 if name is not None:
-                    support[net] = None if name.startswith("const:") else frozenset([name])
-                    if name.startswith("const:"):
-                        support[net] = frozenset()
+                    support[net] = frozenset() if name.startswith("const:") else frozenset([name])
                     stack.pop()
                     continue
                 inputs = self.gate_inputs(net)
@@ -299,9 +297,6 @@ def read_functions(paths):
 # changes when an enable moves into the data path. The patched register
 # takes the released name.
 def match_stems(base, patched):
-    def stem(name):
-        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
-
     def is_register(netlist, name):
         return name in netlist.cells and netlist.sequential(name)
 
@@ -436,7 +431,7 @@ def main():
     parser.add_argument("--base", required=True, help="release netlist, Yosys JSON")
     parser.add_argument("--patched", required=True, help="patched netlist, Yosys JSON")
     parser.add_argument("--layout-verilog", required=True, help="netlist of the released layout")
-    parser.add_argument("--registers", required=True, help="patterns of the registers whose function changes")
+    parser.add_argument("--registers", required=True, help="rules: changed, analog, leaf and insert")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--top", default="uyuni_rfa")
     parser.add_argument("--patch", required=True, help="ECO patch to write")

@@ -51,7 +51,13 @@ proc figures {} {
     dict set result hold_shift $corner $hold
   }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  dict set result slew [expr {1e12 * [sta::max_slew_check_slack]}]
+  utl::teeStringBegin
+  report_check_types -max_slew
+  set text [utl::teeStringEnd]
+  if {![regexp {([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+    error "no slew check in report_check_types"
+  }
+  dict set result slew $slack
   dict set result misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   return $result
 }
@@ -247,12 +253,6 @@ while {$sweep} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} continue
     if {[dict exists $dead_before [$inst getName]] || ![drives_nothing $inst]} continue
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set net [$iterm getNet]
@@ -272,8 +272,8 @@ puts "ECO: [llength $removed] gates of the layout removed as dead"
 # ----------------------------------------------------------------------------
 
 # A new cell starts at the mean place of the cells of the layout on its
-# nets, and of its register's clock sibling. Cells tied only to new cells
-# take the mean of those, in a few rounds.
+# nets, and cells tied only to new cells take the mean of those, in a few
+# rounds. A register with no placed neighbour starts at its clock sibling.
 set new_names {}
 foreach inst $added {
   dict set new_names [$inst getName] 1
@@ -536,7 +536,7 @@ set lines [list "uyuni_rfa release 2.0, functional ECO on release 1.2, extracted
 foreach kind {added removed resized fill_added fill_removed} {
   lappend lines [format "%-36s %8d" "cells $kind" [dict get $counts $kind]]
 }
-lappend lines [format "%-36s %8d" "register inputs reconnected" [llength $reconnected]] \
+lappend lines [format "%-36s %8d" "inputs and nets reconnected" [llength $reconnected]] \
   [format "%-36s %8d" "nets rerouted" [dict size $touched]] \
   [format "%-36s %8d" "DRC violations" $violations] "" \
   [format "%-36s %8s %8s" "" "before" "after"]

@@ -3,12 +3,13 @@
 # ============================================================================
 
 # The change of release 2.0 is kept as patches in eco/. Make applies them to
-# a copy of the RTL, bench and model in the build folder, where the copy is
-# synthesized and tested. rtl/, tb/ and model/ stay as released in 1.2.
+# a copy of the RTL, bench, model and four-state bench in the build folder,
+# where the copy is synthesized and tested. rtl/, tb/, model/ and the
+# four-state bench stay as released in 1.2.
 ECO_DIR     := eco
 ECO_PATCHES := $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
 ECO_SRC     := $(BUILD)/eco/src
-ECO_SOURCES := $(shell find rtl tb model -type f | sort)
+ECO_SOURCES := $(shell find rtl tb model -type f | sort) scripts/fourstate_reset.sv
 
 .PHONY: eco-src
 
@@ -18,6 +19,8 @@ $(ECO_SRC)/.applied: $(ECO_SOURCES) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/scripts
+	cp scripts/fourstate_reset.sv $(ECO_SRC)/scripts/
 	for p in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $$p || { echo "$$p does not apply"; exit 1; }; \
 	done
@@ -177,7 +180,7 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_CHECKS) CHECK_TOP_DB=$(ECO_BUILD)/6_final.od
         eco-check-budgets eco-check-ir-sum eco-check-lef eco-check-lef-selftest
 
 eco-check-fourstate: $(ECO_SRC)/.applied
-	bash scripts/run_fourstate.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/fourstate
+	bash scripts/run_fourstate.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/fourstate $(ECO_SRC)/scripts/fourstate_reset.sv
 
 eco-check-slvt:
 	$(MAKE) --no-print-directory check-slvt-top $(ECO_CHECK_VARS)
@@ -237,3 +240,45 @@ HANDOFF_RELEASED ?= $(BUILD)/handoff_1_2
 
 handoff-1.2:
 	$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(TOP_BUILD) HANDOFF_DIR=$(HANDOFF_RELEASED)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-image
+
+eco-image: $(ECO_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_ADDED=$(abspath $(ECO_BUILD))/reports/eco_cells_added.txt \
+	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_eco_routed.png \
+	  openroad -no_splash -no_init -gui -exit flow/eco/image.tcl
+
+# The four-state bench of release 2.0 must fail on the RTL of release 1.2,
+# whose error row carries zero data
+.PHONY: eco-check-fourstate-selftest
+
+eco-check-fourstate-selftest: $(ECO_SRC)/.applied
+	! bash scripts/run_fourstate.sh rtl $(ECO_CHECKS)/fourstate_released $(ECO_SRC)/scripts/fourstate_reset.sv \
+	  > $(ECO_CHECKS)/fourstate_released.log 2>&1
+	grep -q "expected an 8-bit grey error row" $(ECO_CHECKS)/fourstate_released.log
+	@echo "fourstate_reset of release 2.0 failed on the RTL of release 1.2"
+
+# The patch writer must refuse rules that name the wrong analog for the new
+# order bit (bit 2 reads the slice's low bit, not the sample size) and a
+# missing netlist
+.PHONY: eco-cones-selftest
+
+ECO_CONES_SELFTEST := $(ECO_CHECKS)/cones_selftest
+
+eco-cones-selftest: $(ECO_BUILD)/eco_patch.tcl
+	rm -rf $(ECO_CONES_SELFTEST)
+	mkdir -p $(ECO_CONES_SELFTEST)
+	sed 's/entries\[\*\]\[3\]/entries[*][2]/' $(ECO_DIR)/registers.txt > $(ECO_CONES_SELFTEST)/wrong_analog.txt
+	! cmp -s $(ECO_DIR)/registers.txt $(ECO_CONES_SELFTEST)/wrong_analog.txt
+	! $(PYTHON) flow/eco/cones.py --base $(ECO_BUILD)/work/released.json --patched $(ECO_BUILD)/work/patched.json \
+	  --layout-verilog $(ECO_BASE_V) --registers $(ECO_CONES_SELFTEST)/wrong_analog.txt --liberty $(TOP_SLOW_LIBS) \
+	  --patch $(ECO_CONES_SELFTEST)/wrong_analog.tcl > $(ECO_CONES_SELFTEST)/wrong_analog.log 2>&1
+	grep -q "than its analog\|from its analog" $(ECO_CONES_SELFTEST)/wrong_analog.log
+	! $(PYTHON) flow/eco/cones.py --base $(ECO_CONES_SELFTEST)/missing.json --patched $(ECO_BUILD)/work/patched.json \
+	  --layout-verilog $(ECO_BASE_V) --registers $(ECO_DIR)/registers.txt --liberty $(TOP_SLOW_LIBS) \
+	  --patch $(ECO_CONES_SELFTEST)/missing.tcl > $(ECO_CONES_SELFTEST)/missing.log 2>&1
+	@echo "cones.py refused the wrong analog of the order bit and a missing netlist"

@@ -23,13 +23,15 @@ else in the block's behaviour changed. The change is made in the top's row
 path and order record only. The four slices are the released master, with
 the same netlist, GDS and sign-off.
 
-The views and the figures below come from run RUN2, the release run of
-release 2.0, which built release 1.2 from the RTL to GDS at commit COMMIT2,
+The views and the figures below come from run 020, the release run of
+release 2.0, which built release 1.2 from the RTL to GDS at commit 882ba0f,
 signed it off, applied the ECO to its top and signed off the result. Both
-levels and the ECO'd top signed off in that run. Figures of release 1.2
-come from the same run unless a table names run 018. The weaknesses that
-remain are listed in section 12. Figures marked as estimates rest on the
-typical-only SRAM views or on the slice abstract (section 11).
+levels and the ECO'd top signed off in that run. The slice and the top of
+release 1.2 in run 020 are byte-identical to those of run 018, so a table
+that names run 018 gives figures of release 1.2, which hold for release
+2.0 where the table says so. The weaknesses that remain are listed in
+section 12. Figures marked as estimates rest on the typical-only SRAM
+views or on the slice abstract (section 11).
 
 1.1 Changes from release 1.2
 ----------------------------
@@ -42,10 +44,11 @@ team takes these views again and keeps the rest.
 ======================  ====================================================
 View                    Release 2.0 against 1.2
 ======================  ====================================================
-uyuni_rfa.v             take again: ADDED cells added, none removed
-uyuni_rfa.spef          take again: NETS nets rerouted
-uyuni_rfa_slow.lib,     take again: the timing arcs of the row port and the
-uyuni_rfa_fast.lib      tree paths moved by the new loads
+uyuni_rfa.v             take again: 364 cells added, none removed
+uyuni_rfa.spef          take again: 521 nets rerouted
+uyuni_rfa_slow.lib,     take again: area, arcs and tree paths written from
+uyuni_rfa_fast.lib      the ECO's database (tree paths within 1.5 ps of
+                        1.2, section 4)
 uyuni_rfa.gds           take again: the new cells, their wires and the fill
                         around them
 uyuni_rfa.func.sdc,     take again: the mean core_clk arrival is 2.1 ps later
@@ -183,8 +186,8 @@ The two clocks are asynchronous to each other.
 ==========  ======  =========  ==========  ======================================  ========
 Clock       Side    Func       Shift       Tree in the SS view (min to max, rise)  Run
 ==========  ======  =========  ==========  ======================================  ========
-core_clk    west    0.943 ns   5.0 ns      267.3 to 321.3 ps                       017
-fabric_clk  east    1.25 ns    5.0 ns      91.5 to 121.5 ps                        017
+core_clk    west    0.943 ns   5.0 ns      268.2 to 322.7 ps                       020
+fabric_clk  east    1.25 ns    5.0 ns      91.6 to 121.5 ps                        020
 ==========  ======  =========  ==========  ======================================  ========
 
 core_clk at the block must be the clock of the prediction unit and of the
@@ -198,15 +201,17 @@ latency is that of the slice pin plus the slice tree from the slice view.
 write_timing_model alone wrote the slice pin latency without the slice tree
 and left the SRAM write clocks out, so in release 1.1 the FF view gave
 core_clk a min of 169.9 ps above a max of 96.3 ps. The figures below are
-those of the release 1.2 views (run 017), as written by write_timing_model
-and as rewritten from the sinks, in ps, rise then fall.
+those of the release 2.0 views (run 020), as written by write_timing_model
+and as rewritten from the sinks, in ps, rise then fall. The 68 registers
+that the ECO adds make 2802 core_clk sinks in place of 2734, and move each
+bound by at most 1.5 ps from release 1.2.
 
 =======  ==========  ===============  ===============  ===============  ===============
 Corner   Clock       min written      min in view      max written      max in view
 =======  ==========  ===============  ===============  ===============  ===============
-SS       core_clk    267.3 / 148.8    267.3 / 293.8    321.3 / 353.2    321.3 / 353.2
-SS       fabric_clk  91.5 / 101.6     91.5 / 101.6     121.5 / 129.9    121.5 / 129.9
-FF       core_clk    169.5 / 176.6    169.5 / 176.6    98.5 / 103.9     211.8 / 223.5
+SS       core_clk    268.2 / 149.6    268.2 / 294.6    322.7 / 356.0    322.7 / 356.0
+SS       fabric_clk  91.6 / 101.7     91.6 / 101.7     121.5 / 130.0    121.5 / 130.0
+FF       core_clk    170.2 / 177.4    170.2 / 177.4    99.2 / 104.7     212.5 / 224.3
 FF       fabric_clk  56.2 / 57.9      56.2 / 57.9      79.0 / 80.9      79.0 / 80.9
 =======  ==========  ===============  ===============  ===============  ===============
 
@@ -237,8 +242,10 @@ arrival over the top's registers of its clock, the SRAMs and slices left
 out, so a budget does not change when the block's tree changes. The hand-off
 SDCs give that reference as the register clock pin nearest the mean at both
 corners (-reference_pin), which the func SDC names with its arrival:
-u_req_cdc/entries[4][1] for core_clk and u_axi_rd/address_line[4] for
-fabric_clk in run 018. Minimum delays are 0. The ports are driven by
+u_translate/address_offset[0] for core_clk and u_axi_rd/address_line[4]
+for fabric_clk in release 2.0 (run 020). Release 1.2 names
+u_req_cdc/entries[4][1] for core_clk, because its mean arrival is 2.1 ps
+earlier without the ECO's registers. Minimum delays are 0. The ports are driven by
 BUFx4_ASAP7_75t_R, load 4 fF and are held to a slew of 320 ps. The budgets
 below are those of the committed constraints.
 
@@ -271,22 +278,27 @@ scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
 ``make check-budgets`` times the final top against these budgets. The
-figures of each position come from run 018, at SS on the final extraction of
-the top and with a slice insertion delay of 150.1 ps in the slice view. They
-rest on the slice abstract, so they are estimates.
+figures of each position come from ``make eco-check-budgets`` on release 2.0
+in run 020, at SS on the final extraction of the top and with a slice
+insertion delay of 150.1 ps in the slice view. They rest on the slice
+abstract, so they are estimates.
 
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
-u_slice_nw  329.9 ps   fill_data[36]    477.6  +42.4   req_ready        527.8  +72.2   018
-u_slice_ne  327.3 ps   req_line[3]      335.0  +115.0  row_valid        527.0  +73.0   018
-u_slice_sw  329.9 ps   fill_data[85]    475.6  +44.4   req_ready        517.4  +82.6   018
-u_slice_se  327.3 ps   req_line[3]      330.7  +119.3  row_valid        518.6  +81.4   018
+u_slice_nw  330.9 ps   fill_data[36]    478.5  +41.5   row_valid        550.7  +49.3   020
+u_slice_ne  328.2 ps   req_line[3]      333.8  +116.2  row_valid        574.7  +25.3   020
+u_slice_sw  330.9 ps   fill_data[85]    475.6  +44.4   row_valid        570.3  +29.7   020
+u_slice_se  328.2 ps   req_line[3]      329.5  +120.5  row_valid        562.2  +37.8   020
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 
 Times are in ps, and the clock is the mean arrival at the slice registers.
 Every slice pin is within its budget in func mode. The smallest margin is
-that of fill_data[36] of u_slice_nw, 42.4 ps of its 520 ps input budget. In
+that of row_valid of u_slice_ne, 25.3 ps of its 600 ps output budget. The
+row merge's grey logic is a new load on each slice's row_valid, which took
+up to 47.7 ps of the output margins of release 1.2 (run 018: worst output
+row_valid of u_slice_ne, +73.0 ps; least margin fill_data[36] of
+u_slice_nw, 42.4 ps of its 520 ps input budget). In
 release 1.1 it was scan_out[0] of u_slice_ne with 3.1 ps, on the way to the
 scan pins at the south-west corner. With those pins on the west edge, no
 scan pin is the worst of its position any more, so every slice scan pin
@@ -304,21 +316,22 @@ the bumps comes on top.
 
 The limit of 3 % per rail is shared between the levels, and the drops of
 the two levels are summed as below. Each slice is loaded at its own
-signed-off power of 47.29 mW, and the block draws 221.7 mW at the workload
-(both run 018). These drops rest on the typical-only SRAM power, so they
+signed-off power of 47.29 mW, and the block draws 221.9 mW at the workload
+in release 2.0 (221.7 mW in release 1.2, both run 020). These drops rest on the typical-only SRAM power, so they
 are estimates.
 
 =================  ======  ==========  ==========  ========
 Item               Share   VDD         VSS         Run
 =================  ======  ==========  ==========  ========
-slice              1 %     0.65 %      0.67 %      018
-top                2 %     1.87 %      1.49 %      018
-sum of both        3 %     2.52 %      2.17 %      018
+slice              1 %     0.65 %      0.67 %      020
+top                2 %     1.87 %      1.49 %      020
+sum of both        3 %     2.52 %      2.17 %      020
 =================  ======  ==========  ==========  ========
 
-The drops of both levels come from the sign-off ir items of run 018. The
-sum was formed from the same two reports by ``make check-ir-sum`` in that
-run, which passed.
+The drops of both levels come from the sign-off ir items of run 020, on
+release 2.0 and on release 1.2 alike. The sum was formed from the same
+reports by ``make eco-check-ir-sum`` and ``make check-ir-sum`` in that run,
+which passed.
 
 8. Test
 =======
@@ -343,6 +356,13 @@ Chain n runs from scan_in[n] to scan_out[n]. ``make check-scan-top`` shifts
 through all 12 chains of the final netlists and passes (run 018), and
 ``make check-scan-slice`` passes on chains 0 and 1 of the slice alone.
 
+Release 2.0 has the same chains. The 68 registers that its ECO adds (the
+sample-size bit of the 64 order entries and of the order head, block_wide
+and row_wide of u_split, address_wide of u_translate) are plain flip-flops
+on no chain, so a tester neither loads nor observes them.
+``make eco-check-scan`` shifts through all 12 chains of the ECO's netlist
+and passes (run 020).
+
 9. Coefficient bus
 ==================
 
@@ -350,7 +370,7 @@ The bus owner drives cb_in_* on the north edge and takes cb_out_* on the
 south edge, both on core_clk, two cycles later. The bus has no ready and no
 reset, and it is not defined while scan_en is 1. The figures of this section
 come from the station report and the bus slack table of the hand-off of
-run 018.
+release 2.0 in run 020.
 
 The two stations are the only flops on the bus. Each holds 265 SDFHx1
 registers. The valid register is clocked by the core_clk tree, and the 264
@@ -383,9 +403,9 @@ of 470 ps.
 Stage                           Setup   Hold    Setup   Hold    Run
                                 SS      SS      FF      FF
 ==============================  ======  ======  ======  ======  ====
-1  cb_in_* to north station     +21.7   +10.6   +192.3  +11.1   018
-2  north to south station       +559.5  +51.4   +726.7  +20.3   018
-3  south station to cb_out_*    +155.2  +130.5  +256.9  +72.5   018
+1  cb_in_* to north station     +20.4   +11.4   +191.4  +11.6   020
+2  north to south station       +558.0  +51.3   +725.7  +20.2   020
+3  south station to cb_out_*    +156.3  +129.6  +257.6  +72.0   020
 ==============================  ======  ======  ======  ======  ====
 
 Every stage meets setup and hold at both corners, so the minimum input
@@ -410,37 +430,48 @@ timing, where the top tree drives the pin.
 =============
 
 These figures rest on the typical-only SRAM views or on the slice abstract,
-so they are estimates also in run 018.
+so they are estimates also in run 020.
 
 ==============================  ==========================================  ==========
 Figure                          Basis                                       Run
 ==============================  ==========================================  ==========
 SRAM path timing                typical views with 10 % derate and 80 ps    009, 018
                                 of required extra setup slack
-IR drops and power              macro power 4, 1.5 and 2 mW, all active     018
-top timing and views            slice abstract in place of the slices       018
-slice budget figures            slice abstract timing at the slice pins     018
-cell counts                     slice 11,353 and top 15,040 synthesized     018
+IR drops and power              macro power 4, 1.5 and 2 mW, all active     020
+top timing and views            slice abstract in place of the slices       020
+slice budget figures            slice abstract timing at the slice pins     020
+cell counts                     slice 11,353 and top 15,040 synthesized,    018, 020
+                                15,701 in the netlist of release 2.0
 ==============================  ==========================================  ==========
 
 12. Misses and weaknesses
 =========================
 
-Run 018 passed all 18 of its steps. Both levels signed off, the slice
-with 27 checks passed and the top with 28, and every project check passed
-as well, the summed drop check included. The top has no open miss. Its
-worst slack at sign-off is +21.7 ps setup at SS and +2.9 ps hold at FF, and
-its clock slew at TT is 53.7 ps against the limit of 60 ps. The worst data
-slew at SS is 317.3 ps against the limit of 320 ps, at u_miss_arb/_1501_/A1.
-No port of either level is over its slew limit. The weaknesses below remain
-in the views and the layout of run 018.
+Run 020 passed all 33 of its steps. The slice, the top of release 1.2
+and the top of release 2.0 signed off, and every project check passed on
+both tops, the summed drop check included. Release 2.0 has no open miss.
+Its worst slack at sign-off is +16.2 ps setup at SS and +6.3
+ps hold at FF, and its clock slew at TT is 53.7 ps against the limit of
+60 ps. The worst data slew at SS is 317.3 ps against the limit of 320 ps,
+at u_miss_arb/_1501_/A1. No port of either level is over its slew limit.
+The weaknesses below remain in the views and the layout of release 2.0.
 
 =====================  =====================================================  =====
 Item                   State                                                  Run
 =====================  =====================================================  =====
-thin margins           hold +2.9 ps at FF on fabric_clk, data slew 2.7 ps     018
-                       under its limit, clock slew 6.3 ps under its limit,
+thin margins           data slew 2.7 ps under its limit and clock slew        020
+                       6.3 ps under its limit, hold +6.3 ps at FF,
                        all passed by sign-off and by the project's checks
+ECO registers          the 68 registers of the ECO are on no scan chain       020
+                       (section 8)
+ECO margins            setup at SS fell by 5.7 ps on the order record's       020
+                       write enable, and the output budget margin of the
+                       slices' row_valid by up to 47.7 ps, to 25.3 ps at
+                       u_slice_ne, with the new loads of the row merge
+ECO proof              the order head's sample-size bit has a cone of more    020
+                       than 20 leaves, so it rests on the sign-off's equiv
+                       and rtl checks alone, as do 690 register inputs that
+                       synthesis mapped anew
 slice views            written with an ideal slew at the slice clock pin,     015
                        so flat timing put the slice registers up to 5.1 ps
                        later than the views' max tree path (read on the

@@ -110,8 +110,9 @@ u_slice_sw  (5.04, 10.0)         MX
 u_slice_se  (158.304, 10.0)      MX
 ==========  ===================  ===========
 
-The pins of each side stand in these ranges (run 018, release 1.2), and the
-pin table of the hand-off gives the place, layer and clock of every pin.
+The pins of each side stand in these ranges (run 018, release 1.2; release
+2.0 has the same pins, and its pin table is byte-identical in run 020), and
+the pin table of the hand-off gives the place, layer and clock of every pin.
 Release 1.2 moved the scan and test pins from the south-west corner (x = 1.0
 to 21.0 um on the south edge) to the west edge within the spine, where port
 buffers stand beside them.

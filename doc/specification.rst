@@ -38,16 +38,21 @@ depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
 planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
-This specification describes release 1.2 (commit b698331). Its release run
-(run 018) built both levels from the RTL to GDS and signed off the slice and
-the top, and every check of the project passed in it. Release 1.2 has the
-RTL of release 1.1 and differs from it in layout and views only: the scan
-and test pins stand on the west edge, every port has a slew limit, and the
-hand-off constraints and timing views changed form.
+This specification describes release 2.0 (commit 882ba0f). Release 2.0
+is a functional ECO on the top of release 1.2 (commit b698331): an error
+row that is a data row carries mid-grey samples (section 12.3), where
+release 1.2 returned zero data. That is the only difference in behaviour.
+Its release run (run 020) built release 1.2 from the RTL to GDS, signed off
+the slice and the top, applied the ECO to the top and signed off the
+result, and every check of the project passed on both tops. The slices of
+both releases are the same. Release 1.2 has the RTL of release 1.1 and
+differs from it in layout and views only.
 
 The RTL is frozen. From the freeze on, the files under rtl/ and the package
 change only with a written reason, and the slice outline (section 14.3) is
-fixed with it. One change came after the freeze, in the top only. The rtl
+fixed with it. The RTL of release 2.0 is that of release 1.2 with the patch
+of the ECO applied, which touches rfa_split, rfa_translate, rfa_steer,
+rfa_order_fifo, rfa_row_merge and the top module only. One change came after the freeze, in the top only. The rtl
 check of the top's sign-off on the first routed top (run 010) found 8
 registers of u_split that differ from the RTL, because block_line_max[1:0]
 of rfa_clamp was a register without reset that is always loaded with 3, and
@@ -1188,6 +1193,16 @@ test=first_access       a packet in the first ready cycle after each reset, both
 
 The reset runs use the minimum reset length of section 2.1. The workload run
 prints ``FIGURE hit_rows_per_kcycle N`` and ``FIGURE hit_latency_cycles N``.
+
+The bench of release 2.0 checks the data of every error row against the
+model, counts the error rows of each kind (8-bit grey, 16-bit grey, zero
+header) in every run, and ends clamp_edges with directed steps for the
+error data (test=error_data runs them alone): an unloaded reference, an
+empty way mask and planes of zero size, each with 8-bit and 16-bit
+samples; read errors on lines of 8-bit and 16-bit data rows and of a header
+row; compressed blocks; and error rows held at the port under back
+pressure. Each step fails if a kind that it must produce never came back,
+or one that it must not produce did.
 
 Scripts of the project cover a scan shift through all chains, a
 four-state simulation after reset in which no control output is unknown, flat

@@ -32,4 +32,6 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 016  both       sign-off      +2.1      0         +9.7       0         0      75.2 % core   962b88e
 017  both       sign-off      +21.7     0         +2.9       0         0      75.3 % core   f3261f9
 018  both       sign-off      +21.7     0         +2.9       0         0      75.3 % core   b698331
+019  uyuni_rfa  ECO, 2.0      +16.2     0         +6.3       0         0      75.3 % core   882ba0f
+020  both, 2.0  sign-off      +16.2     0         +6.3       0         0      75.3 % core   882ba0f
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

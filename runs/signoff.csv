@@ -30,3 +30,20 @@ uyuni_rfa,setup_slack_ns,0.021734
 uyuni_rfa,synth_cells,15040
 uyuni_rfa,timed_endpoints,14742
 uyuni_rfa,wire_length_um,282525
+uyuni_rfa_eco,bench_cycles,74148
+uyuni_rfa_eco,bench_hit_latency_cycles,13
+uyuni_rfa_eco,bench_hit_rows_per_kcycle,1000
+uyuni_rfa_eco,cell_area_um2,2772.14
+uyuni_rfa_eco,core_area_um2,84189.8
+uyuni_rfa_eco,die_area_um2,84256.8
+uyuni_rfa_eco,eco_cells_added_pct,1.81655
+uyuni_rfa_eco,excepted_endpoints,262
+uyuni_rfa_eco,exceptions,25
+uyuni_rfa_eco,hold_slack_ns,0.006317
+uyuni_rfa_eco,max_delays_ns,3.136
+uyuni_rfa_eco,period_ns,0.943
+uyuni_rfa_eco,power_mw,221.885
+uyuni_rfa_eco,setup_slack_ns,0.016231
+uyuni_rfa_eco,synth_cells,15701
+uyuni_rfa_eco,timed_endpoints,14878
+uyuni_rfa_eco,wire_length_um,285833

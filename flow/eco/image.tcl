@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : routed ECO top with the new cells marked
+# image.tcl : ECO top with the new cells marked
 # ============================================================================
 
 read_db $::env(IMAGE_DB)
@@ -8,12 +8,10 @@ set die   [$block getDieArea]
 set dbu   [$block getDbUnitsPerMicron]
 set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-# The M8 and M9 straps would hide everything below them
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
+# Only the cells are drawn, so that the marked ones stand out
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
 
 # The cells that the ECO added, from its report, in the first highlight
 # group

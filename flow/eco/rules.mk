@@ -249,7 +249,7 @@ handoff-1.2:
 
 eco-image: $(ECO_BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_ADDED=$(abspath $(ECO_BUILD))/reports/eco_cells_added.txt \
-	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_eco_routed.png \
+	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_eco_cells.png \
 	  openroad -no_splash -no_init -gui -exit flow/eco/image.tcl
 
 # The four-state bench of release 2.0 must fail on the RTL of release 1.2,

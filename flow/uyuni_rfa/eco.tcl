@@ -5,6 +5,7 @@
 set stage_input 7_route.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 set_propagated_clock [all_clocks]
 
 set corners {slow fast}
@@ -13,19 +14,6 @@ set clocks  {core_clk fabric_clk}
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-
-# The port budgets count from the mean clock arrival, so the SDC is read
-# again on the extracted tree. Its set_load then needs the SPEF once more.
-proc annotate {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-  read_constraints
-  set_propagated_clock [all_clocks]
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
 
 annotate $build/7_route.spef
 
@@ -116,17 +104,7 @@ if {$setup_before < 20 || $hold_before < 0 || $electrical_before > 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # The gaps are filled before routing, because decap placed after it can
-  # break the spacing to the new wires
-  set fill_masters {}
-  foreach flavor {L R SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_masters ${name}_ASAP7_75t_$flavor
-    }
-  }
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
+  fill_gaps
 
   set touched {}
   foreach net [$block getNets] {
@@ -152,57 +130,14 @@ if {$setup_before < 20 || $hold_before < 0 || $electrical_before > 0} {
     }
   }
 
-  # detailed_route can stop with DRT-1231 on a pin that a new neighbour took
-  # the access from. That net loses its wires, and the route runs again. The
-  # nets of any marker left are routed once more the same way.
-  set attempts 0
-  set marker_rounds 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {$failed} {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-      if {[llength $pins] == 0 || [incr attempts] > 3} {
-        error $message
-      }
-      foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "ECO route again without the wires of [$net getName], after $pin had no access"
-      }
-      continue
-    }
-    set report [open $build/reports/8_eco_drc.rpt]
-    set marker_nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
-    close $report
-    set marker_nets [lsearch -all -inline -not -regexp $marker_nets {^net:(VDD|VSS)$}]
-    if {[llength $marker_nets] == 0 || [incr marker_rounds] > 1} break
-    foreach entry $marker_nets {
-      set net [$block findNet [string map {\\ {}} [string range $entry 4 end]]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO route again without the wires of [llength $marker_nets] nets with markers"
-  }
+  route_until_clean $build/reports/8_eco_drc.rpt
 }
 
 # ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
-# extract_parasitics drops the router's patches, so the layout is saved first
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_final.spef
-annotate $build/6_final.spef
+write_extracted_layout
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -210,16 +145,10 @@ annotate $build/6_final.spef
 
 set violations 0
 if {[file exists $build/reports/8_eco_drc.rpt] && $changed_nets > 0} {
-  set drc [open $build/reports/8_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
+  set violations [drc_violations $build/reports/8_eco_drc.rpt]
 }
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner $corners {
-  report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-  report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-}
+report_worst_paths
 
 set figures {}
 foreach clock $clocks {
@@ -294,5 +223,4 @@ if {$violations > 0} {
 # Save
 # ----------------------------------------------------------------------------
 
-write_verilog $build/6_final.v
-write_sdc $build/6_final.sdc
+write_final_netlist

@@ -290,7 +290,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/7_route.sha
 # When the ECO route cannot be cleared, the routed database stands as the
 # final one and the ECO's repairs are lost, which the log and the stage's
 # summary show.
-$(TOP_STAMPS)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_final.tcl \
+$(TOP_STAMPS)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW)/routed_final.tcl \
                          $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 

@@ -13,6 +13,8 @@ SLICE_NETLIST  ?= $(BUILD)/rfa_slice/6_final.v
 SLICE_CHAINS   ?= $(BUILD)/rfa_slice/reports/scan_chains.txt
 TOP_NETLIST    ?= $(BUILD)/uyuni_rfa/6_final.v
 TOP_CHAINS     ?= $(BUILD)/uyuni_rfa/reports/scan_chains.txt
+SLICE_SCAN_EXCEPTIONS ?= flow/rfa_slice/scan_exceptions.txt
+TOP_SCAN_EXCEPTIONS   ?= flow/uyuni_rfa/scan_exceptions.txt
 SLICE_SPEF     ?= $(BUILD)/rfa_slice/6_final.spef
 TOP_SPEF       ?= $(BUILD)/uyuni_rfa/6_final.spef
 SLICE_SIGNOFF  ?= $(BUILD)/signoff/rfa_slice
@@ -23,8 +25,9 @@ BUDGET_SPEF    ?=
 
 .PHONY: check-fourstate check-slvt-slice check-slvt-top check-utilization-slice
 .PHONY: check-scan-slice check-scan-top check-flat check-skew check-ir-sum check-channels check-budgets
+.PHONY: check-scan-count-slice check-scan-count-top
 .PHONY: checks-selftest checks-selftest-layout check-fourstate-selftest check-slvt-selftest check-utilization-selftest
-.PHONY: check-scan-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest
+.PHONY: check-scan-selftest check-scan-count-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest
 .PHONY: check-channels-selftest check-budgets-selftest
 
 # ----------------------------------------------------------------------------
@@ -44,10 +47,20 @@ check-utilization-slice: $(CHECK_SLICE_DB)
 	CHECK_DB=$< openroad -no_init -exit scripts/utilization.tcl
 
 check-scan-slice:
-	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_slice $(SLICE_NETLIST) $(SLICE_CHAINS)
+	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_slice $(SLICE_NETLIST) $(SLICE_CHAINS) $(SLICE_SCAN_EXCEPTIONS)
 
 check-scan-top:
-	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_top $(TOP_NETLIST) $(TOP_CHAINS) $(SLICE_NETLIST) $(SLICE_CHAINS)
+	bash scripts/run_scan_shift.sh $(CHECKS_BUILD)/scan_top $(TOP_NETLIST) $(TOP_CHAINS) $(TOP_SCAN_EXCEPTIONS) \
+	  $(SLICE_NETLIST) $(SLICE_CHAINS)
+
+# The flop count alone, without the shift
+check-scan-count-slice:
+	bash scripts/run_scan_shift.sh --count-only $(CHECKS_BUILD)/scan_count_slice $(SLICE_NETLIST) $(SLICE_CHAINS) \
+	  $(SLICE_SCAN_EXCEPTIONS)
+
+check-scan-count-top:
+	bash scripts/run_scan_shift.sh --count-only $(CHECKS_BUILD)/scan_count_top $(TOP_NETLIST) $(TOP_CHAINS) \
+	  $(TOP_SCAN_EXCEPTIONS) $(SLICE_NETLIST) $(SLICE_CHAINS)
 
 FLAT_BUILD      := $(CHECKS_BUILD)/flat
 FLAT_STA         = sta -threads $(NUM_CORES) -no_init -no_splash -exit scripts/flat_timing.tcl
@@ -100,8 +113,8 @@ check-budgets:
 checks-selftest: check-fourstate-selftest check-slvt-selftest check-utilization-selftest \
                  check-ir-sum-selftest
 
-checks-selftest-layout: check-scan-selftest check-flat-selftest check-skew-selftest \
-                        check-channels-selftest check-budgets-selftest
+checks-selftest-layout: check-scan-selftest check-scan-count-selftest check-flat-selftest \
+                        check-skew-selftest check-channels-selftest check-budgets-selftest
 
 # The core clear state loses its reset in a copy of the RTL, so pu_req_ready
 # stays unknown. Sources that Icarus cannot read must fail as well.
@@ -155,17 +168,58 @@ check-scan-selftest:
 	rm -rf $(SCAN_SELFTEST)
 	bash tests/cases/break_scan_link.sh $(SLICE_NETLIST) $(SLICE_CHAINS) 0 400 $(SCAN_SELFTEST)/open/6_final.v
 	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/open $(SCAN_SELFTEST)/open/6_final.v $(SLICE_CHAINS) \
-	  > $(SCAN_SELFTEST)/open.log 2>&1
+	  $(SLICE_SCAN_EXCEPTIONS) > $(SCAN_SELFTEST)/open.log 2>&1
 	grep -q "^FAIL: chain [0-9]* is broken" $(SCAN_SELFTEST)/open.log
 	awk '{ print } $$1 == "0" { last = $$2 } END { print 0, last + 1, "added_flop" }' $(SLICE_CHAINS) \
 	  > $(SCAN_SELFTEST)/longer_chains.txt
 	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/longer $(SLICE_NETLIST) $(SCAN_SELFTEST)/longer_chains.txt \
-	  > $(SCAN_SELFTEST)/longer.log 2>&1
+	  $(SLICE_SCAN_EXCEPTIONS) > $(SCAN_SELFTEST)/longer.log 2>&1
 	grep -q "^FAIL: chain 0 shifts through [0-9]* flops, expected" $(SCAN_SELFTEST)/longer.log
 	! bash scripts/run_scan_shift.sh $(SCAN_SELFTEST)/missing $(SCAN_SELFTEST)/missing.v $(SLICE_CHAINS) \
-	  > $(SCAN_SELFTEST)/missing.log 2>&1
+	  $(SLICE_SCAN_EXCEPTIONS) > $(SCAN_SELFTEST)/missing.log 2>&1
 	grep -q "^FAIL: no netlist" $(SCAN_SELFTEST)/missing.log
 	@echo "scan_shift failed on an open scan input, a report one flop long and a missing netlist"
+
+# The slice chain report loses the flop at chain 1 position 100, the rest of
+# chain 1 moving up one place, and the count must name that flop alone. The
+# same report with a glob over the flop must pass. An exception that matches
+# no flop, a master in no library and a missing exception list must fail.
+SCAN_COUNT_SELFTEST := $(CHECKS_BUILD)/scan_count_selftest
+SCAN_COUNT           = bash scripts/run_scan_shift.sh --count-only
+
+check-scan-count-selftest:
+	rm -rf $(SCAN_COUNT_SELFTEST)
+	mkdir -p $(SCAN_COUNT_SELFTEST)
+	awk '$$1 == 1 && $$2 == 100 { print $$3 }' $(SLICE_CHAINS) > $(SCAN_COUNT_SELFTEST)/dropped.txt
+	test -s $(SCAN_COUNT_SELFTEST)/dropped.txt
+	awk '$$1 == 1 && $$2 == 100 { next } $$1 == 1 && $$2 > 100 { $$2 = $$2 - 1 } { print }' $(SLICE_CHAINS) \
+	  > $(SCAN_COUNT_SELFTEST)/dropped_chains.txt
+	@echo "dropped $$(cat $(SCAN_COUNT_SELFTEST)/dropped.txt) from chain 1 position 100 of $(SLICE_CHAINS)"
+	! $(SCAN_COUNT) $(SCAN_COUNT_SELFTEST)/dropped $(SLICE_NETLIST) $(SCAN_COUNT_SELFTEST)/dropped_chains.txt \
+	  $(SLICE_SCAN_EXCEPTIONS) > $(SCAN_COUNT_SELFTEST)/dropped.log 2>&1
+	grep -F "FAIL: flop $$(cat $(SCAN_COUNT_SELFTEST)/dropped.txt) (" $(SCAN_COUNT_SELFTEST)/dropped.log
+	test "$$(grep -c '^FAIL: flop .* is on no chain' $(SCAN_COUNT_SELFTEST)/dropped.log)" -eq 1
+	awk '{ print "?" substr($$0, 2, length($$0) - 4) "*", "selftest glob over the dropped flop" }' \
+	  $(SCAN_COUNT_SELFTEST)/dropped.txt > $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt
+	@echo "listed the dropped flop as $$(cut -d' ' -f1 $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt)"
+	$(SCAN_COUNT) $(SCAN_COUNT_SELFTEST)/glob $(SLICE_NETLIST) $(SCAN_COUNT_SELFTEST)/dropped_chains.txt \
+	  $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt > $(SCAN_COUNT_SELFTEST)/glob.log 2>&1
+	grep -F "excepted    $$(cat $(SCAN_COUNT_SELFTEST)/dropped.txt) (" $(SCAN_COUNT_SELFTEST)/glob.log
+	cp $(SLICE_SCAN_EXCEPTIONS) $(SCAN_COUNT_SELFTEST)/stale_exceptions.txt
+	echo "u_no_such_unit/*  selftest entry that matches no flop" >> $(SCAN_COUNT_SELFTEST)/stale_exceptions.txt
+	! $(SCAN_COUNT) $(SCAN_COUNT_SELFTEST)/stale $(SLICE_NETLIST) $(SLICE_CHAINS) \
+	  $(SCAN_COUNT_SELFTEST)/stale_exceptions.txt > $(SCAN_COUNT_SELFTEST)/stale.log 2>&1
+	grep -F "FAIL: exception u_no_such_unit/* matches no flop" $(SCAN_COUNT_SELFTEST)/stale.log
+	awk '!done && $$1 ~ /^INVx1_ASAP7_75t_/ { sub(/INVx1_/, "SELFTESTx1_"); done = 1 } { print }' $(SLICE_NETLIST) \
+	  > $(SCAN_COUNT_SELFTEST)/unknown.v
+	! $(SCAN_COUNT) $(SCAN_COUNT_SELFTEST)/unknown $(SCAN_COUNT_SELFTEST)/unknown.v $(SLICE_CHAINS) \
+	  $(SLICE_SCAN_EXCEPTIONS) > $(SCAN_COUNT_SELFTEST)/unknown.log 2>&1
+	grep "^FAIL: master SELFTESTx1_ASAP7_75t_[A-Z]* (1 instances) is in no Liberty or LEF file" \
+	  $(SCAN_COUNT_SELFTEST)/unknown.log
+	! $(SCAN_COUNT) $(SCAN_COUNT_SELFTEST)/missing $(SLICE_NETLIST) $(SLICE_CHAINS) \
+	  $(SCAN_COUNT_SELFTEST)/missing_exceptions.txt > $(SCAN_COUNT_SELFTEST)/missing.log 2>&1
+	grep -F "FAIL: no exception list at $(SCAN_COUNT_SELFTEST)/missing_exceptions.txt" $(SCAN_COUNT_SELFTEST)/missing.log
+	@echo "flop count failed on a dropped chain entry, a stale exception, an unknown master and a missing exception list, and passed the dropped flop under a glob"
 
 # The slice read alone stands in for the top. A period of 850 ps must fail
 # setup, a missing top netlist must stop the run, and a clock leaf buffer

@@ -1,0 +1,139 @@
+.. ============================================================================
+.. commands.rst : uyuni-rfa make targets, test command and release rebuilds
+.. ============================================================================
+
+===========================
+uyuni-rfa command reference
+===========================
+
+1. Design
+=========
+
+Every result of uyuni-rfa is built by make into build/ from the committed
+files. The project needs these tools on the machine: the sign-off command
+``signoff``, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
+Yosys with read_slang, Verilator, Icarus Verilog and KLayout, and rumur from
+Debian for the Murphi models. The layout of the build folder is given in
+the flow notes, section 3.
+
+2. Test command and release run
+===============================
+
+The test command is ``make test``. CI runs .ci/run, which checks that the
+tools and the ASAP7 platform are installed and then runs ``make test
+NUM_CORES=8``. It took 12 min 45 s in CI on commit 882ba0f. Besides the
+checks of release 1.2, it runs those of the patched copy of release 2.0
+(section 4). Where each check runs is given in the verification notes,
+section 7.
+
+``make signoff`` is the command of a release run. It builds both levels of
+release 1.2 from the RTL to GDS, applies the ECO of release 2.0 to the top,
+writes the hand-off views of both releases and signs off the slice and both
+tops. Its steps and their times are given in the flow notes, section 1. The
+run writes its sign-off figures to runs/signoff.csv, and the record check of
+``signoff run --release`` compares with them.
+
+3. Release rebuilds
+===================
+
+Each release is tagged on the commit of its release run. The table below
+gives the command that rebuilds each release in a fresh clone with an empty
+build folder, as its release run did.
+
+=======  ====  =======  ===========  =================================================
+Release  Tag   Commit   Release run  Command
+=======  ====  =======  ===========  =================================================
+2.0      v2.0  882ba0f  020          ``git checkout v2.0 && make signoff NUM_CORES=8``
+1.2      v1.2  b698331  018          ``git checkout v1.2 && make signoff NUM_CORES=8``
+=======  ====  =======  ===========  =================================================
+
+On the commit of release 2.0, release 1.2 is the top database before the
+ECO. ``make chip-gds`` builds it without the ECO, ``make signoff`` signs it
+off on the way to release 2.0, and ``make handoff-1.2`` writes its views.
+
+4. Make targets
+===============
+
+The table below gives the make targets that a user runs, with what each
+builds or checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make test``
+     - The CI checks. These are the benches, coverage and mutants at both
+       levels and of the patched copy of release 2.0, the four-state reset
+       run of both releases, the tag forwarding proof and its self-test, the
+       slice flow through placement with its self-tests, the floorplan,
+       SLVT and utilization checks, the self-tests of the checks, the early
+       constraint checks of both levels, and the top's synthesis on views of
+       the placed slice.
+   * - ``make signoff``
+     - Both levels of release 1.2 from the RTL to GDS with their timing ECO
+       stages, the ECO of release 2.0 on the top, the hand-off views of both
+       releases, ``signoff run`` on the slice and both tops, and every
+       project check on both tops with its self-test
+       (scripts/signoff_all.sh).
+   * - ``make eco``
+     - The ECO of release 2.0 alone on a kept build of release 1.2. It runs
+       the patched copy (``eco-src``), its synthesis (``eco-synth``), the
+       patch of the layout, the ECO stage (``eco-layout``) and its GDS
+       (``eco-gds``).
+   * - ``make eco-check-*``
+     - The project's checks on the top of release 2.0. These are
+       ``fourstate`` on the patched RTL, ``slvt``, ``scan``, ``flat``,
+       ``skew``, ``channels``, ``budgets``, ``ir-sum``, and ``lef``, which
+       holds the top LEF of 2.0 to that of 1.2 pin for pin. Their self-tests
+       are ``eco-check-fourstate-selftest``, ``eco-check-lef-selftest`` and
+       ``eco-cones-selftest``.
+   * - ``make eco-image``
+     - The picture of the cells of release 2.0 with those of the ECO marked.
+   * - ``make slice-gds``, ``make chip-gds``
+     - The slice to its final GDS, and the top to its final GDS with the
+       four slices merged.
+   * - ``make slice-stamps``, ``make top-stamps``
+     - The content stamps of a kept build, written from the current inputs
+       without running a stage. A stage whose inputs changed since it was
+       built is left to be redone.
+   * - ``make handoff``
+     - Every view of release 2.0 for the chip in build/handoff, each checked
+       to exist and to be non-empty. ``HANDOFF_TOP``, ``HANDOFF_SLICE`` and
+       ``HANDOFF_ABSTRACT`` can point at copies of the final databases.
+   * - ``make handoff-1.2``
+     - The same views of release 1.2, from the top database without the
+       ECO, in build/handoff_1_2.
+   * - ``make handoff-gds``
+     - The assembled top GDS of the run, checked for four merged slices.
+   * - ``make handoff-views``
+     - The top LEF and its Liberty views at SS and FF, one corner in each
+       session, with the tree paths of each clock rewritten from the sinks
+       of the final database.
+   * - ``make handoff-sdc``, ``make handoff-sdc-selftest``
+     - The four hand-off SDCs with the mean clock arrival resolved to named
+       register pins, each read back in sta with only the handed-off
+       netlist, Liberty and SPEF. The self-test shows the read-back failing
+       on a misspelled port, a missing output delay, a ``source`` line and a
+       missing file.
+   * - ``make handoff-pins``
+     - The pin table with the clock of each pin, checked against the RTL
+       ports.
+   * - ``make handoff-stations``
+     - The stations, pins and channel of the coefficient bus, and the slack
+       of the bus stages at SS and FF.
+   * - ``make check-scan-slice``, ``make check-scan-top``
+     - A shift through every scan chain of the final netlists.
+   * - ``make check-flat``, ``make check-skew``
+     - Flat timing of both levels with the parasitics of each slice, and
+       clock skew across both levels.
+   * - ``make check-ir-sum``, ``make check-channels``,
+       ``make check-budgets``
+     - The drop summed over both levels, the channel widths, and the slice
+       port budgets against the arrivals of the top.
+   * - ``make model``
+     - Both Murphi models.
+   * - ``make proof``, ``make proof-selftest``
+     - The tag forwarding proof on the slice RTL, and its failure on a copy
+       in which a lookup follows a miss into the compare stage.

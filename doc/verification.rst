@@ -1,0 +1,179 @@
+.. ============================================================================
+.. verification.rst : uyuni-rfa bench, coverage, mutants and project checks
+.. ============================================================================
+
+==============================
+uyuni-rfa verification notes
+==============================
+
+1. Bench
+========
+
+The block is verified by one self-checking testbench, tb/uyuni_rfa_tb.sv,
+against the reference model model/rfa_model.sv. The bench drives the top and
+tests the four slices where they stand in it. The twelve runs of the bench
+are listed in designs/uyuni_rfa.json, and the slice is judged on the same
+runs through designs/rfa_slice.json.
+The sign-off command runs the bench from signoff/uyuni_rfa.toml and
+signoff/rfa_slice.toml.
+
+2. Coverage and mutants
+=======================
+
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels, and it passes at both. The coverage bar is 90 % of lines and of
+branches. On commit fa4fd49 the same checks were run apart at each level
+with three jobs, ``signoff run signoff/uyuni_rfa.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/verif/top`` and the same
+command for signoff/rfa_slice.toml with ``--out build/verif/slice``. They
+measured the figures in the table below.
+
+=====  ====================  ====================  ====================
+Level  Lines                 Branches              Mutants caught
+=====  ====================  ====================  ====================
+top    100 % (834 of 834)    99.7 % (352 of 353)   29 of 30, 20 of 20
+slice  100 % (298 of 298)    99.1 % (114 of 115)   28 of 30, 19 of 20
+=====  ====================  ====================  ====================
+
+3. Mutant survivors
+===================
+
+The mutants in the table below survive. Each was run against all twelve
+runs of the bench and was judged to change no output that the block
+specification defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Level
+     - Mutant
+     - Why no run catches it
+   * - top
+     - rfa_clear_fabric.sv:53, ``state == DRAIN`` inverted
+     - It differs only with a fabric reset shorter than the minimum of
+       6.25 ns.
+   * - slice
+     - rfa_tag.sv:299, ``update_tag_match`` stuck at 0
+     - No full tag write meets a lookup in the compare stage, because the
+       reset walk takes no request and an allocation empties the stage. No
+       hit or pending decision changes. The tag forwarding proof shows this
+       (section 5).
+   * - slice
+     - tag SRAM of ways 0 and 1 written on the falling edge
+     - The forwarding of the fetch stage overwrites the fields that the
+       early write changes.
+   * - slice
+     - rfa_data.sv:50, way 3 read in every cycle
+     - It changes ``row_data`` only while ``row_valid`` is 0.
+
+4. Bench of release 2.0
+=======================
+
+In release 2.0 an error row that is a data row carries mid-grey samples in
+place of zero data (0x80 in every byte of an 8-bit block, 0x0200 in every
+sample of a 16-bit block), so a lost or failed reference predicts grey
+rather than black (block specification, section 12.3). The bench of release
+2.0 is the released bench with eco/bench.patch applied, in the patched copy
+that the flow notes describe in section 6. It runs through
+signoff/uyuni_rfa_eco.toml and designs/uyuni_rfa_eco.json. The model and the row check expect grey or zero
+data on every error row.
+
+The sign-off allows twelve runs, so the directed checks of the change run at
+the end of clamp_edges, and alone under ``+test=error_data``. They cover the
+cases below. Each step counts the error rows of each kind and fails if a
+kind that it needs never came.
+
+- an unloaded reference
+- an empty way mask
+- planes of zero size, with 8-bit and with 16-bit samples
+- AXI errors on lines of 8-bit and 16-bit data rows and of a header row
+- compressed blocks
+- error rows held at the port under back pressure
+
+The patched bench failed on the RTL of release 1.2. It also failed on the
+changed copies of the patched RTL below.
+
+- the 16-bit grey in big-endian order
+- grey on header error rows
+- the spare entry or the port taking the data without grey
+- grey on the top's own error rows only
+
+The bench did not catch two changes, and both were read and found to change
+no output. One is ``~spare_valid`` left out of the port's grey term, in an
+earlier form of the patch. The other is the split taking the sample size one
+register later. The mutant draw of the patched copy caught 29 of 30 and 20
+of 20 mutants in run 020 and holds no mutant in the changed logic.
+
+5. Models and proof
+===================
+
+Two Murphi models in model/murphi check the crossing protocol and the slice
+lookup pipeline. ``make model`` runs both. They run outside CI and need
+rumur from Debian.
+
+The tag forwarding proof (``make proof``) runs on the slice RTL. With
+``PROOF_BUILD=build/verif/formal`` its base case of 80 cycles from reset and
+its induction passed. ``make proof-selftest`` makes a copy of the RTL in
+which a lookup follows a miss into the compare stage, and the proof fails
+there.
+
+6. Project checks
+=================
+
+The project's own checks cover only what the sign-off command does not
+measure. Each has a self-test that shows it failing on a bad input. The
+table below gives each check with its target on release 1.2 and on the top
+of release 2.0.
+
+==============================  ==============================  ======================
+Check                           Release 1.2                     Release 2.0
+==============================  ==============================  ======================
+scan shift                      check-scan-slice,               eco-check-scan
+                                check-scan-top
+four-state reset run            check-fourstate                 eco-check-fourstate
+flat timing of both levels      check-flat                      eco-check-flat
+skew across both levels         check-skew                      eco-check-skew
+SLVT share                      check-slvt-slice,               eco-check-slvt
+                                check-slvt-top
+slice utilization and outline   check-utilization-slice,        -
+                                check-floorplan-slice
+channel widths                  check-channels                  eco-check-channels
+summed drop of both levels      check-ir-sum                    eco-check-ir-sum
+slice port budgets              check-budgets                   eco-check-budgets
+top LEF against release 1.2     -                               eco-check-lef
+==============================  ==============================  ======================
+
+The four-state reset run of release 2.0 runs on the patched RTL and has its
+own self-test (``eco-check-fourstate-selftest``), as has the LEF check
+(``eco-check-lef-selftest``). Every project check passed on both tops in
+run 020.
+
+7. What runs where
+==================
+
+``make test`` is the test command, and CI runs it. It runs the benches,
+coverage and mutants of sections 2 and 4, the tag forwarding proof of
+section 5 and the four-state reset run of both releases. It also takes the
+slice through placement with the floorplan, SLVT and utilization checks,
+and synthesizes the top on views of the placed slice, with the early
+constraint checks of both levels. ``make signoff`` runs the layout of both
+releases, the sign-off command on the slice and both tops, and every
+project check of section 6 on both tops with its self-test. The Murphi
+models run in neither. The command reference lists the contents of both
+commands in section 4.
+
+CI routes neither level. Its top synthesis and early check read slice views
+written from the placed slice with estimated wires and ideal clocks
+(``ABSTRACT_SOURCE=place``). They are kept in build/rfa_slice/abstract_place,
+with the top in build/uyuni_rfa_place. Every other top target, ``make
+signoff`` included, reads the views of the routed slice in
+build/rfa_slice/abstract.
+
+The placed slice has no scan chains yet, because they are stitched after
+placement, and its scan_out pins are still tied low as in the RTL. Its
+views therefore have no arc on scan_in or scan_out, and the CI top leaves
+the paths between the scan pins of the slices and the scan ports of the top
+untimed. The views of the routed slice carry both arcs, and in ``make
+signoff`` the top's sign-off, ``make check-flat`` and ``make check-budgets``
+time those paths. No CI result is handed off or signed off.

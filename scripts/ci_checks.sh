@@ -15,7 +15,7 @@ step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench
 # Release 2.0: the patched copy's bench, coverage and mutants, and its
 # four-state reset run
 step bench_eco       make eco-src
-step bench_eco_run   signoff run signoff/uyuni_rfa_eco.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_eco"
+step bench_eco_run   signoff run signoff/uyuni_rfa_2_1.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_eco"
 step fourstate_eco   make eco-check-fourstate
 step fourstate_eco_self make eco-check-fourstate-selftest
 

@@ -12,12 +12,14 @@ SLICE_FINAL=$BUILD/rfa_slice/6_final.odb
 TOP_FINAL=$BUILD/uyuni_rfa/6_final.odb
 
 # The slice to its final layout, then its sign-off beside the top's layout,
-# release 1.2, and the ECO of release 2.0 on it
+# release 1.2, and the ECO of release 2.1 on it
 step slice_layout    make slice-eco slice-gds NUM_CORES="$NUM_CORES"
 step_background signoff_slice signoff run signoff/rfa_slice.toml --record -j 4 --out "$BUILD/signoff/rfa_slice"
 step top_layout      make top-eco top-gds chip-gds NUM_CORES="$NUM_CORES"
 step eco_layout      make eco NUM_CORES="$NUM_CORES"
 step eco_cones_selftest make eco-cones-selftest
+step eco_spares      make spares
+step eco_spares_selftest make spares-selftest
 step handoff         make handoff NUM_CORES="$NUM_CORES"
 step handoff_1_2     make handoff-1.2 NUM_CORES="$NUM_CORES"
 step handoff_sdc     make handoff-sdc-selftest
@@ -25,7 +27,7 @@ join
 
 # Both tops' sign-off beside the project's own checks on the final databases
 step_background signoff_top signoff run signoff/uyuni_rfa.toml --record -j 6 --out "$BUILD/signoff/uyuni_rfa"
-step_background signoff_eco signoff run signoff/uyuni_rfa_eco.toml --record -j 6 --out "$BUILD/signoff/uyuni_rfa_eco"
+step_background signoff_2_1 signoff run signoff/uyuni_rfa_2_1.toml --record -j 6 --out "$BUILD/signoff/uyuni_rfa_2_1"
 step fourstate       make check-fourstate
 step slvt_slice      make check-slvt-slice CHECK_SLICE_DB="$SLICE_FINAL"
 step slvt_top        make check-slvt-top CHECK_TOP_DB="$TOP_FINAL"

@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.tcl : release 2.0 logic into the release 1.2 top
+# eco.tcl : release 2.1 logic, scan and spares on release 1.2
 # ============================================================================
 
 set stage_input 0_start.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/../uyuni_rfa/corners.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 set_propagated_clock [all_clocks]
 
 set corners {slow fast}
@@ -13,19 +14,6 @@ set clocks  {core_clk fabric_clk}
 # ----------------------------------------------------------------------------
 # Timing of the release
 # ----------------------------------------------------------------------------
-
-# The port budgets count from the mean clock arrival, so the SDC is read
-# again on the extracted tree. Its set_load then needs the SPEF once more.
-proc annotate {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-  read_constraints
-  set_propagated_clock [all_clocks]
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
 
 # Worst setup and hold slack of each corner over both clocks, hold with the
 # scan enables free as well, the worst slew slack over both corners and the
@@ -175,6 +163,7 @@ close $patch
 set added {}
 set reconnected {}
 set siblings {}
+set scan_flops {}
 foreach line $lines {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set kind [lindex $line 0]
@@ -185,6 +174,11 @@ foreach line $lines {
     register -
     gate {
       lassign $line kind name master_name pins
+      # A new register is built as the scan flop of the same drive and
+      # threshold voltage, as the scan stage did for the rest of the top
+      if {$kind eq "register" && [regsub {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} $master_name {SDFH\1} master_name]} {
+        lappend scan_flops $name
+      }
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
         error "no master $master_name for $name"
@@ -362,6 +356,35 @@ dict for {name sibling} $siblings {
 }
 puts "ECO: [dict size $siblings] new registers on [dict size $leaf_load] clock leaves"
 
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder gave clknet_leaf_15_fabric_clk a cluster whose buffer
+# stands by its eastern loads, so five registers 15 to 19 um west of it sat
+# at the end of 66 um of M2 and M3 and set the top's clock slew at TT
+# (53.7 ps). They move to the leaves of the same branch that stand beside
+# them. No cell moves.
+set far_loads {
+  {u_clear_fabric/state\[1\]$_DFF_P_}     clknet_leaf_0_fabric_clk
+  {u_rob/issue_binary\[4\]$_SDFFE_PP0P_}  clknet_leaf_0_fabric_clk
+  {u_rob/issue_binary\[3\]$_SDFFE_PP0P_}  clknet_leaf_0_fabric_clk
+  {u_rob/issue_binary\[2\]$_SDFFE_PP0P_}  clknet_leaf_1_fabric_clk
+  {u_rob/issue_binary\[0\]$_SDFFE_PP0P_}  clknet_leaf_1_fabric_clk
+}
+foreach {name leaf} $far_loads {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the layout has no $name"
+  }
+  set iterm [$inst findITerm CLK]
+  if {[[$iterm getNet] getName] ne "clknet_leaf_15_fabric_clk"} {
+    error "$name is not on clknet_leaf_15_fabric_clk"
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $leaf]
+}
+
 # Only new cells may move: every cell of the layout is locked for the
 # legalization and freed after it
 proc legalize {} {
@@ -378,6 +401,169 @@ proc legalize {} {
   }
 }
 legalize
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/scan_stitch.tcl
+
+# Flops of a chain in shift order, walked back from its scan_out through SI
+# and any buffer on the way
+proc chain_flops {chain} {
+  set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$chain\]"} break
+      error "chain $chain: [$net getName] has no driver"
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      set flops [linsert $flops 0 $driver]
+      set net [[$driver findITerm SI] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $flops
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Cheapest link of a chain for a new flop, as {cost index}: the flop goes
+# between the flops at index and index + 1. A synchronizer's first stage
+# keeps its own second stage as its only follower.
+proc cheapest_link {flops flop} {
+  set best {}
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    set before [lindex $flops $index]
+    set after  [lindex $flops [expr {$index + 1}]]
+    if {[string match *_sync/stage1* [$before getName]]} continue
+    set cost [expr {[distance $before $flop] + [distance $flop $after] - [distance $before $after]}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $index]
+    }
+  }
+  return $best
+}
+
+set stitched_chains {8 9 10}
+set chains {}
+foreach chain {8 9 10 11} {
+  dict set chains $chain [chain_flops $chain]
+}
+
+# Each new flop goes into a core_clk chain near where it stands, with the
+# lengths of the three chains kept within one flop of each other. Every way
+# of handing out the odd flops is tried, each filled by regret (the flop
+# that loses most by waiting chooses first), and the cheapest is kept.
+set new_flops {}
+foreach name $scan_flops {
+  set flop [$block findInst $name]
+  if {![string match *core_clk* [[[$flop findITerm CLK] getNet] getName]]} {
+    error "$name is not on the core_clk tree"
+  }
+  lappend new_flops $flop
+}
+set total [llength $new_flops]
+foreach chain $stitched_chains {
+  incr total [llength [dict get $chains $chain]]
+}
+set costs {}
+foreach flop $new_flops {
+  foreach chain $stitched_chains {
+    dict set costs [$flop getName] $chain [lindex [cheapest_link [dict get $chains $chain] $flop] 0]
+  }
+}
+set shortest [expr {$total / [llength $stitched_chains]}]
+set odd      [expr {$total % [llength $stitched_chains]}]
+set best_plan {}
+foreach longer {{} 8 9 10 {8 9} {8 10} {9 10}} {
+  if {[llength $longer] != $odd} continue
+  set room {}
+  set feasible 1
+  foreach chain $stitched_chains {
+    set length [expr {$shortest + ($chain in $longer ? 1 : 0)}]
+    dict set room $chain [expr {$length - [llength [dict get $chains $chain]]}]
+    if {[dict get $room $chain] < 0} {
+      set feasible 0
+    }
+  }
+  if {!$feasible} continue
+  set plan {}
+  set plan_cost 0
+  set waiting $new_flops
+  while {[llength $waiting] > 0} {
+    set pick {}
+    foreach flop $waiting {
+      set open {}
+      foreach chain $stitched_chains {
+        if {[dict get $room $chain] > 0} {
+          lappend open [list [dict get $costs [$flop getName] $chain] $chain]
+        }
+      }
+      set open [lsort -integer -index 0 $open]
+      set regret [expr {[llength $open] > 1 ? [lindex $open 1 0] - [lindex $open 0 0] : 1e12}]
+      if {$pick eq {} || $regret > [lindex $pick 0]} {
+        set pick [list $regret $flop [lindex $open 0 1] [lindex $open 0 0]]
+      }
+    }
+    lassign $pick regret flop chain cost
+    dict lappend plan $chain $flop
+    dict incr room $chain -1
+    incr plan_cost $cost
+    set waiting [lsearch -all -inline -not -exact $waiting $flop]
+  }
+  if {$best_plan eq {} || $plan_cost < [lindex $best_plan 0]} {
+    set best_plan [list $plan_cost $plan]
+  }
+}
+if {$best_plan eq {}} {
+  error "no way to keep the core_clk chains within one flop of each other"
+}
+
+# A flop takes the scan input of the flop after it, and that flop then takes
+# the new flop's QN. Its scan enable is the net of the flop before it.
+set scan_links {}
+dict for {chain flops} [lindex $best_plan 1] {
+  foreach flop $flops {
+    set ordered [dict get $chains $chain]
+    set index [lindex [cheapest_link $ordered $flop] 1]
+    set upstream [lindex $ordered $index]
+    set downstream [lindex $ordered [expr {$index + 1}]]
+    set scan_net [[$downstream findITerm SI] getNet]
+    [$downstream findITerm SI] disconnect
+    [$flop findITerm SI] connect $scan_net
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    }
+    [$downstream findITerm SI] connect [$output getNet]
+    [$flop findITerm SE] connect [[$upstream findITerm SE] getNet]
+    dict set chains $chain [linsert $ordered [expr {$index + 1}] $flop]
+    lappend scan_links "$chain [$upstream getName] [$flop getName] [$downstream getName]"
+  }
+}
+dict for {chain flops} $chains {
+  check_chain $chain $flops
+}
+set wire_length [write_chain_report $build/reports/scan_chains.txt $chains]
+set lengths {}
+dict for {chain flops} $chains {
+  lappend lengths "$chain:[llength $flops]"
+}
+puts "ECO: [llength $new_flops] scan flops stitched, chain lengths $lengths"
+set chain_lengths [join [lmap stitched $stitched_chains {llength [dict get $chains $stitched]}] /]
 
 # ----------------------------------------------------------------------------
 # Repair of the new logic
@@ -397,17 +583,114 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 legalize
 
-# The gaps are filled before routing, because decap placed after it can
-# break the spacing to the new wires
-set fill_masters {}
-foreach flavor {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$flavor
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A cluster stands beside each unit where logic sits, at the mean place of
+# the unit's cells (for the row merge, of those by the west port). Its mix is
+# drawn from the top's own netlist. A tie cell holds every input low, the
+# outputs stay open, and the names start with spare_ so that a later
+# metal-only ECO finds them.
+set spare_clusters {
+  req_table       {u_req_in u_ref_table}        {}
+  clamp           {u_clamp}                     {}
+  split_translate {u_split u_translate}         {}
+  steer_order     {u_steer u_order_fifo}        {}
+  row_merge       {u_row_merge}                 40
+  miss_arb        {u_miss_arb}                  {}
+  axi_rob         {u_axi_rd u_rob}              {}
+  station_north   {u_coef_station_north}        {}
+  station_south   {u_coef_station_south}        {}
+}
+set spare_mix {
+  inv1   INVx1_ASAP7_75t_R    2
+  inv3   INVx3_ASAP7_75t_R    2
+  buf2   BUFx2_ASAP7_75t_R    2
+  buf4   BUFx4f_ASAP7_75t_L   2
+  nand2  NAND2x1_ASAP7_75t_R  3
+  nor2   NOR2x1_ASAP7_75t_R   3
+  aoi21  AOI21x1_ASAP7_75t_R  2
+  oai21  OAI21x1_ASAP7_75t_R  2
+  xor2   XOR2x2_ASAP7_75t_R   1
+  sdfh   SDFHx1_ASAP7_75t_L   1
+  tiehi  TIEHIx1_ASAP7_75t_L  1
+}
+
+set spares {}
+foreach {cluster units west_of} $spare_clusters {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^([^/]+)/} [$inst getName] -> unit] || $unit ni $units} continue
+    lassign [$inst getLocation] x y
+    if {$west_of ne {} && $x > $west_of * $dbu} continue
+    incr count
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$count == 0} {
+    error "spare cluster $cluster: no cell of $units"
+  }
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${cluster}_tielo]
+  set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
+  [$tie findITerm L] connect $tie_net
+  set members [list $tie]
+  foreach {kind master_name copies} $spare_mix {
+    for {set index 0} {$index < $copies} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${cluster}_${kind}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend members $inst
+    }
+  }
+
+  # Started in a small block around the center, and legalized below
+  set slot 0
+  foreach inst $members {
+    set x [expr {$center_x + (($slot % 6) - 3) * round(1.5 * $dbu)}]
+    set y [expr {$center_y + (($slot / 6) - 2) * round(0.27 * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr slot
+  }
+  dict set spares $cluster $members
+}
+
+# Spares take free sites with every other cell locked
+set locked {}
+set spare_cells [concat {*}[dict values $spares]]
+set spare_names {}
+foreach inst $spare_cells {
+  dict set spare_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $spare_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $spare_cells] spare cells in [dict size $spares] clusters"
+
+fill_gaps
+
+# Spares are held from repair in a later ECO, but only once their supply
+# pins are connected, because global_connect skips a dont_touch cell
+# (ODB-0383).
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -430,73 +713,24 @@ dict for {name net} $touched {
   }
 }
 
-# detailed_route can stop with DRT-1231 on a pin that a new neighbour took
-# the access from. That net loses its wires, and the route runs again. The
-# nets of any marker left are routed once more the same way.
-set attempts 0
-set marker_rounds 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {$failed} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {[llength $pins] == 0 || [incr attempts] > 3} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] $net
-      puts "ECO route again without the wires of [$net getName], after $pin had no access"
-    }
-    continue
-  }
-  set report [open $build/reports/eco_drc.rpt]
-  set marker_nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
-  close $report
-  set marker_nets [lsearch -all -inline -not -regexp $marker_nets {^net:(VDD|VSS)$}]
-  if {[llength $marker_nets] == 0 || [incr marker_rounds] > 1} break
-  foreach entry $marker_nets {
-    set net [$block findNet [string map {\\ {}} [string range $entry 4 end]]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
-    }
-  }
-  puts "ECO route again without the wires of [llength $marker_nets] nets with markers"
+dict for {name net} [route_until_clean $build/reports/eco_drc.rpt] {
+  dict set touched $name $net
 }
 
 # ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
-# extract_parasitics drops the router's patches, so the layout is saved first
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_final.spef
-annotate $build/6_final.spef
+write_extracted_layout
 set after [figures]
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-set report [open $build/reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+set violations [drc_violations $build/reports/eco_drc.rpt]
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner $corners {
-  report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-  report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-}
+report_worst_paths
 
 # Cells of the start and of the result, by name and master
 set final_cells {}
@@ -532,11 +766,14 @@ foreach kind {added removed resized} {
   close $file
 }
 
-set lines [list "uyuni_rfa release 2.0, functional ECO on release 1.2, extracted" ""]
+set lines [list "uyuni_rfa release 2.1, functional ECO on release 1.2, extracted" ""]
 foreach kind {added removed resized fill_added fill_removed} {
   lappend lines [format "%-36s %8d" "cells $kind" [dict get $counts $kind]]
 }
-lappend lines [format "%-36s %8d" "inputs and nets reconnected" [llength $reconnected]] \
+lappend lines [format "%-36s %8d" "of them spare cells" [llength $spare_cells]] \
+  [format "%-36s %8d" "scan flops stitched" [llength $new_flops]] \
+  [format "%-36s %8s" "core_clk chain lengths" $chain_lengths] \
+  [format "%-36s %8d" "inputs and nets reconnected" [llength $reconnected]] \
   [format "%-36s %8d" "nets rerouted" [dict size $touched]] \
   [format "%-36s %8d" "DRC violations" $violations] "" \
   [format "%-36s %8s %8s" "" "before" "after"]
@@ -564,5 +801,4 @@ if {$violations > 0} {
 # Save
 # ----------------------------------------------------------------------------
 
-write_verilog $build/6_final.v
-write_sdc $build/6_final.sdc
+write_final_netlist

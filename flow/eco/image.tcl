@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : ECO top with the new cells marked
+# image.tcl : ECO top with new and spare cells marked
 # ============================================================================
 
 read_db $::env(IMAGE_DB)
@@ -14,7 +14,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 
 # The cells that the ECO added, from its report, in the first highlight
-# group
+# group, and the spare cells among them in the second
 set report [open $::env(IMAGE_ADDED)]
 set names {}
 foreach line [split [read $report] \n] {
@@ -26,7 +26,7 @@ close $report
 set marked 0
 foreach inst [$block getInsts] {
   if {[dict exists $names [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 0
+    gui::highlight_inst [$inst getName] [string match spare_* [$inst getName]]
     incr marked
   }
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk : release 2.0, a functional ECO on the release 1.2 top
+# rules.mk : release 2.1, an ECO on the release 1.2 top
 # ============================================================================
 
 # The change of release 2.0 is kept as patches in eco/. Make applies them to
@@ -114,7 +114,7 @@ ECO_ENV = $(TOP_ENV) TOP_BUILD=$(abspath $(ECO_BUILD)) \
           ECO_START_SPEF=$(abspath $(ECO_BASE_SPEF)) \
           ECO_PATCH=$(abspath $(ECO_BUILD))/eco_patch.tcl
 
-$(ECO_STAMPS)/eco.sha: $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BUILD)/eco_patch.tcl flow/eco/eco.tcl $(TOP_FLOW)/corners.tcl \
+$(ECO_STAMPS)/eco.sha: $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BUILD)/eco_patch.tcl flow/eco/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW)/corners.tcl \
                        $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 
@@ -167,14 +167,14 @@ eco: eco-layout eco-gds
 # Project checks of the ECO'd top
 # ----------------------------------------------------------------------------
 
-# The checks of the release, run on the ECO's database, netlist and SPEF and
-# on the patched RTL. The scan chains are those of the release, because the
-# ECO adds no scan register and moves none.
+# The checks of the release, run on the ECO's database, netlist, SPEF and
+# chain report and on the patched RTL
 ECO_CHECKS     = $(BUILD)/checks_eco
 ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_CHECKS) CHECK_TOP_DB=$(ECO_BUILD)/6_final.odb \
                  TOP_NETLIST=$(ECO_BUILD)/6_final.v TOP_SPEF=$(ECO_BUILD)/6_final.spef \
+                 TOP_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt TOP_SCAN_EXCEPTIONS=flow/eco/scan_exceptions.txt \
                  BUDGET_DB=$(ECO_BUILD)/6_final.odb BUDGET_SPEF=$(ECO_BUILD)/6_final.spef \
-                 TOP_SIGNOFF=$(BUILD)/signoff/uyuni_rfa_eco
+                 TOP_SIGNOFF=$(BUILD)/signoff/uyuni_rfa_2_1
 
 .PHONY: eco-check-fourstate eco-check-slvt eco-check-scan eco-check-flat eco-check-skew eco-check-channels \
         eco-check-budgets eco-check-ir-sum eco-check-lef eco-check-lef-selftest
@@ -203,7 +203,7 @@ eco-check-budgets:
 eco-check-ir-sum:
 	$(MAKE) --no-print-directory check-ir-sum $(ECO_CHECK_VARS)
 
-# The top abstract of release 2.0 must equal that of release 1.2, pin for pin
+# The top abstract of release 2.1 must equal that of release 1.2, pin for pin
 eco-check-lef:
 	$(PYTHON) scripts/lef_pins.py $(HANDOFF_RELEASED)/uyuni_rfa.lef $(HANDOFF_DIR)/uyuni_rfa.lef
 
@@ -231,7 +231,7 @@ eco-check-lef-selftest:
 # Hand-off of release 1.2
 # ----------------------------------------------------------------------------
 
-# make handoff writes the views of release 2.0 from the ECO's database. The
+# make handoff writes the views of release 2.1 from the ECO's database. The
 # views of release 1.2 come from the release's own database, into a folder
 # of their own.
 HANDOFF_RELEASED ?= $(BUILD)/handoff_1_2
@@ -249,7 +249,7 @@ handoff-1.2:
 
 eco-image: $(ECO_BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(abspath $<) IMAGE_ADDED=$(abspath $(ECO_BUILD))/reports/eco_cells_added.txt \
-	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_eco_cells.png \
+	  IMAGE_FILE=$(abspath $(TOP_IMAGES))/uyuni_rfa_2_1_cells.png \
 	  openroad -no_splash -no_init -gui -exit flow/eco/image.tcl
 
 # The four-state bench of release 2.0 must fail on the RTL of release 1.2,
@@ -282,3 +282,33 @@ eco-cones-selftest: $(ECO_BUILD)/eco_patch.tcl
 	  --layout-verilog $(ECO_BASE_V) --registers $(ECO_DIR)/registers.txt --liberty $(TOP_SLOW_LIBS) \
 	  --patch $(ECO_CONES_SELFTEST)/missing.tcl > $(ECO_CONES_SELFTEST)/missing.log 2>&1
 	@echo "cones.py refused the wrong analog of the order bit and a missing netlist"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare_ cell of a database with its place, whether a later ECO has
+# used it, and its area and typical leakage. The count must be the planned
+# one, nine clusters of 22, unless SPARES_PLANNED is given empty.
+.PHONY: spares spares-selftest
+
+SPARES_DB      ?= $(ECO_BUILD)/6_final.odb
+SPARES_PLANNED ?= 198
+SPARES_REPORT  ?= $(ECO_BUILD)/reports/spares.txt
+SPARES_LIBS     = $(subst _SS_,_TT_,$(foreach lib,$(TOP_SLOW_LIBS),$(if $(findstring asap7sc7p5t_,$(lib)),$(lib))))
+
+spares:
+	mkdir -p $(dir $(SPARES_REPORT))
+	SPARES_DB=$(abspath $(SPARES_DB)) SPARES_LIBS="$(SPARES_LIBS)" SPARES_PLANNED="$(SPARES_PLANNED)" \
+	  SPARES_REPORT=$(abspath $(SPARES_REPORT)) \
+	  openroad -no_splash -no_init -exit flow/eco/spares.tcl > $(SPARES_REPORT:.txt=.log) 2>&1 \
+	  || (tail -20 $(SPARES_REPORT:.txt=.log); exit 1)
+	cat $(SPARES_REPORT)
+
+# The list must fail on the release 1.2 database, which holds no spare cell
+spares-selftest: $(TOP_BUILD)/6_final.odb
+	mkdir -p $(ECO_CHECKS)/spares_selftest
+	! $(MAKE) --no-print-directory spares SPARES_DB=$(TOP_BUILD)/6_final.odb \
+	  SPARES_REPORT=$(ECO_CHECKS)/spares_selftest/spares.txt > $(ECO_CHECKS)/spares_selftest/run.log 2>&1
+	grep -q "no spare cell" $(ECO_CHECKS)/spares_selftest/spares.log
+	@echo "the spare list failed on the release 1.2 database, which has no spare cell"

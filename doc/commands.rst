@@ -22,16 +22,17 @@ the flow notes, section 3.
 The test command is ``make test``. CI runs .ci/run, which checks that the
 tools and the ASAP7 platform are installed and then runs ``make test
 NUM_CORES=8``. It took 12 min 45 s in CI on commit 882ba0f. Besides the
-checks of release 1.2, it runs those of the patched copy of release 2.0
-(section 4). Where each check runs is given in the verification notes,
-section 7.
+checks of release 1.2, it runs those of the patched copy, with the bench of
+release 2.1 taken from signoff/uyuni_rfa_2_1.toml (section 4). Where each
+check runs is given in the verification notes, section 7.
 
 ``make signoff`` is the command of a release run. It builds both levels of
-release 1.2 from the RTL to GDS, applies the ECO of release 2.0 to the top,
-writes the hand-off views of both releases and signs off the slice and both
-tops. Its steps and their times are given in the flow notes, section 1. The
-run writes its sign-off figures to runs/signoff.csv, and the record check of
-``signoff run --release`` compares with them.
+release 1.2 from the RTL to GDS, applies the ECO of release 2.1 to the top,
+lists the spare cells of release 2.1, writes the hand-off views of releases
+1.2 and 2.1 and signs off the slice and both tops. Its steps are given in
+the flow notes, section 1, with their times in run 020. The run writes its
+sign-off figures to runs/signoff.csv, and the record check of ``signoff run
+--release`` compares with them.
 
 3. Release rebuilds
 ===================
@@ -47,9 +48,12 @@ Release  Tag   Commit   Release run  Command
 1.2      v1.2  b698331  018          ``git checkout v1.2 && make signoff NUM_CORES=8``
 =======  ====  =======  ===========  =================================================
 
-On the commit of release 2.0, release 1.2 is the top database before the
-ECO. ``make chip-gds`` builds it without the ECO, ``make signoff`` signs it
-off on the way to release 2.0, and ``make handoff-1.2`` writes its views.
+Release 2.1 has no tag or release run yet. ``make signoff`` on the current
+commit builds it on the top database of release 1.2, and release 2.0 stays
+buildable from its tag. Release 1.2 is the top database before the ECO, as
+it was on the commit of release 2.0. ``make chip-gds`` builds it without the
+ECO, ``make signoff`` signs it off on the way to release 2.1, and ``make
+handoff-1.2`` writes its views.
 
 4. Make targets
 ===============
@@ -65,7 +69,7 @@ builds or checks.
      - What it does
    * - ``make test``
      - The CI checks. These are the benches, coverage and mutants at both
-       levels and of the patched copy of release 2.0, the four-state reset
+       levels and of the patched copy of release 2.1, the four-state reset
        run of both releases, the tag forwarding proof and its self-test, the
        slice flow through placement with its self-tests, the floorplan,
        SLVT and utilization checks, the self-tests of the checks, the early
@@ -73,24 +77,38 @@ builds or checks.
        the placed slice.
    * - ``make signoff``
      - Both levels of release 1.2 from the RTL to GDS with their timing ECO
-       stages, the ECO of release 2.0 on the top, the hand-off views of both
-       releases, ``signoff run`` on the slice and both tops, and every
-       project check on both tops with its self-test
+       stages, the ECO of release 2.1 on the top, the spare list and its
+       self-test, the hand-off views of both releases, ``signoff run`` on
+       the slice and both tops (signoff/uyuni_rfa_2_1.toml for release 2.1),
+       and every project check on both tops with its self-test
        (scripts/signoff_all.sh).
    * - ``make eco``
-     - The ECO of release 2.0 alone on a kept build of release 1.2. It runs
+     - The ECO of release 2.1 alone on a kept build of release 1.2. It runs
        the patched copy (``eco-src``), its synthesis (``eco-synth``), the
-       patch of the layout, the ECO stage (``eco-layout``) and its GDS
-       (``eco-gds``).
+       patch of the layout, the ECO stage with its scan flops, clock leaf
+       moves and spare cells (``eco-layout``) and its GDS (``eco-gds``).
    * - ``make eco-check-*``
-     - The project's checks on the top of release 2.0. These are
-       ``fourstate`` on the patched RTL, ``slvt``, ``scan``, ``flat``,
+     - The project's checks on the top of release 2.1. These are
+       ``fourstate`` on the patched RTL, ``slvt``, ``scan`` on the chain
+       report of the ECO with flow/eco/scan_exceptions.txt, ``flat``,
        ``skew``, ``channels``, ``budgets``, ``ir-sum``, and ``lef``, which
-       holds the top LEF of 2.0 to that of 1.2 pin for pin. Their self-tests
+       holds the top LEF of 2.1 to that of 1.2 pin for pin. Their self-tests
        are ``eco-check-fourstate-selftest``, ``eco-check-lef-selftest`` and
        ``eco-cones-selftest``.
    * - ``make eco-image``
-     - The picture of the cells of release 2.0 with those of the ECO marked.
+     - The picture of the cells of release 2.1 in
+       runs/uyuni_rfa_2_1_cells.png, with the cells that the ECO added
+       marked and the spare cells among them in a second colour.
+   * - ``make spares``
+     - The spare cells of a database (``SPARES_DB``, by default the top of
+       release 2.1), each with its place, whether it is used, its area and
+       its leakage at TT, written to build/uyuni_rfa_eco/reports/spares.txt
+       (``SPARES_REPORT``). It fails unless the count is that planned
+       (``SPARES_PLANNED``, 198), and ``SPARES_PLANNED=`` lifts the count
+       check.
+   * - ``make spares-selftest``
+     - The spare list run on the top database of release 1.2, which holds
+       no spare cell, where it must fail.
    * - ``make slice-gds``, ``make chip-gds``
      - The slice to its final GDS, and the top to its final GDS with the
        four slices merged.
@@ -99,7 +117,7 @@ builds or checks.
        without running a stage. A stage whose inputs changed since it was
        built is left to be redone.
    * - ``make handoff``
-     - Every view of release 2.0 for the chip in build/handoff, each checked
+     - Every view of release 2.1 for the chip in build/handoff, each checked
        to exist and to be non-empty. ``HANDOFF_TOP``, ``HANDOFF_SLICE`` and
        ``HANDOFF_ABSTRACT`` can point at copies of the final databases.
    * - ``make handoff-1.2``
@@ -124,7 +142,15 @@ builds or checks.
      - The stations, pins and channel of the coefficient bus, and the slack
        of the bus stages at SS and FF.
    * - ``make check-scan-slice``, ``make check-scan-top``
-     - A shift through every scan chain of the final netlists.
+     - The flop count and a shift through every scan chain of the final
+       netlists. The count holds every flop to the chain report and the
+       exception list of its level.
+   * - ``make check-scan-count-slice``, ``make check-scan-count-top``
+     - The flop count alone, without the shift.
+   * - ``make check-scan-count-selftest``
+     - The flop count failing on a chain report without one flop, a stale
+       exception, an unknown master and a missing exception list, and
+       passing with the left-out flop listed under a glob.
    * - ``make check-flat``, ``make check-skew``
      - Flat timing of both levels with the parasitics of each slice, and
        clock skew across both levels.

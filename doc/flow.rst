@@ -14,30 +14,38 @@ to its final GDS first. Views written from the routed slice then stand in
 for the four slices while the top uyuni_rfa is synthesized, placed, routed
 and signed off, and the chip GDS step merges the four slices into the top's
 GDS. Each level of release 1.2 ends with a timing ECO stage (section 5).
-Release 2.0 is a functional ECO on the released top database of release
-1.2 (section 6).
+Release 2.1 is a single ECO stage on the released top database of release
+1.2 (section 6). It carries the logic change of release 2.0 with the new
+registers on the scan chains, gives five fabric_clk registers other clock
+leaves and adds spare cells (section 7). Release 2.0 is rebuilt from its tag
+(command reference, section 3).
 
 ``make signoff`` runs the whole flow through scripts/signoff_all.sh. The
-table below gives its steps with their times in run 020, in which some steps
-ran beside others and CI ran beside the first 20 minutes. The run took
-106 min 18 s on 8 cores.
+table below gives its steps with their times in run 020, the release run of
+release 2.0, in which some steps ran beside others and CI ran beside the
+first 20 minutes. The run took 106 min 18 s on 8 cores. The steps
+eco_spares and eco_spares_selftest came after run 020 and have no time yet.
+signoff_2_1 takes the place of signoff_eco, which signed off the top of
+release 2.0 in 1293 s in run 020.
 
-==================  ==========  =====================================================
-Step                Run 020     Work
-==================  ==========  =====================================================
-slice_layout        1201 s      slice to GDS, timing ECO stage included
-signoff_slice       657 s       sign-off of the slice, beside the top's layout
-top_layout          2089 s      top of release 1.2 to GDS, chip GDS with four slices
-eco_layout          1049 s      patched copy, its synthesis, the patch, ECO stage, GDS
-eco_cones_selftest  31 s        cones.py refused a wrong analog and a missing netlist
-handoff             335 s       views of release 2.0, four SDCs read back at SS and FF
-handoff_1_2         339 s       views of release 1.2, the same
-handoff_sdc         41 s        read-back failed on each of the four broken inputs
-signoff_top         1278 s      sign-off of the top of release 1.2
-signoff_eco         1293 s      sign-off of the top of release 2.0
-project checks      1199 s      all 21 checks, 11 on 1.2 and 10 on 2.0
-ir_sum              0 s         summed drop of both levels, on both tops
-==================  ==========  =====================================================
+===================  ==========  ======================================================
+Step                 Run 020     Work
+===================  ==========  ======================================================
+slice_layout         1201 s      slice to GDS, timing ECO stage included
+signoff_slice        657 s       sign-off of the slice, beside the top's layout
+top_layout           2089 s      top of release 1.2 to GDS, chip GDS with four slices
+eco_layout           1049 s      patched copy, its synthesis, the patch, ECO stage, GDS
+eco_cones_selftest   31 s        cones.py refused a wrong analog and a missing netlist
+eco_spares           -           spare list of the top of release 2.1, 198 planned
+eco_spares_selftest  -           spare list must fail on the top of release 1.2
+handoff              335 s       views of release 2.1, four SDCs read back at SS and FF
+handoff_1_2          339 s       views of release 1.2, the same
+handoff_sdc          41 s        read-back failed on each of the four broken inputs
+signoff_top          1278 s      sign-off of the top of release 1.2
+signoff_2_1          -           sign-off of the top of release 2.1
+project checks       1199 s      all 21 checks, 11 on 1.2 and 10 on 2.1
+ir_sum               0 s         summed drop of both levels, on both tops
+===================  ==========  ======================================================
 
 2. RTL freeze
 =============
@@ -76,9 +84,10 @@ build/rfa_slice/abstract_place    views of the placed slice (``ABSTRACT_SOURCE=p
                                   read by the top of CI
 build/uyuni_rfa                   top of release 1.2 up to the final database
 build/uyuni_rfa_place             top of CI, built on the views of the placed slice
-build/eco/src                     patched copy of the RTL, bench and model of release 2.0
-build/uyuni_rfa_eco               top of release 2.0, the ECO's synthesis and database
-build/handoff                     hand-off views of release 2.0
+build/eco/src                     patched copy of the RTL, bench and model, with the change
+                                  of release 2.0
+build/uyuni_rfa_eco               top of release 2.1, the ECO's synthesis and database
+build/handoff                     hand-off views of release 2.1
 build/handoff_1_2                 hand-off views of release 1.2
 build/signoff                     reports of the sign-off command
 ================================  ===========================================================
@@ -115,13 +124,21 @@ without the repairs of the ECO, and the make log says so. The release run
 of release 1.2 (run 018) did not need it, because the top's routed database
 met its targets and the ECO had nothing to repair.
 
-6. Functional ECO of release 2.0
-================================
+The steps that the top's timing ECO (flow/uyuni_rfa/eco.tcl) and the ECO of
+release 2.1 (flow/eco/eco.tcl) have in common are kept in
+flow/common/eco_route.tcl, which both source. They are the annotation with
+the extracted parasitics, the fill of the gaps before routing, the detailed
+route run again until it is clean, the extraction, the reports of the worst
+paths and of the router's violations, and the final netlist and SDC.
+
+6. ECO of release 2.1
+=====================
 
 Release 2.0 gives an error row that is a data row mid-grey samples in place
-of zero data (block specification, section 12.3). Its RTL, bench, model and
-four-state bench changes are patches in eco/, which make applies to a copy
-in build/eco/src (``make eco-src``). rtl/, tb/ and model/ stay as released.
+of zero data (block specification, section 12.3), and release 2.1 keeps
+that change. Its RTL, bench, model and four-state bench changes are patches
+in eco/, which make applies to a copy in build/eco/src (``make eco-src``).
+rtl/, tb/ and model/ stay as released.
 
 The copy is synthesized with the top's settings (``make eco-synth``). The
 modules that the patch changes are spliced into the released netlist by
@@ -135,17 +152,191 @@ three parts.
   whose function the layout already has.
 - The grey OR gates are put in front of the loads of the arriving row data.
 
-flow/eco/eco.tcl applies the patch to the database of release 1.2. It
-places the new cells with every other cell locked, repairs slew and hold,
-reroutes the changed nets and extracts (``make eco-layout``), and ``make
-eco-gds`` streams the GDS. Run 019 records the trials that led to this flow.
+Release 2.1 is built as one ECO stage on the database of release 1.2, and
+not as a second stage on that of release 2.0. flow/eco/eco.tcl applies the
+patch and places, repairs, routes and extracts the result (``make
+eco-layout``), and ``make eco-gds`` streams the GDS. Every cell of release
+1.2 is locked whenever cells are legalized. The stage runs the steps in
+the table below, each a section of flow/eco/eco.tcl. Run 019 records the
+trials that led to the flow of release 2.0, on which this stage is built.
 
-In run 020 the ECO added 364 cells, most of them beside the order record,
-and moved or removed no cell of release 1.2. The four slices are the
-released master, and the top LEF and pin table are those of release 1.2.
-The picture below shows the cells of release 2.0 in run 020 with those of
-the ECO in green (``make eco-image``).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Work
+   * - Patch
+     - The cells and nets of the patch are added, and register inputs and
+       loads are moved to the new nets. Every new register is built as the
+       scan flop of the same drive and threshold voltage
+       (SDFHx1_ASAP7_75t_L).
+   * - Dead logic
+     - Gates of the layout that the patch leaves without loads are removed.
+   * - Placement
+     - A new cell starts at the mean place of its placed neighbours and is
+       then legalized. A new register is clocked from the leaf of the
+       nearest register of its tree, with at most four new registers on a
+       leaf.
+   * - Clock leaves
+     - Five fabric_clk registers move to other leaves of their branch
+       (section 7).
+   * - Scan chains
+     - The 68 new scan flops are stitched into the core_clk chains 8, 9
+       and 10 (section 7).
+   * - Repair of the new logic
+     - Slew and capacitance are repaired, and hold with a margin of 5 ps
+       with the scan enables free. Setup is not repaired.
+   * - Spare cells
+     - 198 spare cells are placed in nine clusters (section 7), and the
+       gaps are then filled.
+   * - Routing
+     - The nets that changed are routed again until the route is clean.
+   * - Final layout
+     - The layout is saved and extracted, and the reports and the netlist
+       are written. A route that leaves a violation stops the stage without
+       a final database.
+
+The stage writes the reports below into build/uyuni_rfa_eco/reports.
+
+======================  ==================================================================
+Report                  Contents
+======================  ==================================================================
+eco_summary.txt         cells added, removed and resized, spare cells, scan flops
+                        stitched, core_clk chain lengths, nets rerouted, router
+                        violations, and slack and slew before and after the stage
+eco_cells_added.txt     every cell added with its master, spare cells included
+eco_cells_removed.txt   every cell of release 1.2 removed with its master
+eco_cells_resized.txt   every cell of release 1.2 with another master
+scan_chains.txt         every scan flop of the top level by chain and position
+eco_drc.rpt             violations left by the detailed router
+======================  ==================================================================
+
+In run 020 the ECO of release 2.0 added 364 cells, most of them beside the
+order record, and moved or removed no cell of release 1.2. The four slices
+are the released master, and the top LEF of release 2.1 must equal that of
+release 1.2 pin for pin (``make eco-check-lef``). The picture below
+shows the cells of release 2.0 in run 020 with those of the ECO in green.
+For release 2.1, ``make eco-image`` writes runs/uyuni_rfa_2_1_cells.png, in
+which the new cells are marked and the spare cells are drawn in a second
+colour.
 
 .. image:: ../runs/uyuni_rfa_eco_cells.png
    :width: 320
    :alt: cells of the top of release 2.0, those of the ECO in green
+
+7. Scan flops, clock leaves and spare cells
+===========================================
+
+Each of the 68 new scan flops is stitched into one of the core_clk chains
+8, 9 and 10, at the link of that chain that adds the least flop-to-flop
+distance where the flop stands. The three chains are kept within one flop
+of each other in length. Each choice of the chains that take one flop more
+is tried, with the flops handed out by regret (the flop that loses most by
+waiting chooses first), and the choice with the least added distance is
+kept. A new flop takes the scan input of the flop after it, which then
+takes the new flop's QN, and its scan enable comes from the flop before it.
+The first stage of a synchronizer keeps its second stage right behind it.
+Every chain is walked back from its scan_out after stitching, and the chain
+report is written anew to build/uyuni_rfa_eco/reports/scan_chains.txt. The
+scan check of release 2.1 reads that report (verification notes, section
+6).
+
+The tree builder gave clknet_leaf_15_fabric_clk a cluster whose buffer
+stands by its eastern loads. Five registers 15 to 19 um west of that buffer
+sat at the end of 66 um of M2 and M3, and their wire set the top's clock
+slew at TT (53.7 ps in run 020). In release 2.1 they are moved to the
+leaves of the same branch that stand beside them, as the table below gives.
+No cell moves.
+
+=======================================  =================================
+Register                                 Clock leaf in release 2.1
+=======================================  =================================
+``u_clear_fabric/state[1]$_DFF_P_``      ``clknet_leaf_0_fabric_clk``
+``u_rob/issue_binary[4]$_SDFFE_PP0P_``   ``clknet_leaf_0_fabric_clk``
+``u_rob/issue_binary[3]$_SDFFE_PP0P_``   ``clknet_leaf_0_fabric_clk``
+``u_rob/issue_binary[2]$_SDFFE_PP0P_``   ``clknet_leaf_1_fabric_clk``
+``u_rob/issue_binary[0]$_SDFFE_PP0P_``   ``clknet_leaf_1_fabric_clk``
+=======================================  =================================
+
+The spare cells are placed after the repair, in nine clusters of 22 cells.
+Each cluster stands at the mean place of the cells of the units in the
+table below. For the row merge, only its cells west of 40 um are counted.
+The spares take free sites with every other cell locked.
+
+================  ==============================================
+Cluster           Units
+================  ==============================================
+req_table         ``u_req_in``, ``u_ref_table``
+clamp             ``u_clamp``
+split_translate   ``u_split``, ``u_translate``
+steer_order       ``u_steer``, ``u_order_fifo``
+row_merge         ``u_row_merge``, cells west of 40 um
+miss_arb          ``u_miss_arb``
+axi_rob           ``u_axi_rd``, ``u_rob``
+station_north     ``u_coef_station_north``
+station_south     ``u_coef_station_south``
+================  ==============================================
+
+The mix of each cluster is drawn from the top's netlist and given in the
+table below. A tie-low cell holds every input of the cluster low, including
+the clock of its flop, and the outputs stay open. The spare flop is on no
+clock tree and on no scan chain. Every spare cell is marked dont_touch,
+which keeps it from a later repair, once its supply pins are connected. The
+names begin with ``spare_`` for a later metal-only ECO to find them. ``make
+spares`` lists the spare cells of a database (command reference, section
+4).
+
+=========================  ======
+Master                     Cells
+=========================  ======
+TIELOx1_ASAP7_75t_L        1
+INVx1_ASAP7_75t_R          2
+INVx3_ASAP7_75t_R          2
+BUFx2_ASAP7_75t_R          2
+BUFx4f_ASAP7_75t_L         2
+NAND2x1_ASAP7_75t_R        3
+NOR2x1_ASAP7_75t_R         3
+AOI21x1_ASAP7_75t_R        2
+OAI21x1_ASAP7_75t_R        2
+XOR2x2_ASAP7_75t_R         1
+SDFHx1_ASAP7_75t_L         1
+TIEHIx1_ASAP7_75t_L        1
+=========================  ======
+
+8. Sign-off of release 2.1
+==========================
+
+The sign-off configuration of release 2.1 is signoff/uyuni_rfa_2_1.toml,
+which replaces signoff/uyuni_rfa_eco.toml of release 2.0. Its frozen check
+starts from the database of release 1.2 and holds the ports, pins, pin
+order, outline, the place of every cell and the clock tree, with the
+exceptions in the table below. No cell of release 1.2 may be moved or
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cells
+     - Why they may differ
+   * - ``u_order_fifo.entries[*][4]$_DFFE_PP_``,
+       ``u_order_fifo.order_head[4]$_DFFE_PP_``,
+       ``u_split.block_wide$_DFFE_PP_``, ``u_split.row_wide$_DFFE_PP_``,
+       ``u_translate.address_wide$_DFFE_PP_``
+     - The 68 new registers are new sinks on leaves of the core_clk tree.
+   * - ``u_clear_fabric.state[1]$_DFF_P_``,
+       ``u_rob.issue_binary[0]$_SDFFE_PP0P_``,
+       ``u_rob.issue_binary[2]$_SDFFE_PP0P_``,
+       ``u_rob.issue_binary[3]$_SDFFE_PP0P_``,
+       ``u_rob.issue_binary[4]$_SDFFE_PP0P_``
+     - The five fabric_clk registers are on other leaves of the same
+       branch, at their places of release 1.2.
+   * - ``spare_*``
+     - The spare cells are new cells in free sites, and their flops are on
+       no tree.
+
+The configuration sets two goals. The cells that the ECO adds, less the
+198 planned spare cells, may be at most 2 % of the placed cells, and no cell
+may be moved. ``make spares`` checks that the spare cells are the 198
+planned.

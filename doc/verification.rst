@@ -67,17 +67,18 @@ specification defines.
      - rfa_data.sv:50, way 3 read in every cycle
      - It changes ``row_data`` only while ``row_valid`` is 0.
 
-4. Bench of release 2.0
+4. Bench of release 2.1
 =======================
 
 In release 2.0 an error row that is a data row carries mid-grey samples in
 place of zero data (0x80 in every byte of an 8-bit block, 0x0200 in every
 sample of a 16-bit block), so a lost or failed reference predicts grey
-rather than black (block specification, section 12.3). The bench of release
-2.0 is the released bench with eco/bench.patch applied, in the patched copy
-that the flow notes describe in section 6. It runs through
-signoff/uyuni_rfa_eco.toml and designs/uyuni_rfa_eco.json. The model and the row check expect grey or zero
-data on every error row.
+rather than black (block specification, section 12.3). Release 2.1 keeps
+that change and its bench. The bench is the released bench with
+eco/bench.patch applied, in the patched copy that the flow notes describe
+in section 6. It runs through signoff/uyuni_rfa_2_1.toml, which replaces
+signoff/uyuni_rfa_eco.toml of release 2.0, and designs/uyuni_rfa_eco.json.
+The model and the row check expect grey or zero data on every error row.
 
 The sign-off allows twelve runs, so the directed checks of the change run at
 the end of clamp_edges, and alone under ``+test=error_data``. They cover the
@@ -124,13 +125,15 @@ there.
 The project's own checks cover only what the sign-off command does not
 measure. Each has a self-test that shows it failing on a bad input. The
 table below gives each check with its target on release 1.2 and on the top
-of release 2.0.
+of release 2.1.
 
 ==============================  ==============================  ======================
-Check                           Release 1.2                     Release 2.0
+Check                           Release 1.2                     Release 2.1
 ==============================  ==============================  ======================
-scan shift                      check-scan-slice,               eco-check-scan
+flop count and scan shift       check-scan-slice,               eco-check-scan
                                 check-scan-top
+flop count alone                check-scan-count-slice,         -
+                                check-scan-count-top
 four-state reset run            check-fourstate                 eco-check-fourstate
 flat timing of both levels      check-flat                      eco-check-flat
 skew across both levels         check-skew                      eco-check-skew
@@ -142,12 +145,44 @@ channel widths                  check-channels                  eco-check-channe
 summed drop of both levels      check-ir-sum                    eco-check-ir-sum
 slice port budgets              check-budgets                   eco-check-budgets
 top LEF against release 1.2     -                               eco-check-lef
+spare cells                     -                               spares
 ==============================  ==============================  ======================
 
-The four-state reset run of release 2.0 runs on the patched RTL and has its
+The scan check counts the flops of a final netlist before it shifts through
+the chains. A flop is an instance of a Liberty cell with an ff or latch
+group, or of a master of the DFF, SDF, DHL, DLL or ASYNC families. Every
+flop must be on a chain of the chain report or match an entry of the
+exception list of its level, given in the table below. An entry that
+matches no flop off the chains fails as stale, and so does a master that is
+in no Liberty or LEF file.
+
+===================  ==================================  ==============================================
+Level                Exception list                      Flops off the chains
+===================  ==================================  ==============================================
+slice                flow/rfa_slice/scan_exceptions.txt  none
+top of release 1.2   flow/uyuni_rfa/scan_exceptions.txt  the six stages of the two reset synchronizers
+top of release 2.1   flow/eco/scan_exceptions.txt        the same six stages, and the spare flops
+                                                         (``spare_*_sdfh_*``)
+===================  ==================================  ==============================================
+
+The stages of the reset synchronizers have an asynchronous reset, which no
+ASAP7 scan flop has. The spare flops have their clock and inputs tied low
+until a metal-only ECO connects them. On release 2.1 the check reads the
+chain report that the ECO stage writes, in which the 68 new scan flops are
+on chains 8, 9 and 10 (flow notes, section 7).
+
+``check-scan-count-selftest`` drops one flop from a chain report of the
+slice, and the count must name that flop alone. The same report must pass
+with the flop listed under a glob, and a stale entry, an unknown master and
+a missing exception list must fail. ``spares`` fails unless it finds the
+198 planned spare cells, and ``spares-selftest`` shows it failing on the
+top database of release 1.2, which has no spare cell.
+
+The four-state reset run of release 2.1 runs on the patched RTL and has its
 own self-test (``eco-check-fourstate-selftest``), as has the LEF check
-(``eco-check-lef-selftest``). Every project check passed on both tops in
-run 020.
+(``eco-check-lef-selftest``). Every project check passed on the tops of
+releases 1.2 and 2.0 in run 020. The flop count and the spare list came
+after that run.
 
 7. What runs where
 ==================
@@ -157,11 +192,11 @@ coverage and mutants of sections 2 and 4, the tag forwarding proof of
 section 5 and the four-state reset run of both releases. It also takes the
 slice through placement with the floorplan, SLVT and utilization checks,
 and synthesizes the top on views of the placed slice, with the early
-constraint checks of both levels. ``make signoff`` runs the layout of both
-releases, the sign-off command on the slice and both tops, and every
-project check of section 6 on both tops with its self-test. The Murphi
-models run in neither. The command reference lists the contents of both
-commands in section 4.
+constraint checks of both levels. ``make signoff`` runs the layout of
+releases 1.2 and 2.1, the sign-off command on the slice and both tops, and
+every project check of section 6 on both tops with its self-test, the spare
+list included. The Murphi models run in neither. The command reference
+lists the contents of both commands in section 4.
 
 CI routes neither level. Its top synthesis and early check read slice views
 written from the placed slice with estimated wires and ideal clocks

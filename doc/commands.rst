@@ -30,7 +30,7 @@ check runs is given in the verification notes, section 7.
 release 1.2 from the RTL to GDS, applies the ECO of release 2.1 to the top,
 lists the spare cells of release 2.1, writes the hand-off views of releases
 1.2 and 2.1 and signs off the slice and both tops. Its steps are given in
-the flow notes, section 1, with their times in run 020. The run writes its
+the flow notes, section 1, with their times in run 021. The run writes its
 sign-off figures to runs/signoff.csv, and the record check of ``signoff run
 --release`` compares with them.
 
@@ -44,13 +44,13 @@ build folder, as its release run did.
 =======  ====  =======  ===========  =================================================
 Release  Tag   Commit   Release run  Command
 =======  ====  =======  ===========  =================================================
+2.1      v2.1  8956398  021          ``git checkout v2.1 && make signoff NUM_CORES=8``
 2.0      v2.0  882ba0f  020          ``git checkout v2.0 && make signoff NUM_CORES=8``
 1.2      v1.2  b698331  018          ``git checkout v1.2 && make signoff NUM_CORES=8``
 =======  ====  =======  ===========  =================================================
 
-Release 2.1 has no tag or release run yet. ``make signoff`` on the current
-commit builds it on the top database of release 1.2, and release 2.0 stays
-buildable from its tag. Release 1.2 is the top database before the ECO, as
+``make signoff`` on release 2.1 builds it on the top database of release
+1.2, and release 2.0 stays buildable from its tag. Release 1.2 is the top database before the ECO, as
 it was on the commit of release 2.0. ``make chip-gds`` builds it without the
 ECO, ``make signoff`` signs it off on the way to release 2.1, and ``make
 handoff-1.2`` writes its views.

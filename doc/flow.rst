@@ -21,29 +21,26 @@ leaves and adds spare cells (section 7). Release 2.0 is rebuilt from its tag
 (command reference, section 3).
 
 ``make signoff`` runs the whole flow through scripts/signoff_all.sh. The
-table below gives its steps with their times in run 020, the release run of
-release 2.0, in which some steps ran beside others and CI ran beside the
-first 20 minutes. The run took 106 min 18 s on 8 cores. The steps
-eco_spares and eco_spares_selftest came after run 020 and have no time yet.
-signoff_2_1 takes the place of signoff_eco, which signed off the top of
-release 2.0 in 1293 s in run 020.
+table below gives its steps with their times in run 021, the release run of
+release 2.1, in which some steps ran beside others and CI ran beside the
+first 20 minutes. The run took 108 min 26 s on 8 cores.
 
 ===================  ==========  ======================================================
-Step                 Run 020     Work
+Step                 Run 021     Work
 ===================  ==========  ======================================================
-slice_layout         1201 s      slice to GDS, timing ECO stage included
-signoff_slice        657 s       sign-off of the slice, beside the top's layout
-top_layout           2089 s      top of release 1.2 to GDS, chip GDS with four slices
-eco_layout           1049 s      patched copy, its synthesis, the patch, ECO stage, GDS
-eco_cones_selftest   31 s        cones.py refused a wrong analog and a missing netlist
-eco_spares           -           spare list of the top of release 2.1, 198 planned
-eco_spares_selftest  -           spare list must fail on the top of release 1.2
-handoff              335 s       views of release 2.1, four SDCs read back at SS and FF
-handoff_1_2          339 s       views of release 1.2, the same
-handoff_sdc          41 s        read-back failed on each of the four broken inputs
-signoff_top          1278 s      sign-off of the top of release 1.2
-signoff_2_1          -           sign-off of the top of release 2.1
-project checks       1199 s      all 21 checks, 11 on 1.2 and 10 on 2.1
+slice_layout         1260 s      slice to GDS, timing ECO stage included
+signoff_slice        717 s       sign-off of the slice, beside the top's layout
+top_layout           2001 s      top of release 1.2 to GDS, chip GDS with four slices
+eco_layout           1047 s      patched copy, its synthesis, the patch, ECO stage, GDS
+eco_cones_selftest   26 s        cones.py refused a wrong analog and a missing netlist
+eco_spares           12 s        spare list of the top of release 2.1, 198 planned
+eco_spares_selftest  8 s         spare list must fail on the top of release 1.2
+handoff              326 s       views of release 2.1, four SDCs read back at SS and FF
+handoff_1_2          315 s       views of release 1.2, the same
+handoff_sdc          40 s        read-back failed on each of the four broken inputs
+signoff_top          1471 s      sign-off of the top of release 1.2
+signoff_2_1          1470 s      sign-off of the top of release 2.1
+project checks       1399 s      all 21 checks, 11 on 1.2 and 10 on 2.1
 ir_sum               0 s         summed drop of both levels, on both tops
 ===================  ==========  ======================================================
 
@@ -112,7 +109,8 @@ With the thread count fixed and optimize_mirroring left out (run 016), the
 same commit gives the same databases. The slice of runs 016, 017 and 018
 was byte-identical, as was the top's clock stage run again from one input.
 Run 020 rebuilt the slice and top of run 018 and the ECO's top of run 019
-byte for byte.
+byte for byte, and run 021 rebuilt the slice and top of run 018 again and
+the top of release 2.1 of its last trial.
 
 5. Timing ECO stage
 ===================
@@ -212,18 +210,17 @@ scan_chains.txt         every scan flop of the top level by chain and position
 eco_drc.rpt             violations left by the detailed router
 ======================  ==================================================================
 
-In run 020 the ECO of release 2.0 added 364 cells, most of them beside the
-order record, and moved or removed no cell of release 1.2. The four slices
-are the released master, and the top LEF of release 2.1 must equal that of
-release 1.2 pin for pin (``make eco-check-lef``). The picture below
-shows the cells of release 2.0 in run 020 with those of the ECO in green.
-For release 2.1, ``make eco-image`` writes runs/uyuni_rfa_2_1_cells.png, in
-which the new cells are marked and the spare cells are drawn in a second
-colour.
+In run 021 the ECO of release 2.1 added 575 cells, 198 of them spare
+cells, and moved or removed no cell of release 1.2 (run 020: 364 cells for
+release 2.0). The four slices are the released master, and the top LEF of
+release 2.1 must equal that of release 1.2 pin for pin
+(``make eco-check-lef``). The picture below, written by ``make eco-image``,
+shows the cells of release 2.1 with those of the ECO in green and the nine
+spare clusters in yellow.
 
-.. image:: ../runs/uyuni_rfa_eco_cells.png
+.. image:: ../runs/uyuni_rfa_2_1_cells.png
    :width: 320
-   :alt: cells of the top of release 2.0, those of the ECO in green
+   :alt: cells of the top of release 2.1, those of the ECO in green and the spare cells in yellow
 
 7. Scan flops, clock leaves and spare cells
 ===========================================
@@ -245,7 +242,8 @@ scan check of release 2.1 reads that report (verification notes, section
 The tree builder gave clknet_leaf_15_fabric_clk a cluster whose buffer
 stands by its eastern loads. Five registers 15 to 19 um west of that buffer
 sat at the end of 66 um of M2 and M3, and their wire set the top's clock
-slew at TT (53.7 ps in run 020). In release 2.1 they are moved to the
+slew at TT (53.7 ps in run 020, 41.1 ps after the move in run 021). In
+release 2.1 they are moved to the
 leaves of the same branch that stand beside them, as the table below gives.
 No cell moves.
 

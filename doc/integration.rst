@@ -16,25 +16,63 @@ core. The block uses every metal layer up to M9, so no chip wire crosses it.
 Its function, floorplan and budgets are given in the block specification,
 and its port behaviour in the interface document.
 
-Release 2.0 is a functional ECO on the top of release 1.2. An error row
-that is a data row now carries mid-grey samples of its block's sample size
-in place of zero data (block specification, section 12.3), and nothing
-else in the block's behaviour changed. The change is made in the top's row
-path and order record only. The four slices are the released master, with
-the same netlist, GDS and sign-off.
+Release 2.1 is an ECO on the top of release 1.2. It carries the function
+of release 2.0, in which an error row that is a data row carries mid-grey
+samples of its block's sample size in place of zero data (block
+specification, section 12.3). Its 68 new registers are scan flops on the
+core_clk chains, five fabric_clk registers hang from other leaves of their
+clock branch, and 198 spare cells stand in free sites along the spine. The
+change is made in the top only. The four slices are the released master,
+with the same netlist, GDS and sign-off.
 
-The views and the figures below come from run 020, the release run of
-release 2.0, which built release 1.2 from the RTL to GDS at commit 882ba0f,
-signed it off, applied the ECO to its top and signed off the result. Both
-levels and the ECO'd top signed off in that run. The slice and the top of
-release 1.2 in run 020 are byte-identical to those of run 018, so a table
-that names run 018 gives figures of release 1.2, which hold for release
-2.0 where the table says so. The weaknesses that remain are listed in
+The views and the figures below come from run 021, the release run of
+release 2.1, which built release 1.2 from the RTL to GDS at commit
+8956398, signed it off, applied the ECO of release 2.1 to its top and
+signed off the result. Both levels and the ECO'd top signed off in that
+run. A table that names run 020 gives a figure of release 2.0, and one that
+names run 018 a figure of release 1.2, whose slice and top run 020 and run
+021 rebuilt byte for byte. The weaknesses that remain are listed in
 section 12. Figures marked as estimates rest on the typical-only SRAM
 views or on the slice abstract (section 11).
 
-1.1 Changes from release 1.2
+1.1 Changes from release 2.0
 ----------------------------
+
+Release 2.1 is the layout of release 1.2 with cells added, as release 2.0
+was, and has the same function as release 2.0. No cell of 1.2 was moved or
+removed, ports, pins and outline are the same, and the top LEF is pin for
+pin equal to that of 1.2 (``make eco-check-lef``). The chip team takes
+these views of release 2.1 in place of those of release 2.0.
+
+======================  ====================================================
+View                    Release 2.1 against 2.0
+======================  ====================================================
+uyuni_rfa.v             take again: the 68 new registers are SDFHx1 scan
+                        flops on chains 8 to 10, five fabric_clk registers
+                        are on other clock leaves, and 198 spare cells are
+                        added
+uyuni_rfa.spef          take again: the ECO's nets are routed anew
+uyuni_rfa_slow.lib,     take again: written from the database of 2.1
+uyuni_rfa_fast.lib
+uyuni_rfa.gds           take again: new cells, spare cells, their wires and
+                        the fill around them
+uyuni_rfa.func.sdc,     take again: written from the database of 2.1, whose
+uyuni_rfa.shift.sdc     reference registers may differ (section 5); every
+                        port delay is unchanged
+scan chain lengths      take again: chains 8, 9 and 10 hold 930, 931 and
+                        930 flops in place of 908, 908 and 907 (section 8)
+uyuni_rfa.lef           keep: equal to 1.2 and 2.0
+pins.csv                keep: equal to 1.2 and 2.0
+rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
+                        SDCs)
+======================  ====================================================
+
+``make handoff`` writes the views of release 2.1 into build/handoff, and
+``make handoff-1.2`` those of release 1.2 into build/handoff_1_2. Release
+2.0 is built again from its tag v2.0 by ``make signoff``.
+
+1.2 Release 2.0 against release 1.2
+-----------------------------------
 
 Release 2.0 is the layout of release 1.2 with cells added. No cell of 1.2
 was moved or removed, ports, pins and outline are the same, and the top
@@ -60,10 +98,7 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
                         SDCs)
 ======================  ====================================================
 
-``make handoff`` writes the views of release 2.0 into build/handoff, and
-``make handoff-1.2`` those of release 1.2 into build/handoff_1_2.
-
-1.2 Changes from release 1.1
+1.3 Changes from release 1.1
 ----------------------------
 
 Release 1.2 has the RTL of release 1.1. The chip team takes every view
@@ -186,8 +221,8 @@ The two clocks are asynchronous to each other.
 ==========  ======  =========  ==========  ======================================  ========
 Clock       Side    Func       Shift       Tree in the SS view (min to max, rise)  Run
 ==========  ======  =========  ==========  ======================================  ========
-core_clk    west    0.943 ns   5.0 ns      268.2 to 322.7 ps                       020
-fabric_clk  east    1.25 ns    5.0 ns      91.6 to 121.5 ps                        020
+core_clk    west    0.943 ns   5.0 ns      268.5 to 322.8 ps                       021
+fabric_clk  east    1.25 ns    5.0 ns      91.6 to 117.3 ps                        021
 ==========  ======  =========  ==========  ======================================  ========
 
 core_clk at the block must be the clock of the prediction unit and of the
@@ -201,23 +236,26 @@ latency is that of the slice pin plus the slice tree from the slice view.
 write_timing_model alone wrote the slice pin latency without the slice tree
 and left the SRAM write clocks out, so in release 1.1 the FF view gave
 core_clk a min of 169.9 ps above a max of 96.3 ps. The figures below are
-those of the release 2.0 views (run 020), as written by write_timing_model
+those of the release 2.1 views (run 021), as written by write_timing_model
 and as rewritten from the sinks, in ps, rise then fall. The 68 registers
-that the ECO adds make 2802 core_clk sinks in place of 2734, and move each
-bound by at most 1.5 ps from release 1.2.
+that the ECO adds make 2802 core_clk sinks in place of 2734. The fabric_clk
+max at SS fell from 121.5 ps (release 2.0) to 117.3 ps, because the five
+registers that set it, at the far end of clknet_leaf_15_fabric_clk, hang
+from nearer leaves in release 2.1 (section 1).
 
 =======  ==========  ===============  ===============  ===============  ===============
 Corner   Clock       min written      min in view      max written      max in view
 =======  ==========  ===============  ===============  ===============  ===============
-SS       core_clk    268.2 / 149.6    268.2 / 294.6    322.7 / 356.0    322.7 / 356.0
-SS       fabric_clk  91.6 / 101.7     91.6 / 101.7     121.5 / 130.0    121.5 / 130.0
-FF       core_clk    170.2 / 177.4    170.2 / 177.4    99.2 / 104.7     212.5 / 224.3
-FF       fabric_clk  56.2 / 57.9      56.2 / 57.9      79.0 / 80.9      79.0 / 80.9
+SS       core_clk    268.5 / 149.8    268.5 / 294.8    322.8 / 356.1    322.8 / 356.1
+SS       fabric_clk  91.6 / 101.7     91.6 / 101.7     111.4 / 120.0    117.3 / 125.4
+FF       core_clk    170.4 / 177.6    170.4 / 177.6    99.2 / 104.8     212.5 / 224.3
+FF       fabric_clk  56.2 / 57.9      56.2 / 57.9      69.1 / 71.2      71.9 / 73.8
 =======  ==========  ===============  ===============  ===============  ===============
 
 The earliest core_clk sink is u_miss_arb/held_line[9] at both corners for
 a rising edge. The latest is a register of u_coef_station_south at SS and
-a register of u_slice_sw at FF. In flat timing with both netlists, read on
+a register of u_slice_sw at FF. The latest fabric_clk sink is now the write
+clock of the reorder buffer's low register file. In flat timing with both netlists, read on
 the release 1.1 build, the slices' registers came up to 5.1 ps later than
 the slice view gives, because the slice views are written with an ideal
 slew at the slice clock pin (section 12).
@@ -242,10 +280,11 @@ arrival over the top's registers of its clock, the SRAMs and slices left
 out, so a budget does not change when the block's tree changes. The hand-off
 SDCs give that reference as the register clock pin nearest the mean at both
 corners (-reference_pin), which the func SDC names with its arrival:
-u_translate/address_offset[0] for core_clk and u_axi_rd/address_line[4]
-for fabric_clk in release 2.0 (run 020). Release 1.2 names
-u_req_cdc/entries[4][1] for core_clk, because its mean arrival is 2.1 ps
-earlier without the ECO's registers. Minimum delays are 0. The ports are driven by
+u_translate/address_way_mask[0] for core_clk and u_axi_rd/beat_data[9]
+for fabric_clk in release 2.1 (run 021). Release 2.0 named
+u_translate/address_offset[0] and u_axi_rd/address_line[4], and release 1.2
+names u_req_cdc/entries[4][1] for core_clk, because its mean arrival is
+2.1 ps earlier without the ECO's registers. Minimum delays are 0. The ports are driven by
 BUFx4_ASAP7_75t_R, load 4 fF and are held to a slew of 320 ps. The budgets
 below are those of the committed constraints.
 
@@ -278,31 +317,34 @@ scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
 ``make check-budgets`` times the final top against these budgets. The
-figures of each position come from ``make eco-check-budgets`` on release 2.0
-in run 020, at SS on the final extraction of the top and with a slice
-insertion delay of 150.1 ps in the slice view. They rest on the slice
-abstract, so they are estimates.
+figures of each position come from ``make eco-check-budgets`` on release 2.1,
+at SS on the final extraction of the top and with a slice insertion delay
+of 150.1 ps in the slice view. The database is that of run 021, on which the
+check was run before the release run made it again byte for byte. They
+rest on the slice abstract, so they are estimates.
 
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
-u_slice_nw  330.9 ps   fill_data[36]    478.5  +41.5   row_valid        550.7  +49.3   020
-u_slice_ne  328.2 ps   req_line[3]      333.8  +116.2  row_valid        574.7  +25.3   020
-u_slice_sw  330.9 ps   fill_data[85]    475.6  +44.4   row_valid        570.3  +29.7   020
-u_slice_se  328.2 ps   req_line[3]      329.5  +120.5  row_valid        562.2  +37.8   020
+u_slice_nw  331.0 ps   fill_data[36]    478.6  +41.4   row_valid        556.3  +43.7   021
+u_slice_ne  328.4 ps   req_line[3]      333.9  +116.1  row_valid        585.0  +15.0   021
+u_slice_sw  331.0 ps   fill_data[85]    475.8  +44.2   row_valid        573.3  +26.7   021
+u_slice_se  328.4 ps   req_line[3]      329.6  +120.4  row_valid        570.3  +29.7   021
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 
 Times are in ps, and the clock is the mean arrival at the slice registers.
 Every slice pin is within its budget in func mode. The smallest margin is
-that of row_valid of u_slice_ne, 25.3 ps of its 600 ps output budget. The
+that of row_valid of u_slice_ne, 15.0 ps of its 600 ps output budget. The
 row merge's grey logic is a new load on each slice's row_valid, which took
-up to 47.7 ps of the output margins of release 1.2 (run 018: worst output
-row_valid of u_slice_ne, +73.0 ps; least margin fill_data[36] of
-u_slice_nw, 42.4 ps of its 520 ps input budget). In
-release 1.1 it was scan_out[0] of u_slice_ne with 3.1 ps, on the way to the
-scan pins at the south-west corner. With those pins on the west edge, no
-scan pin is the worst of its position any more, so every slice scan pin
-keeps at least the margins above.
+up to 47.7 ps of the output margins of release 1.2 in release 2.0 (run 018:
+worst output row_valid of u_slice_ne, +73.0 ps; run 020: +25.3 ps). In
+release 2.1 the worst capture of that output is u_order_fifo/order_head[4],
+now a scan flop whose setup is 18.7 ps against 2.1 ps as a plain flop, and
+the new route of the row_valid branch to the grey logic runs on M2 in place
+of M4, which together cost another 10.3 ps. In release 1.1 the least margin
+was scan_out[0] of u_slice_ne with 3.1 ps, on the way to the scan pins at
+the south-west corner. With those pins on the west edge, no slice scan pin
+is the worst of its position any more.
 
 7. Power grid
 =============
@@ -317,51 +359,141 @@ the bumps comes on top.
 The limit of 3 % per rail is shared between the levels, and the drops of
 the two levels are summed as below. Each slice is loaded at its own
 signed-off power of 47.29 mW, and the block draws 221.9 mW at the workload
-in release 2.0 (221.7 mW in release 1.2, both run 020). These drops rest on the typical-only SRAM power, so they
-are estimates.
+in release 2.1 (run 021), as in release 2.0 (221.7 mW in release 1.2).
+These drops rest on the typical-only SRAM power, so they are estimates.
 
 =================  ======  ==========  ==========  ========
 Item               Share   VDD         VSS         Run
 =================  ======  ==========  ==========  ========
-slice              1 %     0.65 %      0.67 %      020
-top                2 %     1.87 %      1.49 %      020
-sum of both        3 %     2.52 %      2.17 %      020
+slice              1 %     0.65 %      0.67 %      021
+top                2 %     1.87 %      1.49 %      021
+sum of both        3 %     2.52 %      2.17 %      021
 =================  ======  ==========  ==========  ========
 
-The drops of both levels come from the sign-off ir items of run 020, on
-release 2.0 and on release 1.2 alike. The sum was formed from the same
+The drops of both levels come from the sign-off ir items of run 021, on
+release 2.1 and on release 1.2 alike. The sum was formed from the same
 reports by ``make eco-check-ir-sum`` and ``make check-ir-sum`` in that run,
 which passed.
 
-8. Test
-=======
+8. Test and spare cells
+=======================
 
 The block has 12 scan chains, stitched after placement. Shift runs both
 clocks at 5 ns with scan_en and test_mode at 1, and both must be 0 in use.
 The tester takes 1250 ps of the shift period on each side of the chip.
+The table gives the chains of release 2.1.
 
 =========  ===========  ==========  =============================  ========
 Chain      Domain       Flops       Through                        Run
 =========  ===========  ==========  =============================  ========
-0, 1       core_clk     872, 871    u_slice_nw                     018
-2, 3       core_clk     872, 871    u_slice_ne                     018
-4, 5       core_clk     872, 871    u_slice_sw                     018
-6, 7       core_clk     872, 871    u_slice_se                     018
-8, 9, 10   core_clk     908, 908,   top, stations included         018
-                        907
-11         fabric_clk   255         top                            018
+0, 1       core_clk     872, 871    u_slice_nw                     021
+2, 3       core_clk     872, 871    u_slice_ne                     021
+4, 5       core_clk     872, 871    u_slice_sw                     021
+6, 7       core_clk     872, 871    u_slice_se                     021
+8, 9, 10   core_clk     930, 931,   top, stations included         021
+                        930
+11         fabric_clk   255         top                            021
 =========  ===========  ==========  =============================  ========
 
-Chain n runs from scan_in[n] to scan_out[n]. ``make check-scan-top`` shifts
-through all 12 chains of the final netlists and passes (run 018), and
-``make check-scan-slice`` passes on chains 0 and 1 of the slice alone.
+Chain n runs from scan_in[n] to scan_out[n]. In release 1.2 and 2.0,
+chains 8, 9 and 10 hold 908, 908 and 907 flops. The 68 registers that the
+ECO adds (the sample-size bit of the 64 order entries and of the order
+head, block_wide and row_wide of u_split, address_wide of u_translate) are
+SDFHx1 scan flops in release 2.1, with scan enable on scan_en. Each sits
+between the two flops of chain 8, 9 or 10 whose link it lengthens least,
+and the three chains stay within one flop of each other's length. In
+release 2.0 they were plain flops on no chain.
 
-Release 2.0 has the same chains. The 68 registers that its ECO adds (the
-sample-size bit of the 64 order entries and of the order head, block_wide
-and row_wide of u_split, address_wide of u_translate) are plain flip-flops
-on no chain, so a tester neither loads nor observes them.
-``make eco-check-scan`` shifts through all 12 chains of the ECO's netlist
-and passes (run 020).
+8.1 Flop counts
+---------------
+
+The scan check (``make check-scan-slice``, ``make check-scan-top``,
+``make eco-check-scan``) counts every flop of a final netlist against the
+chain report before it shifts through the chains. A flop that is on no
+chain fails unless its level's exception list names it with a reason. The
+counts below were taken on the final netlists of run 021, and on the
+netlist of release 2.0 from run 020.
+
+=========================  =======  ===========  =========  ==========  ===========
+Netlist                    Flops    Scan flops   On chains  Excepted    Result
+=========================  =======  ===========  =========  ==========  ===========
+rfa_slice                  1743     1743         1743       0           pass
+uyuni_rfa, release 1.2     2984     2978         2978       6           pass
+uyuni_rfa, release 2.0     3052     2978         2978       6           fails, 68
+                                                                        flops on no
+                                                                        chain
+uyuni_rfa, release 2.1     3061     3055         3046       15          pass
+=========================  =======  ===========  =========  ==========  ===========
+
+The six exceptions of every top are the stages of u_core_reset_sync and
+u_fabric_reset_sync. They are DFFASRHQNx1 flops with an asynchronous reset,
+which no ASAP7 scan flop has. Release 2.1 adds the nine spare flops
+(section 8.2), whose clock and inputs are tied low. The counts do not
+include the slices' flops at the top, because each slice netlist is
+counted on its own.
+
+8.2 Spare cells
+---------------
+
+Release 2.1 carries 198 spare cells, so that a fix after the masks are made
+can be a metal-only change. The figure is 1 % of the 19,674 placed cells
+of the release 1.2 top, rounded up to nine clusters of 22 cells. The mix of
+each cluster is drawn from the top's own netlist.
+
+===================  ======  ==========================================
+Cell                 Count   Use in the top's netlist (release 1.2)
+===================  ======  ==========================================
+INVx1_ASAP7_75t_R    2       1703 instances
+INVx3_ASAP7_75t_R    2       82
+BUFx2_ASAP7_75t_R    2       2839
+BUFx4f_ASAP7_75t_L   2       119
+NAND2x1_ASAP7_75t_R  3       989
+NOR2x1_ASAP7_75t_R   3       754
+AOI21x1_ASAP7_75t_R  2       198
+OAI21x1_ASAP7_75t_R  2       103
+XOR2x2_ASAP7_75t_R   1       124
+SDFHx1_ASAP7_75t_L   1       2978, the top's scan flop
+TIEHIx1_ASAP7_75t_L  1       206
+TIELOx1_ASAP7_75t_L  1       20, ties the cluster's inputs
+===================  ======  ==========================================
+
+Every input of a cluster, the spare flop's clock, scan enable and scan
+input among them, is tied to the cluster's TIELO cell (net
+spare_CLUSTER_tie), and every output is open. The cells are named
+spare_CLUSTER_KIND_N (the tie cell spare_CLUSTER_tielo), carry dont_touch,
+and are connected to VDD and VSS. They were placed in free sites beside
+the units below with every other cell locked. The place is the mean of the
+cluster's cells in run 021, in um.
+
+=================  ===============================  ==============  ===============
+Cluster            Beside                           Place (x, y)    Extent (x, y)
+=================  ===============================  ==============  ===============
+req_table          u_req_in and u_ref_table         20.4, 135.8     16.7 to 25.7,
+                                                                    134.7 to 137.4
+row_merge          u_row_merge by the west port     22.3, 126.0     18.4 to 26.8,
+                                                                    125.3 to 128.8
+clamp              u_clamp                          43.0, 140.6     38.3 to 53.4,
+                                                                    139.1 to 142.3
+split_translate    u_split and u_translate          71.8, 139.1     67.9 to 76.0,
+                                                                    138.5 to 139.9
+steer_order        u_steer and u_order_fifo         94.1, 134.8     90.5 to 100.5,
+                                                                    132.3 to 136.9
+station_north      u_coef_station_north             152.1, 154.9    147.0 to 156.2,
+                                                                    153.6 to 156.1
+station_south      u_coef_station_south             152.1, 120.9    148.0 to 156.2,
+                                                                    119.9 to 122.0
+miss_arb           u_miss_arb                       209.5, 139.3    205.8 to 214.1,
+                                                                    138.8 to 140.7
+axi_rob            u_axi_rd and u_rob by the east   261.7, 142.8    257.9 to 266.8,
+                   port                                             142.0 to 143.6
+=================  ===============================  ==============  ===============
+
+The spare cells take 19.945 um2 and leak 87.1 nW at TT, of which the
+LVT BUFx4f and SDFH cells take 70.9 nW. ``make spares`` lists the spare
+cells of a database (SPARES_DB) with their master, place, orientation,
+area, leakage and whether a later ECO has used them, and fails unless it
+finds the 198 planned. The slices hold no spare cells, because their
+master is the released one of release 1.2 (section 12).
 
 9. Coefficient bus
 ==================
@@ -370,7 +502,7 @@ The bus owner drives cb_in_* on the north edge and takes cb_out_* on the
 south edge, both on core_clk, two cycles later. The bus has no ready and no
 reset, and it is not defined while scan_en is 1. The figures of this section
 come from the station report and the bus slack table of the hand-off of
-release 2.0 in run 020.
+release 2.1 in run 021.
 
 The two stations are the only flops on the bus. Each holds 265 SDFHx1
 registers. The valid register is clocked by the core_clk tree, and the 264
@@ -403,14 +535,14 @@ of 470 ps.
 Stage                           Setup   Hold    Setup   Hold    Run
                                 SS      SS      FF      FF
 ==============================  ======  ======  ======  ======  ====
-1  cb_in_* to north station     +20.4   +11.4   +191.4  +11.6   020
-2  north to south station       +558.0  +51.3   +725.7  +20.2   020
-3  south station to cb_out_*    +156.3  +129.6  +257.6  +72.0   020
+1  cb_in_* to north station     +20.2   +11.5   +191.8  +12.1   021
+2  north to south station       +558.3  +51.3   +725.8  +20.3   021
+3  south station to cb_out_*    +156.5  +129.4  +257.3  +71.4   021
 ==============================  ======  ======  ======  ======  ====
 
 Every stage meets setup and hold at both corners, so the minimum input
 delay of 0 on cb_in_* stands. The smallest margin is the setup of stage 1
-at SS (+21.7 ps, cb_in_valid into the enable of the north station's clock
+at SS (+20.2 ps, cb_in_valid into the enable of the north station's clock
 gate), which is also the worst setup path of the top. The gate is clocked
 about 140 ps before the mean arrival, so its enable has that much less of
 the period than a register would.
@@ -430,44 +562,50 @@ timing, where the top tree drives the pin.
 =============
 
 These figures rest on the typical-only SRAM views or on the slice abstract,
-so they are estimates also in run 020.
+so they are estimates also in run 021.
 
 ==============================  ==========================================  ==========
 Figure                          Basis                                       Run
 ==============================  ==========================================  ==========
 SRAM path timing                typical views with 10 % derate and 80 ps    009, 018
                                 of required extra setup slack
-IR drops and power              macro power 4, 1.5 and 2 mW, all active     020
-top timing and views            slice abstract in place of the slices       020
-slice budget figures            slice abstract timing at the slice pins     020
-cell counts                     slice 11,353 and top 15,040 synthesized,    018, 020
-                                15,701 in the netlist of release 2.0
+IR drops and power              macro power 4, 1.5 and 2 mW, all active     021
+top timing and views            slice abstract in place of the slices       021
+slice budget figures            slice abstract timing at the slice pins     021
+cell counts                     slice 11,353 and top 15,040 synthesized,    018, 021
+                                15,701 in the netlist of release 2.0 and
+                                2.1
 ==============================  ==========================================  ==========
 
 12. Misses and weaknesses
 =========================
 
-Run 020 passed all 33 of its steps. The slice, the top of release 1.2
-and the top of release 2.0 signed off, and every project check passed on
-both tops, the summed drop check included. Release 2.0 has no open miss.
-Its worst slack at sign-off is +16.2 ps setup at SS and +6.3
-ps hold at FF, and its clock slew at TT is 53.7 ps against the limit of
-60 ps. The worst data slew at SS is 317.3 ps against the limit of 320 ps,
-at u_miss_arb/_1501_/A1. No port of either level is over its slew limit.
-The weaknesses below remain in the views and the layout of release 2.0.
+Run 021 passed all 35 of its steps. The slice, the top of release 1.2
+and the top of release 2.1 signed off, and every project check passed on
+both tops, the summed drop check included. Release 2.1 has no open miss.
+Its worst slack at sign-off is +20.2 ps setup at SS and +2.0 ps hold at
+FF, and its clock slew at TT is 41.1 ps against the limit of 60 ps (53.7
+ps in release 1.2 and 2.0). The worst data slew at SS is 318.0 ps against
+the limit of 320 ps, at u_miss_arb/_1501_/A1. No port of either level is
+over its slew limit. The weaknesses below remain in the views and the
+layout of release 2.1.
 
 =====================  =====================================================  =====
 Item                   State                                                  Run
 =====================  =====================================================  =====
-thin margins           data slew 2.7 ps under its limit and clock slew        020
-                       6.3 ps under its limit, hold +6.3 ps at FF,
-                       all passed by sign-off and by the project's checks
-ECO registers          the 68 registers of the ECO are on no scan chain       020
-                       (section 8)
-ECO margins            setup at SS fell by 5.7 ps on the order record's       020
-                       write enable, and the output budget margin of the
-                       slices' row_valid by up to 47.7 ps, to 25.3 ps at
-                       u_slice_ne, with the new loads of the row merge
+thin margins           data slew 2.0 ps under its limit, hold +2.0 ps at      021
+                       FF on the scan link into
+                       u_order_fifo/entries[7][4], and the output budget
+                       of row_valid of u_slice_ne 15.0 ps, all passed by
+                       sign-off and by the project's checks
+slice spare cells      the slices hold none, because their master stays       021
+                       that of release 1.2 in this release; a metal-only
+                       fix inside a slice has no cell to use
+ECO margins            setup at SS is +20.2 ps against +21.7 ps in release    021
+                       1.2, and the output budget margin of the slices'
+                       row_valid fell by up to 58.0 ps, to 15.0 ps at
+                       u_slice_ne, with the new loads of the row merge and
+                       the scan flop that captures it (section 6)
 ECO proof              the order head's sample-size bit has a cone of more    020
                        than 20 leaves, so it rests on the sign-off's equiv
                        and rtl checks alone, as do 690 register inputs that

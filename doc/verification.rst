@@ -181,8 +181,8 @@ top database of release 1.2, which has no spare cell.
 The four-state reset run of release 2.1 runs on the patched RTL and has its
 own self-test (``eco-check-fourstate-selftest``), as has the LEF check
 (``eco-check-lef-selftest``). Every project check passed on the tops of
-releases 1.2 and 2.0 in run 020. The flop count and the spare list came
-after that run.
+releases 1.2 and 2.0 in run 020, and on those of releases 1.2 and 2.1,
+with the flop count and the spare list, in run 021.
 
 7. What runs where
 ==================

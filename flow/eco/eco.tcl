@@ -6,6 +6,7 @@ set stage_input 0_start.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/../uyuni_rfa/corners.tcl
 source [file dirname [info script]]/../common/eco_route.tcl
+source [file dirname [info script]]/../common/eco_figures.tcl
 set_propagated_clock [all_clocks]
 
 set corners {slow fast}
@@ -14,41 +15,6 @@ set clocks  {core_clk fabric_clk}
 # ----------------------------------------------------------------------------
 # Timing of the release
 # ----------------------------------------------------------------------------
-
-# Worst setup and hold slack of each corner over both clocks, hold with the
-# scan enables free as well, the worst slew slack over both corners and the
-# slew and capacitance misses
-proc figures {} {
-  set result {}
-  foreach corner $::corners {
-    set setup 1e9
-    set hold  1e9
-    foreach clock $::clocks {
-      set setup [expr {min($setup, [clock_slack $clock $corner max])}]
-      set hold  [expr {min($hold,  [clock_slack $clock $corner min])}]
-    }
-    dict set result setup $corner $setup
-    dict set result hold $corner $hold
-  }
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  foreach corner $::corners {
-    set hold [dict get $result hold $corner]
-    foreach clock $::clocks {
-      set hold [expr {min($hold, [clock_slack $clock $corner min])}]
-    }
-    dict set result hold_shift $corner $hold
-  }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  utl::teeStringBegin
-  report_check_types -max_slew
-  set text [utl::teeStringEnd]
-  if {![regexp {([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
-    error "no slew check in report_check_types"
-  }
-  dict set result slew $slack
-  dict set result misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  return $result
-}
 
 annotate $::env(ECO_START_SPEF)
 set before [figures]

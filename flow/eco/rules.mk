@@ -114,7 +114,7 @@ ECO_ENV = $(TOP_ENV) TOP_BUILD=$(abspath $(ECO_BUILD)) \
           ECO_START_SPEF=$(abspath $(ECO_BASE_SPEF)) \
           ECO_PATCH=$(abspath $(ECO_BUILD))/eco_patch.tcl
 
-$(ECO_STAMPS)/eco.sha: $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BUILD)/eco_patch.tcl flow/eco/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW)/corners.tcl \
+$(ECO_STAMPS)/eco.sha: $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BUILD)/eco_patch.tcl flow/eco/eco.tcl flow/common/eco_route.tcl flow/common/eco_figures.tcl $(TOP_FLOW)/corners.tcl \
                        $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 

@@ -281,6 +281,37 @@ axi_rresp on any beat fails the whole line (specification, section 12.3).
 Beats that arrive after a core reset, for reads issued before it, are
 accepted and dropped.
 
+From release 2.2 a burst of other than four beats also fails its line
+(specification, section 12.4). The line ends on axi_rlast whatever its
+length, so the next read's data start at the beat after it. Every row that
+waited on a failed line returns as a row of a failed line (section 6.1), the
+line is not cached, and a later access reads it again. Up to release 2.1
+such a burst returned corrupt rows without an error.
+
+The table gives the outcome for each burst length, with and without an error
+response (SLVERR or DECERR on any beat). The beats are numbered from 1 at
+the first beat of the burst, and the length is the number of the beat that
+carries axi_rlast.
+
+=====  ==============  ======  =============  ==============  ======
+Beats  Error response  Line    Rows returned  Next read from  Cached
+=====  ==============  ======  =============  ==============  ======
+1      no              failed  error rows     beat 2          no
+1      yes             failed  error rows     beat 2          no
+2      no              failed  error rows     beat 3          no
+2      yes             failed  error rows     beat 3          no
+3      no              failed  error rows     beat 4          no
+3      yes             failed  error rows     beat 4          no
+4      no              good    line data      beat 5          yes
+4      yes             failed  error rows     beat 5          no
+5      no              failed  error rows     beat 6          no
+5      yes             failed  error rows     beat 6          no
+8      no              failed  error rows     beat 9          no
+8      yes             failed  error rows     beat 9          no
+n > 8  no              failed  error rows     beat n + 1      no
+n > 8  yes             failed  error rows     beat n + 1      no
+=====  ==============  ======  =============  ==============  ======
+
 8. Coefficient bus
 ==================
 

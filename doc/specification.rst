@@ -722,8 +722,10 @@ read has its line reserved when it is issued, axi_rready is 1 throughout RUN
 and DRAIN. Beat n of line l is at address 4l + n of both fakeregfile_128x64,
 bits [63:0] in the first and [127:64] in the second. A line is complete after
 its rlast beat, and the line's error bit is set if any of its beats had a
-nonzero axi_rresp. The write pointer (lines, Gray-coded) is passed to the
-core domain, and the read pointer (lines, Gray-coded) is passed back.
+nonzero axi_rresp. From release 2.2 the bit is also set by a burst that is
+not four beats long (section 12.4). The write pointer (lines, Gray-coded) is
+passed to the core domain, and the read pointer (lines, Gray-coded) is passed
+back.
 
 rfa_fill reads each completed line in order and sends its four beats to the
 slice at the head of the record, with fill_error from the line's error bit.
@@ -823,9 +825,10 @@ blocks read it.
   pu_row_last set and pu_row_header clear, and makes no memory access.
 - A block on a plane of zero width or height (padded_width or padded_height
   below 2 for chroma, or zero for luma) is handled in the same way.
-- A line whose AXI read returned an error on any beat is not cached. Every
-  row that waited on it returns with pu_row_error set. A later access reads
-  it again.
+- A line whose AXI read returned an error on any beat, or from release 2.2
+  a burst of other than four beats (section 12.4), is not cached. Every row
+  that waited on it returns with pu_row_error set. A later access reads it
+  again.
 - A reserved packet kind is accepted and dropped.
 
 An error row that is a data row carries mid-grey samples of its block's
@@ -846,6 +849,54 @@ header row                 zero
 
 Release 1.2 returned every error row with zero data. This is the only
 difference in behaviour between releases 1.2 and 2.0.
+
+12.4 Burst length
+-----------------
+
+Every read asks for four beats of 16 bytes (axi_arlen 3), and the reorder
+buffer ends each line on axi_rlast. From release 2.2 a line whose burst has
+any other length fails. The line still ends on axi_rlast, so the data of the
+next read start at the beat after it. A failed line is not cached, every row
+that waited on it returns as an error row with the data of section 12.3, and
+a later access reads it again. A burst of four beats behaves as in release
+2.1, and an error response on any beat fails the line whatever its length.
+
+Up to release 2.1 the length was not checked, and a wrong length corrupted
+data without an error. A short burst completed its line with the beats that
+an earlier line had left in the buffer, and a long burst wrote its later
+beats over the first beats of its own line. Both lines were cached and
+returned as good rows.
+
+rfa_rob counts the beats of each line in a two-bit counter. axi_rlast before
+the fourth beat fails the line at once. A fourth beat without axi_rlast
+marks the line failed, and the mark holds until the line's last beat.
+rfa_fill then reads the line's error bit as for an error response. Note that
+a burst of 8 beats ends on a beat that the counter takes for a fourth one,
+but the line was marked at its real fourth beat and fails as well.
+
+The table gives the outcome for each burst length, with and without an error
+response (SLVERR or DECERR on any beat). The beats are numbered from 1 at
+the first beat of the burst, and the length is the number of the beat that
+carries axi_rlast.
+
+=====  ==============  ======  =============  ==============  ======
+Beats  Error response  Line    Rows returned  Next read from  Cached
+=====  ==============  ======  =============  ==============  ======
+1      no              failed  error rows     beat 2          no
+1      yes             failed  error rows     beat 2          no
+2      no              failed  error rows     beat 3          no
+2      yes             failed  error rows     beat 3          no
+3      no              failed  error rows     beat 4          no
+3      yes             failed  error rows     beat 4          no
+4      no              good    line data      beat 5          yes
+4      yes             failed  error rows     beat 5          no
+5      no              failed  error rows     beat 6          no
+5      yes             failed  error rows     beat 6          no
+8      no              failed  error rows     beat 9          no
+8      yes             failed  error rows     beat 9          no
+n > 8  no              failed  error rows     beat n + 1      no
+n > 8  yes             failed  error rows     beat n + 1      no
+=====  ==============  ======  =============  ==============  ======
 
 13. Memories
 ============

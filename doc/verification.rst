@@ -67,8 +67,11 @@ specification defines.
      - rfa_data.sv:50, way 3 read in every cycle
      - It changes ``row_data`` only while ``row_valid`` is 0.
 
-4. Bench of release 2.1
-=======================
+4. Benches of releases 2.1 and 2.2
+===================================
+
+4.1 Bench of release 2.1
+------------------------
 
 In release 2.0 an error row that is a data row carries mid-grey samples in
 place of zero data (0x80 in every byte of an 8-bit block, 0x0200 in every
@@ -105,6 +108,66 @@ no output. One is ``~spare_valid`` left out of the port's grey term, in an
 earlier form of the patch. The other is the split taking the sample size one
 register later. The mutant draw of the patched copy caught 29 of 30 and 20
 of 20 mutants in run 020 and holds no mutant in the changed logic.
+
+4.2 Bench of release 2.2
+------------------------
+
+From release 2.2 a line whose read returns a burst of other than four beats
+fails, as an error response does (block specification, section 12.4). The
+bench of release 2.2 is that of release 2.1 with eco/bench_2_2.patch on top,
+in a copy that also carries eco/rtl_2_2.patch. It runs through
+signoff/uyuni_rfa_2_2.toml and designs/uyuni_rfa_2_2.json. The AXI slave
+can give the next read of a line a burst length and an error response on
+one beat, and beats after the fourth carry the data of the addresses that
+follow. The model marks such a line failed, so the row check expects grey
+data rows and zero header rows for every row that waited on it.
+
+The twelve runs are taken, so the burst case runs at the end of
+clamp_edges, and alone under ``+test=burst_length`` (19,897 cycles). It
+covers the cases below.
+
+- bursts of 1, 2, 3, 4, 5, 8, 9 and 12 beats, each alone, with SLVERR and
+  with DECERR on the first, a middle or the last beat
+- each on a line of 8-bit data rows, of 16-bit data rows and of a header
+  row, with a second block that waits on the same line
+- a good block on a fresh line of the same slice right behind each bad
+  read, whose rows must come back intact
+- a later access to each failed line, which must read it again and get good
+  data, and to each good line, which must hit
+- the row port ready in every cycle and 40 % of cycles, and error rows held
+  at the port
+- 40 good and failed lines back to back behind a slow slave, with the row
+  port 30 % ready
+
+Lengths 5 and 9 end with the two-bit beat count at 0, so the short-burst
+term fails them too. Lengths 8 and 12 are the only ones that rest on the
+long-burst mark alone, and they were added for that reason.
+
+``make eco22-bench-selftest`` runs the burst case with Verilator
+(scripts/run_eco22_bench.sh) on the copies in the table below. Each bad copy
+must fail a check of the burst case, not fail to build. The table gives the
+first failing check of each.
+
+==================================================  ======  ==============================================
+Copy                                                Result  First failure
+==================================================  ======  ==============================================
+release 2.2                                         pass
+RTL of release 2.1 with the bench of 2.2            fail    block 2, row at 000c800000, 1-beat burst:
+                                                            error row expected, good row seen
+only short bursts fail the line                     fail    8-beat burst returned good rows
+only long bursts fail the line                      fail    1-beat burst returned good rows
+fourth beat taken from write_beat[0]                fail    unexpected error row on the first normal line
+line error without the long-burst mark              fail    4-beat burst with SLVERR on beat 0 returned
+(write_failed)                                              good rows
+==================================================  ======  ==============================================
+
+With the bench of release 2.2 the sign-off measured 100 % of lines (839 of
+839) and 99.7 % of branches (354 of 355, the test_mode branch of
+rfa_reset_sync missed), and caught 29 of 30 and 20 of 20 mutants. The
+survivor is the one of section 3. The mutant draw holds no mutant in the
+changed logic, which only the copies above test. Not covered are a reset
+during a wrong-length burst, bursts longer than 12 beats, errors on more
+than one beat of a line and a gate-level run of the burst case.
 
 5. Models and proof
 ===================

@@ -69,19 +69,21 @@ builds or checks.
      - What it does
    * - ``make test``
      - The CI checks. These are the benches, coverage and mutants at both
-       levels and of the patched copy of release 2.1, the four-state reset
-       run of both releases, the tag forwarding proof and its self-test, the
+       levels and of the patched copies of releases 2.1 and 2.2, the
+       self-test of the burst bench of release 2.2, the four-state reset
+       run of all three releases, the tag forwarding proof and its self-test, the
        slice flow through placement with its self-tests, the floorplan,
        SLVT and utilization checks, the self-tests of the checks, the early
        constraint checks of both levels, and the top's synthesis on views of
        the placed slice.
    * - ``make signoff``
      - Both levels of release 1.2 from the RTL to GDS with their timing ECO
-       stages, the ECO of release 2.1 on the top, the spare list and its
-       self-test, the hand-off views of both releases, ``signoff run`` on
-       the slice and both tops (signoff/uyuni_rfa_2_1.toml for release 2.1),
-       and every project check on both tops with its self-test
-       (scripts/signoff_all.sh).
+       stages, the ECO of release 2.1 on the top and the metal-only ECO of
+       release 2.2 on that, the spare lists and mask list with their
+       self-tests, the hand-off views of releases 1.2 and 2.2, ``signoff
+       run`` on the slice and the three tops (signoff/uyuni_rfa_2_1.toml and
+       signoff/uyuni_rfa_2_2.toml for the ECOs), and every project check on
+       the tops of 1.2 and 2.2 with its self-test (scripts/signoff_all.sh).
    * - ``make eco``
      - The ECO of release 2.1 alone on a kept build of release 1.2. It runs
        the patched copy (``eco-src``), its synthesis (``eco-synth``), the
@@ -95,6 +97,35 @@ builds or checks.
        holds the top LEF of 2.1 to that of 1.2 pin for pin. Their self-tests
        are ``eco-check-fourstate-selftest``, ``eco-check-lef-selftest`` and
        ``eco-cones-selftest``.
+   * - ``make eco22``
+     - The metal-only ECO of release 2.2 alone on a kept build of release
+       2.1. It runs the copy with both patches (``eco22-src``), its
+       synthesis and the netlist of 2.1 with the reorder buffer of that
+       synthesis spliced in (``eco22-synth``), the stage that connects the
+       spare cells (``eco22-layout``) and its GDS (``eco22-gds``).
+   * - ``make eco22-check-*``
+     - The project's checks on the top of release 2.2, as for release 2.1:
+       ``fourstate`` on the RTL with both patches, ``slvt``, ``scan`` on
+       the chain report of release 2.1, ``flat``, ``skew``, ``channels``,
+       ``budgets``, ``ir-sum`` and ``lef``. ``eco22-check-masks`` compares
+       the GDS of 2.2 with that of 2.1 layer by layer, writes the layers
+       that differ to build/uyuni_rfa_2_2/reports/masks.txt and fails on
+       any layer that is not metal or via. ``eco22-check-masks-selftest``
+       shows it failing on the GDS of release 1.2 against that of 2.1 and on
+       a missing file.
+   * - ``make eco22-bench-selftest``
+     - The burst case of the bench of release 2.2 on its own RTL, where it
+       must pass, and on the RTL of release 2.1 and four changed copies of
+       the reorder buffer, where it must fail (verification notes, section
+       4.2).
+   * - ``make eco22-spares``, ``make eco22-spares-selftest``
+     - The spare list of the top of release 2.2. The cells in use must be
+       exactly those that the stage lists in
+       build/uyuni_rfa_2_2/reports/eco_spares_used.txt, and the same list
+       must fail on the top of release 2.1, where no spare is in use.
+   * - ``make eco22-image``
+     - The picture of the spare cells of release 2.2 in
+       runs/uyuni_rfa_2_2_spares.png, those in use in a third colour.
    * - ``make eco-image``
      - The picture of the cells of release 2.1 in
        runs/uyuni_rfa_2_1_cells.png, with the cells that the ECO added
@@ -105,7 +136,9 @@ builds or checks.
        its leakage at TT, written to build/uyuni_rfa_eco/reports/spares.txt
        (``SPARES_REPORT``). It fails unless the count is that planned
        (``SPARES_PLANNED``, 198), and ``SPARES_PLANNED=`` lifts the count
-       check.
+       check. With ``SPARES_USED`` naming an ECO's list of used spares, the
+       cells in use must be exactly those. The report ends with the cells
+       left in each cluster, tie cells apart.
    * - ``make spares-selftest``
      - The spare list run on the top database of release 1.2, which holds
        no spare cell, where it must fail.
@@ -117,7 +150,7 @@ builds or checks.
        without running a stage. A stage whose inputs changed since it was
        built is left to be redone.
    * - ``make handoff``
-     - Every view of release 2.1 for the chip in build/handoff, each checked
+     - Every view of release 2.2 for the chip in build/handoff, each checked
        to exist and to be non-empty. ``HANDOFF_TOP``, ``HANDOFF_SLICE`` and
        ``HANDOFF_ABSTRACT`` can point at copies of the final databases.
    * - ``make handoff-1.2``

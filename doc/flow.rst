@@ -335,6 +335,77 @@ removed.
        no tree.
 
 The configuration sets two goals. The cells that the ECO adds, less the
-198 planned spare cells, may be at most 2 % of the placed cells, and no cell
-may be moved. ``make spares`` checks that the spare cells are the 198
+spare cells, may be at most 2 % of the placed cells, and no cell may be
+moved. The sign-off counts 189 of the 198 spare cells, as section 10
+explains. ``make spares`` checks that the spare cells are the 198
 planned.
+
+9. Metal-only ECO of release 2.2
+================================
+
+Release 2.2 is a stage on the final database of release 2.1 that changes
+wires only (flow/eco_2_2/eco.tcl). The base layers of 2.1 are taken as
+made, so no cell is added, removed, moved or resized, fill included, and
+the change is built from the spare cells of the cluster by the AXI read and
+reorder buffer. The RTL change is eco/rtl_2_2.patch on top of the patches
+of release 2.1 (block specification, section 12.4).
+
+The patch was mapped by hand onto the 2.1 netlist. write_failed takes the
+AND3 u_rob/_740_ of not clear, not a last beat, and _386_, which is an
+earlier failure or an erroring beat. Every line_errors entry takes
+failed-or-error as _206_, through the buffer place2967, or as its
+complement _247_. The table gives the six spare cells and what each
+computes.
+
+=====================  ======================  ==================================================
+Spare cell             Output net              Function
+=====================  ======================  ==================================================
+spare_axi_rob_nand2_0  u_rob/eco_not_fourth    NAND2 of write_beat[0] and [1], not the fourth beat
+spare_axi_rob_nor2_0   u_rob/eco_fourth_valid  NOR2 of not beat_valid (_164_) and not_fourth
+spare_axi_rob_nor2_1   u_rob/eco_keep_good     NOR2 of _386_ and fourth_valid
+spare_axi_rob_inv1_0   u_rob/eco_keep_failed   its inverse, in place of _386_ at _740_ C
+spare_axi_rob_nor2_2   u_rob/eco_line_good     NOR2 of _206_ and not_fourth, to the loads of _247_
+spare_axi_rob_inv1_1   u_rob/eco_line_failed   its inverse, in place of _206_ at place2967 A
+=====================  ======================  ==================================================
+
+A spare leaves dont_touch when it is used, because odb refuses a new
+connection to a dont_touch cell (ODB-0369). The stage runs an incremental
+global route over the 13 nets whose pins change, takes their wires away,
+and routes them with the detailed router. The global router gets no
+capacity above M4 in that route, so that the new wires need the masks of
+M1 to M4 and V1 to V3 alone. Without that bound the router took the new
+nets up to M7, and 13 layers changed (trial of this stage). The top
+routing layer stays M7, because the slices' pins above M4 must stay
+reachable. A detailed route of the
+unchanged 2.1 database finds 19 violations of its own by the coefficient
+stations, which the sign-off's DRC does not see, and reroutes 35 nets
+there (a trial run, not part of the flow). The stage therefore saves the
+wires of every net before the route, and puts those of 2.1 back on each
+net whose pins lie more than 10 um from those of the changed nets. It
+fails if any cell differs from 2.1 in name, master, place or orientation,
+or if the route leaves a violation.
+
+The stage writes the spare cells that it used with their function
+(reports/eco_spares_used.txt), and every net whose wiring differs from the
+DEF of 2.1, marked pins where its pins changed and wires where the router
+alone changed it (reports/eco_nets_rerouted.txt). ``make eco22-spares``
+holds the spare list of the database to the stage's list, and ``make
+eco22-check-masks`` gives the layers that differ from the GDS of 2.1.
+
+10. Sign-off of release 2.2
+===========================
+
+The sign-off configuration of release 2.2 is signoff/uyuni_rfa_2_2.toml.
+It includes the limits of the top, and its frozen check starts from the
+database of release 2.1 and keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, with no exception. Its goals are no
+cell added, removed, moved or resized. The equivalence check compares the
+layout with the netlist of release 2.1 in which the reorder buffer is taken
+from the synthesis of the RTL with both patches.
+
+The goal of release 2.1 counts its own cells as those added less 189, not
+198. The sign-off counted 566 cells added by 2.1 where the stage listed
+575, because the nine TIEHI spare cells have no pin connected, and they are
+the only cells of the stage's list without one (their frozen netlists of
+run 021 were compared). The change's own cells are 377 of the 575, 1.86 %
+of the 20,249 placed cells.

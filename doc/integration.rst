@@ -16,6 +16,12 @@ core. The block uses every metal layer up to M9, so no chip wire crosses it.
 Its function, floorplan and budgets are given in the block specification,
 and its port behaviour in the interface document.
 
+Release 2.2 is a metal-only ECO on the top of release 2.1. From release 2.2
+a line whose AXI read returns a burst of other than four beats fails, as a
+line with an error response does (block specification, section 12.4). The
+change is made by connecting six spare cells of release 2.1 by new wires,
+so every cell of 2.1, its place and the base layers stay as they were.
+
 Release 2.1 is an ECO on the top of release 1.2. It carries the function
 of release 2.0, in which an error row that is a data row carries mid-grey
 samples of its block's sample size in place of zero data (block
@@ -35,7 +41,66 @@ names run 018 a figure of release 1.2, whose slice and top run 020 and run
 section 12. Figures marked as estimates rest on the typical-only SRAM
 views or on the slice abstract (section 11).
 
-1.1 Changes from release 2.0
+1.1 Changes from release 2.1
+----------------------------
+
+Release 2.2 is the layout of release 2.1 with new wires. Ports, pins,
+outline, cells, their places and the base layers are those of 2.1, and the
+top LEF is pin for pin equal to that of 1.2 (``make eco22-check-lef``). The
+chip team takes these views of release 2.2 in place of those of release
+2.1, and orders the masks of section 1.2.
+
+======================  ====================================================
+View                    Release 2.2 against 2.1
+======================  ====================================================
+uyuni_rfa.v             take again: six spare cells of the cluster axi_rob
+                        are connected, six new nets
+uyuni_rfa.spef          take again: the changed nets are routed anew
+                        (section 1.2)
+uyuni_rfa_slow.lib,     take again: written from the database of 2.2
+uyuni_rfa_fast.lib
+uyuni_rfa.gds           take again: metal and via layers of section 1.2
+uyuni_rfa.func.sdc,     take again: written from the database of 2.2; every
+uyuni_rfa.shift.sdc     port delay is unchanged
+scan chain lengths      keep: no scan connection changes (section 8)
+uyuni_rfa.lef           keep: equal to 1.2, 2.0 and 2.1
+pins.csv                keep: equal to 1.2, 2.0 and 2.1
+rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
+                        SDCs)
+======================  ====================================================
+
+``make handoff`` writes the views of release 2.2 into build/handoff.
+Release 2.1 is built again from its tag v2.1 by ``make signoff``.
+
+1.2 Masks of release 2.2
+------------------------
+
+A change in metal alone needs new masks only for the layers that it
+changes. ``make eco22-check-masks`` compared the GDS of release 2.2 with
+that of release 2.1 layer by layer, flattened, and found the seven layers
+below changed and the other 43 layers of the GDS equal, every base layer
+among them. The table gives the shapes of each layer that differ between
+the two.
+
+=========  ===========  ============  =============
+Layer      GDS layer    Shapes        Area (um2)
+=========  ===========  ============  =============
+M1         19/0         17            0.0031
+V1         21/0         41            0.0133
+M2         20/0         101           2.1466
+V2         25/0         161           0.0522
+M3         30/0         95            3.8543
+V3         35/0         48            0.0207
+M4         40/0         22            1.3572
+=========  ===========  ============  =============
+
+The 13 nets whose pins change were routed anew with no room above M4. The
+detailed router also rerouted two other nets on M1 to M4, the clock root
+clknet_0_fabric_clk, whose access to a pin beside the spare cluster moved
+by 0.1 um, and u_miss_arb/net2972 by the miss arbiter, which a detailed
+route of the unchanged database of 2.1 reroutes as well.
+
+1.3 Changes from release 2.0
 ----------------------------
 
 Release 2.1 is the layout of release 1.2 with cells added, as release 2.0
@@ -71,7 +136,7 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
 ``make handoff-1.2`` those of release 1.2 into build/handoff_1_2. Release
 2.0 is built again from its tag v2.0 by ``make signoff``.
 
-1.2 Release 2.0 against release 1.2
+1.4 Release 2.0 against release 1.2
 -----------------------------------
 
 Release 2.0 is the layout of release 1.2 with cells added. No cell of 1.2
@@ -98,7 +163,7 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
                         SDCs)
 ======================  ====================================================
 
-1.3 Changes from release 1.1
+1.5 Changes from release 1.1
 ----------------------------
 
 Release 1.2 has the RTL of release 1.1. The chip team takes every view

@@ -187,29 +187,31 @@ there.
 
 The project's own checks cover only what the sign-off command does not
 measure. Each has a self-test that shows it failing on a bad input. The
-table below gives each check with its target on release 1.2 and on the top
-of release 2.1.
+table below gives each check with its target on release 1.2 and on the tops
+of releases 2.1 and 2.2.
 
-==============================  ==============================  ======================
-Check                           Release 1.2                     Release 2.1
-==============================  ==============================  ======================
-flop count and scan shift       check-scan-slice,               eco-check-scan
+==============================  ========================  ====================  ========================
+Check                           Release 1.2               Release 2.1           Release 2.2
+==============================  ========================  ====================  ========================
+flop count and scan shift       check-scan-slice,         eco-check-scan        eco22-check-scan
                                 check-scan-top
-flop count alone                check-scan-count-slice,         -
+flop count alone                check-scan-count-slice,   -                     -
                                 check-scan-count-top
-four-state reset run            check-fourstate                 eco-check-fourstate
-flat timing of both levels      check-flat                      eco-check-flat
-skew across both levels         check-skew                      eco-check-skew
-SLVT share                      check-slvt-slice,               eco-check-slvt
+four-state reset run            check-fourstate           eco-check-fourstate   eco22-check-fourstate
+flat timing of both levels      check-flat                eco-check-flat        eco22-check-flat
+skew across both levels         check-skew                eco-check-skew        eco22-check-skew
+SLVT share                      check-slvt-slice,         eco-check-slvt        eco22-check-slvt
                                 check-slvt-top
-slice utilization and outline   check-utilization-slice,        -
+slice utilization and outline   check-utilization-slice,  -                     -
                                 check-floorplan-slice
-channel widths                  check-channels                  eco-check-channels
-summed drop of both levels      check-ir-sum                    eco-check-ir-sum
-slice port budgets              check-budgets                   eco-check-budgets
-top LEF against release 1.2     -                               eco-check-lef
-spare cells                     -                               spares
-==============================  ==============================  ======================
+channel widths                  check-channels            eco-check-channels    eco22-check-channels
+summed drop of both levels      check-ir-sum              eco-check-ir-sum      eco22-check-ir-sum
+slice port budgets              check-budgets             eco-check-budgets     eco22-check-budgets
+top LEF against release 1.2     -                         eco-check-lef         eco22-check-lef
+spare cells                     -                         spares                eco22-spares
+GDS layers against 2.1          -                         -                     eco22-check-masks
+burst bench on changed copies   -                         -                     eco22-bench-selftest
+==============================  ========================  ====================  ========================
 
 The scan check counts the flops of a final netlist before it shifts through
 the chains. A flop is an instance of a Liberty cell with an ff or latch
@@ -241,6 +243,15 @@ a missing exception list must fail. ``spares`` fails unless it finds the
 198 planned spare cells, and ``spares-selftest`` shows it failing on the
 top database of release 1.2, which has no spare cell.
 
+On release 2.2 the scan check reads the chain report of release 2.1,
+because the stage changes no scan connection, and shifts through all 12
+chains of the netlist of 2.2. The four-state reset run of release 2.2 runs
+on the RTL with both patches. ``eco22-spares`` holds the spares in use to
+the stage's list and fails with that list on the database of 2.1, and
+``eco22-check-masks-selftest`` shows the layer check failing on the GDS of
+release 1.2 against that of 2.1, where base layers differ, and on a missing
+file.
+
 The four-state reset run of release 2.1 runs on the patched RTL and has its
 own self-test (``eco-check-fourstate-selftest``), as has the LEF check
 (``eco-check-lef-selftest``). Every project check passed on the tops of
@@ -251,14 +262,17 @@ with the flop count and the spare list, in run 021.
 ==================
 
 ``make test`` is the test command, and CI runs it. It runs the benches,
-coverage and mutants of sections 2 and 4, the tag forwarding proof of
-section 5 and the four-state reset run of both releases. It also takes the
-slice through placement with the floorplan, SLVT and utilization checks,
-and synthesizes the top on views of the placed slice, with the early
-constraint checks of both levels. ``make signoff`` runs the layout of
-releases 1.2 and 2.1, the sign-off command on the slice and both tops, and
-every project check of section 6 on both tops with its self-test, the spare
-list included. The Murphi models run in neither. The command reference
+coverage and mutants of sections 2 and 4, the self-test of the burst bench
+of release 2.2, the tag forwarding proof of section 5 and the four-state
+reset run of releases 1.2, 2.1 and 2.2. It also takes the slice through
+placement with the floorplan, SLVT and utilization checks, and synthesizes
+the top on views of the placed slice, with the early constraint checks of
+both levels. ``make signoff`` runs the layout of releases 1.2, 2.1 and
+2.2, the sign-off command on the slice and the three tops, and every
+project check of section 6 on the tops of 1.2 and 2.2, which are handed
+off, with its self-test, the spare lists and the mask list included. The
+project checks of release 2.1 ran in run 021, and ``make eco-check-*`` runs
+them on a kept build. The Murphi models run in neither. The command reference
 lists the contents of both commands in section 4.
 
 CI routes neither level. Its top synthesis and early check read slice views

@@ -19,6 +19,13 @@ step bench_eco_run   signoff run signoff/uyuni_rfa_2_1.toml --only design,bench,
 step fourstate_eco   make eco-check-fourstate
 step fourstate_eco_self make eco-check-fourstate-selftest
 
+# Release 2.2: the same on its patched copy, and the burst bench on the
+# RTL of 2.1 and on four changed copies of 2.2, each of which must fail
+step bench_eco22     make eco22-src
+step bench_eco22_run signoff run signoff/uyuni_rfa_2_2.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_2_2"
+step fourstate_eco22 make eco22-check-fourstate
+step bench_eco22_self make eco22-bench-selftest
+
 # Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate
 step proof           make proof

@@ -153,11 +153,12 @@ except = ["u_order_fifo.entries[*][4]$_DFFE_PP_", "u_order_fifo.order_head[4]$_D
           "spare_*"]
 reason = "the 68 registers that the release adds are new sinks on leaves of the core_clk tree: the sample-size bit of each of the 64 order entries and of the order head, and the sample size held by the split and by the translate stage; five fabric_clk registers 15 to 19 um west of the buffer of clknet_leaf_15_fabric_clk, whose wire to them set the top's clock slew at TT, move to the leaves of the same branch beside them (clknet_leaf_0 and clknet_leaf_1), without moving; the spare cells (spare_*) are new cells in free sites, their flops clocked from a tie cell and on no tree; no cell of the layout is moved or removed"
 
-# The change's own cells are those added less the planned 198 spare cells
-# (nine clusters of 22), whose count the project's spare list checks
+# The change's own cells are those added less the spare cells. Of the 198
+# spares (nine clusters of 22, counted by the project's spare list) the
+# sign-off counts 189, because the nine TIEHI cells have no pin connected.
 [[goal]]
 figure = "eco_cells_added_pct"
-value  = "100.0 * (cells_added - 198) / placed_cells"
+value  = "100.0 * (cells_added - 189) / placed_cells"
 max    = 2.0
 
 [[goal]]

@@ -36,3 +36,22 @@ proc figures {} {
   dict set result misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   return $result
 }
+
+# Summary lines that set the figures before and after the stage side by side
+proc figure_lines {before after} {
+  set lines [list [format "%-36s %8s %8s" "" "before" "after"]]
+  foreach {key label} {
+    setup      "setup slack"
+    hold       "hold slack"
+    hold_shift "hold slack, scan_en and test_mode free"
+  } {
+    foreach corner $::corners {
+      lappend lines [format "%-36s %8.1f %8.1f ps" "$label, [dict get {slow SS fast FF} $corner]" \
+        [dict get $before $key $corner] [dict get $after $key $corner]]
+    }
+  }
+  lappend lines [format "%-36s %8.1f %8.1f ps" "worst slew slack" [dict get $before slew] [dict get $after slew]] \
+    [format "%-36s %8d %8d" "slew or capacitance misses" [dict get $before misses] [dict get $after misses]] \
+    "" [format "%-36s %8d s" "run time" [expr {[clock seconds] - $::stage_start}]]
+  return $lines
+}

@@ -741,21 +741,8 @@ lappend lines [format "%-36s %8d" "of them spare cells" [llength $spare_cells]] 
   [format "%-36s %8s" "core_clk chain lengths" $chain_lengths] \
   [format "%-36s %8d" "inputs and nets reconnected" [llength $reconnected]] \
   [format "%-36s %8d" "nets rerouted" [dict size $touched]] \
-  [format "%-36s %8d" "DRC violations" $violations] "" \
-  [format "%-36s %8s %8s" "" "before" "after"]
-foreach {key label} {
-  setup      "setup slack"
-  hold       "hold slack"
-  hold_shift "hold slack, scan_en and test_mode free"
-} {
-  foreach corner $corners {
-    lappend lines [format "%-36s %8.1f %8.1f ps" "$label, [dict get {slow SS fast FF} $corner]" \
-      [dict get $before $key $corner] [dict get $after $key $corner]]
-  }
-}
-lappend lines [format "%-36s %8.1f %8.1f ps" "worst slew slack" [dict get $before slew] [dict get $after slew]] \
-  [format "%-36s %8d %8d" "slew or capacitance misses" [dict get $before misses] [dict get $after misses]] \
-  "" [format "%-36s %8d s" "run time" [expr {[clock seconds] - $stage_start}]]
+  [format "%-36s %8d" "DRC violations" $violations]
+lappend lines "" {*}[figure_lines $before $after]
 write_summary eco_summary.txt $lines
 
 if {$violations > 0} {

@@ -23,10 +23,21 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
+# Spares that a later ECO has used, when IMAGE_USED lists them, go in the
+# third group
+set used {}
+if {[info exists ::env(IMAGE_USED)]} {
+  set report [open $::env(IMAGE_USED)]
+  foreach line [lrange [split [string trim [read $report]] \n] 1 end] {
+    dict set used [lindex $line 0] 1
+  }
+  close $report
+}
 set marked 0
 foreach inst [$block getInsts] {
   if {[dict exists $names [$inst getName]]} {
-    gui::highlight_inst [$inst getName] [string match spare_* [$inst getName]]
+    set group [expr {[dict exists $used [$inst getName]] ? 2 : [string match spare_* [$inst getName]]}]
+    gui::highlight_inst [$inst getName] $group
     incr marked
   }
 }

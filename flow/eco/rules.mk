@@ -289,17 +289,20 @@ eco-cones-selftest: $(ECO_BUILD)/eco_patch.tcl
 
 # Every spare_ cell of a database with its place, whether a later ECO has
 # used it, and its area and typical leakage. The count must be the planned
-# one, nine clusters of 22, unless SPARES_PLANNED is given empty.
+# one, nine clusters of 22, unless SPARES_PLANNED is given empty, and the
+# cells in use must be those that SPARES_USED lists, where it is given.
 .PHONY: spares spares-selftest
 
 SPARES_DB      ?= $(ECO_BUILD)/6_final.odb
 SPARES_PLANNED ?= 198
 SPARES_REPORT  ?= $(ECO_BUILD)/reports/spares.txt
+SPARES_USED    ?=
 SPARES_LIBS     = $(subst _SS_,_TT_,$(foreach lib,$(TOP_SLOW_LIBS),$(if $(findstring asap7sc7p5t_,$(lib)),$(lib))))
 
 spares:
 	mkdir -p $(dir $(SPARES_REPORT))
 	SPARES_DB=$(abspath $(SPARES_DB)) SPARES_LIBS="$(SPARES_LIBS)" SPARES_PLANNED="$(SPARES_PLANNED)" \
+	  SPARES_USED="$(if $(SPARES_USED),$(abspath $(SPARES_USED)))" \
 	  SPARES_REPORT=$(abspath $(SPARES_REPORT)) \
 	  openroad -no_splash -no_init -exit flow/eco/spares.tcl > $(SPARES_REPORT:.txt=.log) 2>&1 \
 	  || (tail -20 $(SPARES_REPORT:.txt=.log); exit 1)

@@ -89,10 +89,36 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 lappend lines "" [format "%d spare cells, %d used, %.3f um2, %.3f nW leakage at TT" $count $used $area $leak]
 
+# Cells left in each cluster, tie cells apart
+set clusters {}
+foreach inst $spare_insts {
+  if {![regexp {^spare_(.+)_[a-z0-9]+_\d+$} [$inst getName] -> cluster] || [string match TIE* [[$inst getMaster] getName]]} continue
+  dict incr clusters $cluster 0
+  if {![spare_used $inst]} {
+    dict incr clusters $cluster
+  }
+}
+lappend lines "" [format "%-20s %s" cluster "cells left, tie cells apart"]
+foreach cluster [lsort [dict keys $clusters]] {
+  lappend lines [format "%-20s %d" $cluster [dict get $clusters $cluster]]
+}
+
 puts [join $lines \n]
 set report [open $::env(SPARES_REPORT) w]
 puts $report [join $lines \n]
 close $report
+
+# The spares that an ECO lists as used must be exactly those in use
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  set listed [lsort [lmap line [lrange [split [string trim [read $file]] \n] 1 end] {lindex $line 0}]]
+  close $file
+  set in_use [lsort [lmap inst $spare_insts {expr {[spare_used $inst] ? [$inst getName] : [continue]}}]]
+  if {$listed ne $in_use} {
+    error "spares in use: [llength $in_use] ([lrange $in_use 0 7]), listed by the ECO: [llength $listed] ([lrange $listed 0 7])"
+  }
+  puts "The [llength $listed] spares that the ECO lists are those in use"
+}
 
 if {$::env(SPARES_PLANNED) ne "" && $count != $::env(SPARES_PLANNED)} {
   error "$count spare cells, against the $::env(SPARES_PLANNED) planned"

@@ -117,8 +117,14 @@ spare flops) and no other change. Its figures were cells_added 566,
 cells_moved 0 and nets_rerouted 742, and the goal eco_cells_added_pct
 (cells added less the 198 planned spares, over the 20,249 placed cells) was
 1.82 % against 2 %. The stage lists 575 added cells and the sign-off counts
-566; the difference of nine was not traced. By the stage's count the
-change's own cells are 377, 1.86 % of the placed cells.
+566. The difference of nine was traced after this run (run 022): the nine
+TIEHI spare cells have no pin connected, and they are the only cells of
+the stage's list without one, so the sign-off does not count them. The
+goal therefore took 368 own cells where the change has 377. The change's
+own cells are 377 of the stage's 575 (its reports/eco_cells_added.txt less
+the 198 spares), 1.86 % of the placed cells, and the goal of
+signoff/uyuni_rfa_2_1.toml now subtracts the 189 spares that the sign-off
+counts.
 
 2. Scan
 =======

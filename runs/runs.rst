@@ -35,4 +35,5 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 019  uyuni_rfa  ECO, 2.0      +16.2     0         +6.3       0         0      75.3 % core   882ba0f
 020  both, 2.0  sign-off      +16.2     0         +6.3       0         0      75.3 % core   882ba0f
 021  both, 2.1  sign-off      +20.2     0         +2.0       0         0      75.4 % core   8956398
+022  uyuni_rfa  ECO, 2.2      +20.2     0         +2.0       0         0      75.4 % core   b5fcf10
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -123,8 +123,9 @@ $(ECO22_BUILD)/6_final.gds: $(ECO22_STAMPS)/6_final_gds.sha
 
 eco22-gds: $(ECO22_BUILD)/6_final.gds
 
-# The ECO alone, on a kept build of release 2.1
-eco22: eco22-layout eco22-gds
+# The ECO alone, on a kept build of release 2.1, with the netlist that its
+# sign-off compares the layout with
+eco22: eco22-layout eco22-gds $(ECO22_BUILD)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -74,8 +74,9 @@ scripts with ASAP7, Yosys with read_slang, Verilator, Icarus Verilog,
 KLayout and Debian's rumur.
 
 - The test command is `make test`, which CI runs in `.ci/run` as `make test NUM_CORES=8`.
-- `make signoff` builds the slice, the release 1.2 top and the ECO of release 2.1 on it, signs off all three, runs the project checks on both tops and hands off release 2.1 (`make handoff-1.2` writes the views of 1.2).
-- `make spares` lists the spare cells of a database with their place and whether they are used.
+- `make signoff` builds the slice, the release 1.2 top, the ECO of release 2.1 on it and the metal-only ECO of release 2.2 on that, signs off all four, runs the project checks on the tops of 1.2 and 2.2 and hands off release 2.2 (`make handoff-1.2` writes the views of 1.2).
+- `make spares` lists the spare cells of a database with their place and whether they are used, and `make eco22-check-masks` lists the GDS layers that release 2.2 changes.
+- `git checkout v2.1 && make signoff NUM_CORES=8` in a fresh clone rebuilds release 2.1.
 - `git checkout v2.0 && make signoff NUM_CORES=8` in a fresh clone rebuilds release 2.0.
 - `git checkout v1.2 && make signoff NUM_CORES=8` in a fresh clone rebuilds release 1.2.
 

@@ -21,16 +21,19 @@ the flow notes, section 3.
 
 The test command is ``make test``. CI runs .ci/run, which checks that the
 tools and the ASAP7 platform are installed and then runs ``make test
-NUM_CORES=8``. It took 12 min 45 s in CI on commit 882ba0f. Besides the
-checks of release 1.2, it runs those of the patched copy, with the bench of
-release 2.1 taken from signoff/uyuni_rfa_2_1.toml (section 4). Where each
+NUM_CORES=8``. It took 14 min 21 s, 23 steps, in a clean clone with an
+empty HOME on commit b5fcf10. Besides the checks of release 1.2, it runs
+those of the patched copies, with the benches of releases 2.1 and 2.2
+taken from signoff/uyuni_rfa_2_1.toml and signoff/uyuni_rfa_2_2.toml, and
+the self-test of the burst bench (section 4). Where each
 check runs is given in the verification notes, section 7.
 
 ``make signoff`` is the command of a release run. It builds both levels of
-release 1.2 from the RTL to GDS, applies the ECO of release 2.1 to the top,
-lists the spare cells of release 2.1, writes the hand-off views of releases
-1.2 and 2.1 and signs off the slice and both tops. Its steps are given in
-the flow notes, section 1, with their times in run 021. The run writes its
+release 1.2 from the RTL to GDS, applies the ECO of release 2.1 to the top
+and the metal-only ECO of release 2.2 to that, lists the spare cells and
+the changed GDS layers, writes the hand-off views of releases 1.2 and 2.2
+and signs off the slice and the three tops. Its steps are given in
+the flow notes, section 1, with their times in run 023. The run writes its
 sign-off figures to runs/signoff.csv, and the record check of ``signoff run
 --release`` compares with them.
 
@@ -44,13 +47,15 @@ build folder, as its release run did.
 =======  ====  =======  ===========  =================================================
 Release  Tag   Commit   Release run  Command
 =======  ====  =======  ===========  =================================================
+2.2      v2.2  3c1d4d4  023          ``git checkout v2.2 && make signoff NUM_CORES=8``
 2.1      v2.1  8956398  021          ``git checkout v2.1 && make signoff NUM_CORES=8``
 2.0      v2.0  882ba0f  020          ``git checkout v2.0 && make signoff NUM_CORES=8``
 1.2      v1.2  b698331  018          ``git checkout v1.2 && make signoff NUM_CORES=8``
 =======  ====  =======  ===========  =================================================
 
-``make signoff`` on release 2.1 builds it on the top database of release
-1.2, and release 2.0 stays buildable from its tag. Release 1.2 is the top database before the ECO, as
+``make signoff`` on release 2.2 builds it on the top database of release
+2.1, which it builds on that of release 1.2. Releases 2.1 and 2.0 stay
+buildable from their tags. Release 1.2 is the top database before the ECO, as
 it was on the commit of release 2.0. ``make chip-gds`` builds it without the
 ECO, ``make signoff`` signs it off on the way to release 2.1, and ``make
 handoff-1.2`` writes its views.

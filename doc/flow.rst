@@ -21,28 +21,36 @@ leaves and adds spare cells (section 7). Release 2.0 is rebuilt from its tag
 (command reference, section 3).
 
 ``make signoff`` runs the whole flow through scripts/signoff_all.sh. The
-table below gives its steps with their times in run 021, the release run of
-release 2.1, in which some steps ran beside others and CI ran beside the
-first 20 minutes. The run took 108 min 26 s on 8 cores.
+table below gives its steps with their times in run 023, the release run of
+release 2.2, in which some steps ran beside others. The run took 101 min
+42 s on 8 cores. Release 2.2 is a metal-only stage on the database of
+release 2.1 (section 9).
 
-===================  ==========  ======================================================
-Step                 Run 021     Work
-===================  ==========  ======================================================
-slice_layout         1260 s      slice to GDS, timing ECO stage included
-signoff_slice        717 s       sign-off of the slice, beside the top's layout
-top_layout           2001 s      top of release 1.2 to GDS, chip GDS with four slices
-eco_layout           1047 s      patched copy, its synthesis, the patch, ECO stage, GDS
-eco_cones_selftest   26 s        cones.py refused a wrong analog and a missing netlist
-eco_spares           12 s        spare list of the top of release 2.1, 198 planned
-eco_spares_selftest  8 s         spare list must fail on the top of release 1.2
-handoff              326 s       views of release 2.1, four SDCs read back at SS and FF
-handoff_1_2          315 s       views of release 1.2, the same
-handoff_sdc          40 s        read-back failed on each of the four broken inputs
-signoff_top          1471 s      sign-off of the top of release 1.2
-signoff_2_1          1470 s      sign-off of the top of release 2.1
-project checks       1399 s      all 21 checks, 11 on 1.2 and 10 on 2.1
-ir_sum               0 s         summed drop of both levels, on both tops
-===================  ==========  ======================================================
+=====================  ==========  ======================================================
+Step                   Run 023     Work
+=====================  ==========  ======================================================
+slice_layout           957 s       slice to GDS, timing ECO stage included
+signoff_slice          568 s       sign-off of the slice, beside the top's layout
+top_layout             1569 s      top of release 1.2 to GDS, chip GDS with four slices
+eco_layout             776 s       release 2.1: patched copy, synthesis, patch, stage, GDS
+eco_cones_selftest     23 s        cones.py refused a wrong analog and a missing netlist
+eco_spares             9 s         spare list of the top of release 2.1, 198 planned
+eco_spares_selftest    6 s         spare list must fail on the top of release 1.2
+eco22_layout           635 s       release 2.2: copy with both patches, synthesis,
+                                   splice, metal-only stage, GDS
+eco22_spares           10 s        spares in use on 2.2 must be the stage's list
+eco22_spares_selftest  9 s         the same list must fail on the top of release 2.1
+eco22_masks            34 s        GDS layers of 2.2 against 2.1, metal and via only
+eco22_masks_selftest   137 s       the layer check must fail on 1.2 against 2.1
+handoff                243 s       views of release 2.2, four SDCs read back at SS and FF
+handoff_1_2            238 s       views of release 1.2, the same
+handoff_sdc            30 s        read-back failed on each of the four broken inputs
+signoff_top            1384 s      sign-off of the top of release 1.2
+signoff_2_1            1412 s      sign-off of the top of release 2.1
+signoff_2_2            1426 s      sign-off of the top of release 2.2
+project checks         1056 s      24 steps, 11 on the slice and 1.2, 13 on 2.1 and 2.2
+ir_sum, eco22_ir_sum   0 s         summed drop of both levels, on both tops
+=====================  ==========  ======================================================
 
 2. RTL freeze
 =============

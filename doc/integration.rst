@@ -31,13 +31,15 @@ clock branch, and 198 spare cells stand in free sites along the spine. The
 change is made in the top only. The four slices are the released master,
 with the same netlist, GDS and sign-off.
 
-The views and the figures below come from run 021, the release run of
-release 2.1, which built release 1.2 from the RTL to GDS at commit
-8956398, signed it off, applied the ECO of release 2.1 to its top and
-signed off the result. Both levels and the ECO'd top signed off in that
-run. A table that names run 020 gives a figure of release 2.0, and one that
-names run 018 a figure of release 1.2, whose slice and top run 020 and run
-021 rebuilt byte for byte. The weaknesses that remain are listed in
+The views of release 2.2 come from run 023, its release run, which built
+release 1.2 from the RTL to GDS at commit 3c1d4d4, applied the ECOs of
+releases 2.1 and 2.2 and signed off the slice and the three tops. Sections
+1.1, 1.2, 6, 8.2 and 12 give figures of release 2.2 from that run. A table
+that names run 021 gives a figure of release 2.1, which run 023 rebuilt
+byte for byte, and that figure holds for release 2.2 unless section 1.1
+says otherwise. A table that names run 020 gives a figure of release 2.0,
+and one that names run 018 a figure of release 1.2, whose slice and top
+runs 020, 021 and 023 rebuilt byte for byte. The weaknesses that remain are listed in
 section 12. Figures marked as estimates rest on the typical-only SRAM
 views or on the slice abstract (section 11).
 
@@ -132,9 +134,10 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
                         SDCs)
 ======================  ====================================================
 
-``make handoff`` writes the views of release 2.1 into build/handoff, and
-``make handoff-1.2`` those of release 1.2 into build/handoff_1_2. Release
-2.0 is built again from its tag v2.0 by ``make signoff``.
+In release 2.1, ``make handoff`` wrote the views of release 2.1 into
+build/handoff, and ``make handoff-1.2`` those of release 1.2 into
+build/handoff_1_2. Release 2.0 is built again from its tag v2.0 by ``make
+signoff``.
 
 1.4 Release 2.0 against release 1.2
 -----------------------------------
@@ -382,19 +385,19 @@ scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
 ``make check-budgets`` times the final top against these budgets. The
-figures of each position come from ``make eco-check-budgets`` on release 2.1,
-at SS on the final extraction of the top and with a slice insertion delay
-of 150.1 ps in the slice view. The database is that of run 021, on which the
-check was run before the release run made it again byte for byte. They
-rest on the slice abstract, so they are estimates.
+figures of each position come from ``make eco22-check-budgets`` on release
+2.2 in run 023, at SS on the final extraction of the top and with a slice
+insertion delay of 150.1 ps in the slice view. They rest on the slice
+abstract, so they are estimates. Release 2.1 (run 021) had the same
+figures, except 478.6 ps and +41.4 ps at fill_data[36] of u_slice_nw.
 
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 Position    Clock      Worst input      Used   Margin  Worst output     Used   Margin  Run
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
-u_slice_nw  331.0 ps   fill_data[36]    478.6  +41.4   row_valid        556.3  +43.7   021
-u_slice_ne  328.4 ps   req_line[3]      333.9  +116.1  row_valid        585.0  +15.0   021
-u_slice_sw  331.0 ps   fill_data[85]    475.8  +44.2   row_valid        573.3  +26.7   021
-u_slice_se  328.4 ps   req_line[3]      329.6  +120.4  row_valid        570.3  +29.7   021
+u_slice_nw  331.0 ps   fill_data[36]    478.7  +41.3   row_valid        556.3  +43.7   023
+u_slice_ne  328.4 ps   req_line[3]      333.9  +116.1  row_valid        585.0  +15.0   023
+u_slice_sw  331.0 ps   fill_data[85]    475.8  +44.2   row_valid        573.3  +26.7   023
+u_slice_se  328.4 ps   req_line[3]      329.6  +120.4  row_valid        570.3  +29.7   023
 ==========  =========  ===============  =====  ======  ===============  =====  ======  ===
 
 Times are in ps, and the clock is the mean arrival at the slice registers.
@@ -446,7 +449,7 @@ which passed.
 The block has 12 scan chains, stitched after placement. Shift runs both
 clocks at 5 ns with scan_en and test_mode at 1, and both must be 0 in use.
 The tester takes 1250 ps of the shift period on each side of the chip.
-The table gives the chains of release 2.1.
+The table gives the chains of release 2.1, which release 2.2 keeps.
 
 =========  ===========  ==========  =============================  ========
 Chain      Domain       Flops       Through                        Run
@@ -488,6 +491,7 @@ uyuni_rfa, release 2.0     3052     2978         2978       6           fails, 6
                                                                         flops on no
                                                                         chain
 uyuni_rfa, release 2.1     3061     3055         3046       15          pass
+uyuni_rfa, release 2.2     3061     3055         3046       15          pass, run 023
 =========================  =======  ===========  =========  ==========  ===========
 
 The six exceptions of every top are the stages of u_core_reset_sync and
@@ -559,6 +563,31 @@ cells of a database (SPARES_DB) with their master, place, orientation,
 area, leakage and whether a later ECO has used them, and fails unless it
 finds the 198 planned. The slices hold no spare cells, because their
 master is the released one of release 1.2 (section 12).
+
+Release 2.2 uses six spare cells of the cluster axi_rob, listed with their
+function in the flow notes, section 9. Their inputs left the tie net and
+their outputs drive new nets, and they no longer carry dont_touch. The
+table gives the cells left in each cluster after release 2.2, tie cells
+apart, from ``make eco22-spares``.
+
+=================  ========================================  ======
+Cluster            Left after release 2.2                    Of
+=================  ========================================  ======
+axi_rob            14: 2 INVx3, 2 BUFx2, 2 BUFx4f, 2 NAND2,  20
+                   2 AOI21, 2 OAI21, XOR2, SDFHx1
+clamp              20                                        20
+miss_arb           20                                        20
+req_table          20                                        20
+row_merge          20                                        20
+split_translate    20                                        20
+station_north      20                                        20
+station_south      20                                        20
+steer_order        20                                        20
+=================  ========================================  ======
+
+The cluster axi_rob has no INVx1 and no NOR2 left. A later fix there can
+take an INVx3 for an inverter and a NAND2 with inverted inputs for a NOR2,
+or the cells of the miss arbiter's cluster, 52 um to the west.
 
 9. Coefficient bus
 ==================
@@ -645,19 +674,27 @@ cell counts                     slice 11,353 and top 15,040 synthesized,    018,
 12. Misses and weaknesses
 =========================
 
-Run 021 passed all 35 of its steps. The slice, the top of release 1.2
-and the top of release 2.1 signed off, and every project check passed on
-both tops, the summed drop check included. Release 2.1 has no open miss.
+Run 023 passed all 44 of its steps. The slice and the tops of releases
+1.2, 2.1 and 2.2 signed off, and every project check passed on the tops of
+1.2 and 2.2, the summed drop check included. Release 2.2 has no open miss.
 Its worst slack at sign-off is +20.2 ps setup at SS and +2.0 ps hold at
 FF, and its clock slew at TT is 41.1 ps against the limit of 60 ps (53.7
 ps in release 1.2 and 2.0). The worst data slew at SS is 318.0 ps against
 the limit of 320 ps, at u_miss_arb/_1501_/A1. No port of either level is
 over its slew limit. The weaknesses below remain in the views and the
-layout of release 2.1.
+layout of release 2.2. The rows that name run 021 hold for release 2.2
+unchanged.
 
 =====================  =====================================================  =====
 Item                   State                                                  Run
 =====================  =====================================================  =====
+spare cells left       the cluster axi_rob has no INVx1 and no NOR2 left      023
+                       after release 2.2 (section 8.2)
+rerouted nets          besides the 13 nets whose pins change, release 2.2     023
+                       reroutes a pin access of clknet_0_fabric_clk by the
+                       spare cluster and u_miss_arb/net2972, which the
+                       detailed router reroutes on the unchanged database
+                       of 2.1 as well (section 1.2)
 thin margins           data slew 2.0 ps under its limit, hold +2.0 ps at      021
                        FF on the scan link into
                        u_order_fifo/entries[7][4], and the output budget

@@ -38,10 +38,15 @@ depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
 planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
-This specification describes release 2.0 (commit 882ba0f). Release 2.0
-is a functional ECO on the top of release 1.2 (commit b698331): an error
-row that is a data row carries mid-grey samples (section 12.3), where
-release 1.2 returned zero data. That is the only difference in behaviour.
+This specification describes release 2.2. Release 2.2 is a metal-only ECO
+on the top of release 2.1: a line whose AXI read returns a burst of other
+than four beats fails (section 12.4), where release 2.1 cached it with
+corrupt data. A burst of four beats behaves as in release 2.1, whose
+behaviour is that of release 2.0. Release 2.0 (commit 882ba0f) is a
+functional ECO on the top of release 1.2 (commit b698331): an error row
+that is a data row carries mid-grey samples (section 12.3), where release
+1.2 returned zero data. That is the only difference in behaviour between
+releases 1.2 and 2.0.
 Its release run (run 020) built release 1.2 from the RTL to GDS, signed off
 the slice and the top, applied the ECO to the top and signed off the
 result, and every check of the project passed on both tops. The slices of

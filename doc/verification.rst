@@ -165,9 +165,11 @@ With the bench of release 2.2 the sign-off measured 100 % of lines (839 of
 839) and 99.7 % of branches (354 of 355, the test_mode branch of
 rfa_reset_sync missed), and caught 29 of 30 and 20 of 20 mutants. The
 survivor is the one of section 3. The mutant draw holds no mutant in the
-changed logic, which only the copies above test. Not covered are a reset
-during a wrong-length burst, bursts longer than 12 beats, errors on more
-than one beat of a line and a gate-level run of the burst case.
+changed logic, which only the copies above test. The sign-off's gatesim
+check ran the twelve runs, the burst case at the end of clamp_edges among
+them, on the synthesized and final netlists of release 2.2 in run 023. Not
+covered are a reset during a wrong-length burst, bursts longer than 12
+beats and errors on more than one beat of a line.
 
 5. Models and proof
 ===================

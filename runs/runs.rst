@@ -36,4 +36,5 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 020  both, 2.0  sign-off      +16.2     0         +6.3       0         0      75.3 % core   882ba0f
 021  both, 2.1  sign-off      +20.2     0         +2.0       0         0      75.4 % core   8956398
 022  uyuni_rfa  ECO, 2.2      +20.2     0         +2.0       0         0      75.4 % core   b5fcf10
+023  both, 2.2  sign-off      +20.2     0         +2.0       0         0      75.4 % core   3c1d4d4
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

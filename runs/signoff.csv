@@ -36,7 +36,7 @@ uyuni_rfa_2_1,bench_hit_rows_per_kcycle,1000
 uyuni_rfa_2_1,cell_area_um2,2798.12
 uyuni_rfa_2_1,core_area_um2,84189.8
 uyuni_rfa_2_1,die_area_um2,84256.8
-uyuni_rfa_2_1,eco_cells_added_pct,1.81737
+uyuni_rfa_2_1,eco_cells_added_pct,1.86182
 uyuni_rfa_2_1,excepted_endpoints,262
 uyuni_rfa_2_1,exceptions,25
 uyuni_rfa_2_1,hold_slack_ns,0.001984
@@ -47,6 +47,22 @@ uyuni_rfa_2_1,setup_slack_ns,0.020221
 uyuni_rfa_2_1,synth_cells,15701
 uyuni_rfa_2_1,timed_endpoints,15014
 uyuni_rfa_2_1,wire_length_um,286403
+uyuni_rfa_2_2,bench_cycles,74148
+uyuni_rfa_2_2,bench_hit_latency_cycles,13
+uyuni_rfa_2_2,bench_hit_rows_per_kcycle,1000
+uyuni_rfa_2_2,cell_area_um2,2798.12
+uyuni_rfa_2_2,core_area_um2,84189.8
+uyuni_rfa_2_2,die_area_um2,84256.8
+uyuni_rfa_2_2,excepted_endpoints,262
+uyuni_rfa_2_2,exceptions,25
+uyuni_rfa_2_2,hold_slack_ns,0.001984
+uyuni_rfa_2_2,max_delays_ns,3.136
+uyuni_rfa_2_2,period_ns,0.943
+uyuni_rfa_2_2,power_mw,221.897
+uyuni_rfa_2_2,setup_slack_ns,0.020229
+uyuni_rfa_2_2,synth_cells,15705
+uyuni_rfa_2_2,timed_endpoints,15014
+uyuni_rfa_2_2,wire_length_um,286737
 uyuni_rfa_eco,bench_cycles,74148
 uyuni_rfa_eco,bench_hit_latency_cycles,13
 uyuni_rfa_eco,bench_hit_rows_per_kcycle,1000

@@ -1,8 +1,8 @@
 # uyuni-rfa
 
-Release 2.1 (commit 8956398, tag v2.1) is signed off: run 021 gave SIGNOFF
-PASS at the slice, at the release 1.2 top and at release 2.1, and every
-project check passed on both tops.
+Release 2.2 (commit 3c1d4d4, tag v2.2) is signed off: run 023 gave SIGNOFF
+PASS at the slice, at the release 1.2 top, at release 2.1 and at release
+2.2, and every project check passed on the tops of 1.2 and 2.2.
 
 uyuni-rfa is the reference-fetch subsystem of one core of an 8K video
 decoder (HEVC, VP9, AV1) in ASAP7 at 1.06 GHz. It splits block requests into
@@ -14,58 +14,62 @@ decoder (HEVC, VP9, AV1) in ASAP7 at 1.06 GHz. It splits block requests into
 
 <img src="runs/uyuni_rfa_routed.png" width="320" alt="routed top with the four slices">
 
-Routed top of release 1.2 (run 018, rebuilt unchanged in runs 020 and 021).
+Routed top of release 1.2 (run 018, rebuilt unchanged in runs 020, 021 and 023).
 
 ## Targets and measured results
 
-Figures are from run 021 at commit 8956398, of release 2.1 unless the row
-says otherwise, with release 2.0 (run 020) in brackets where it differs.
+Figures are from run 023 at commit 3c1d4d4, of release 2.2 unless the row
+says otherwise, with release 2.1 (run 021) in brackets where it differs.
 Figures on the typical-only SRAM views or the slice abstract are estimates.
 The [run table](runs/runs.rst) lists the runs.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS | 0.943 ns | setup slack: slice +45.5 ps, top +20.2 ps (2.0: +16.2) (sign-off); flat +20.5 ps (`make eco-check-flat`) |
+| Core clock at SS | 0.943 ns | setup slack: slice +45.5 ps, top +20.2 ps (sign-off); flat +20.5 ps (`make eco22-check-flat`) |
 | Fabric clock at SS | 1.25 ns | top setup slack +142.7 ps (flat) |
-| Hold at SS and FF | met | slice +34.6 ps SS, +15.5 ps FF; top +11.5 ps SS, +2.0 ps FF (2.0: +11.4, +6.3) (sign-off); flat +11.0 ps SS, +2.0 ps FF |
-| Skew in a slice | 40 ps | 28.4 ps SS, 26.0 ps FF (`make eco-check-skew`) |
-| Skew at the top | 60 ps | 43.7 ps (sign-off); top registers 43.7 ps SS, 33.7 ps FF |
-| Skew across both levels | 100 ps | 44.5 ps SS, 38.2 ps FF |
-| Clock slew at TT | 60 ps | slice 40.5 ps, top 41.1 ps (2.0 and 1.2: 53.7 ps) (sign-off) |
-| Data slew at SS | 320 ps | slice 272.6 ps, top 318.0 ps (2.0: 317.3) (sign-off) |
+| Hold at SS and FF | met | slice +34.6 ps SS, +15.5 ps FF; top +11.5 ps SS, +2.0 ps FF (sign-off); flat +11.0 ps SS, +2.0 ps FF |
+| Skew in a slice | 40 ps | 28.4 ps SS, 26.0 ps FF (`make eco22-check-skew`) |
+| Skew at the top | 60 ps | 43.8 ps (sign-off; 2.1: 43.7); top registers 43.8 ps SS, 33.7 ps FF |
+| Skew across both levels | 100 ps | 44.5 ps SS, 38.3 ps FF (2.1: 38.2) |
+| Clock slew at TT | 60 ps | slice 40.5 ps, top 41.1 ps (sign-off) |
+| Data slew at SS | 320 ps | slice 272.6 ps, top 318.0 ps (sign-off) |
 | Port slew | 320 ps on every port (SDC) | no port over at either level (sign-off) |
-| Slice port budgets | SDC budgets, all four positions | all within, least margin 15.0 ps (row_valid of u_slice_ne, `make eco-check-budgets`; 2.0: 25.3 ps) |
+| Slice port budgets | SDC budgets, all four positions | all within, least margin 15.0 ps (row_valid of u_slice_ne, `make eco22-check-budgets`) |
 | Hit latency | at most 14 cycles | 13 cycles (sign-off bench) |
 | Hit throughput | 1000 rows per kcycle | 1000 (sign-off bench) |
 | Slice outline | 4:3 at 53 % | 141.264 x 105.84 um, 53.2 % placed |
 | Top die | follows the slice | 304.528 x 276.68 um (84,257 um2) |
 | Channels between slices | 12 um | 12.000 um, spine 45.000 um |
-| SLVT share | at most 25 % | slice 0.0 %, top 19.8 % (2.0: 20.0 %) |
-| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.65 % VDD, 0.67 % VSS; top 1.87 % VDD, 1.49 % VSS (sign-off); sum 2.52 % VDD, 2.17 % VSS (`make eco-check-ir-sum`) |
+| SLVT share | at most 25 % | slice 0.0 %, top 19.8 % |
+| Static IR drop | 3 % per rail (slice 1 %, top 2 %) | slice 0.65 % VDD, 0.67 % VSS; top 1.87 % VDD, 1.49 % VSS (sign-off); sum 2.52 % VDD, 2.17 % VSS (`make eco22-check-ir-sum`) |
 | Power at the workload | - | 221.9 mW for the block (estimate) |
-| Cells | about 22,000 slice, 16,000 top planned | 11,353 slice and 15,040 top synthesized (15,701 in the spliced netlist of 2.0 and 2.1) |
-| Scan | every flop on a chain or listed | slice 1743 of 1743 on chains; top 3046 of 3061, the 15 listed are six reset synchronizer stages and nine spare flops (`make eco-check-scan`) |
-| ECO: cells added | at most 2 % of the top's cells, spares aside | 377 of the stage's 575 (1.86 % of 20,249 placed); sign-off goal 1.82 % |
-| ECO: spare cells | about 1 % of the top's cells | 198 in nine clusters, none used (`make spares`) |
-| ECO: cells of 1.2 moved | none | none moved, removed or resized (sign-off frozen check) |
-| ECO: top LEF | pin for pin that of 1.2 | equal (`make eco-check-lef`) |
+| Cells | about 22,000 slice, 16,000 top planned | 11,353 slice and 15,040 top synthesized (15,705 in the spliced netlist of 2.2, 15,701 of 2.1) |
+| Scan | every flop on a chain or listed | slice 1743 of 1743 on chains; top 3046 of 3061, the 15 listed are six reset synchronizer stages and nine spare flops (`make eco22-check-scan`) |
+| ECO 2.2: cells | none added, moved, removed or resized, fill included | none (sign-off frozen check and goals, and the stage's own comparison) |
+| ECO 2.2: layers | metal and via only | 7 of 50 layers differ: M1, V1, M2, V2, M3, V3, M4 (`make eco22-check-masks`) |
+| ECO 2.2: spare cells | spares of the top only | 6 of the 198 used, all in cluster axi_rob; 14 left there and 20 in each other cluster (`make eco22-spares`) |
+| ECO 2.2: top LEF | pin for pin that of 1.2 | equal (`make eco22-check-lef`) |
+| ECO 2.1: own cells | at most 2 % of the top's cells, spares aside | 377 cells: the 575 in the 2.1 stage's reports/eco_cells_added.txt less the 198 spares, 1.86 % of 20,249 placed (the sign-off counts 566 added, without the nine TIEHI spares, which have no pin connected) |
 
 ## Release state
 
 <!-- release state -->
-Release 2.1 (commit 8956398, tag v2.1) is signed off. In run 021,
-`make signoff` from a clean checkout with an empty build folder signed off
-the slice and release 1.2 and then the ECO of 2.1 on the 1.2 top. Every
-project check passed on both tops, `signoff run --release` then passed on
-all three with the record check, and [signoff/pending](signoff/pending) is
-empty. Release 2.0 (commit 882ba0f, tag v2.0) came from run 020, and
-release 1.2 (commit b698331, tag v1.2) from run 018.
+Release 2.2 (commit 3c1d4d4, tag v2.2) is signed off. In run 023,
+`make signoff` from a clean checkout with an empty build folder built and
+signed off the slice, release 1.2, the ECO of 2.1 on the 1.2 top and the
+metal-only ECO of 2.2 on the 2.1 top. Every project check passed on the
+tops of 1.2 and 2.2, `signoff run --release` then passed on all four with
+the record check, and [signoff/pending](signoff/pending) is empty.
+Release 2.1 (commit 8956398, tag v2.1) came from run 021, release 2.0
+(commit 882ba0f, tag v2.0) from run 020, and release 1.2 (commit b698331,
+tag v1.2) from run 018.
 
-| Configuration | Release | Checks, run 021 | `--release` |
+| Configuration | Release | Checks, run 023 | `--release` |
 |---|---|---|---|
-| `rfa_slice` | 1.2, 2.0 and 2.1 | 27 | 28 |
+| `rfa_slice` | 1.2 to 2.2 | 27 | 28 |
 | `uyuni_rfa` | 1.2 | 28 | 29 |
 | `uyuni_rfa_2_1` | 2.1 | 29 | 30 |
+| `uyuni_rfa_2_2` | 2.2 | 29 | 30 |
 
 ## Building and testing
 
@@ -85,7 +89,9 @@ and [verification notes](doc/verification.rst).
 
 ## Open
 
-- Thin top margins in 2.1: hold +2.0 ps at FF on a new scan link, data slew 2.0 ps under its limit, and 15.0 ps of the row_valid output budget of u_slice_ne.
+- Thin top margins, as in 2.1: hold +2.0 ps at FF on a scan link, data slew 2.0 ps under its limit, and 15.0 ps of the row_valid output budget of u_slice_ne.
+- Release 2.2 reroutes two nets beside the 13 whose pins change: a pin access of the clock root clknet_0_fabric_clk by the spare cluster, and u_miss_arb/net2972, which the detailed router reroutes on the unchanged 2.1 database too.
+- The cluster axi_rob has no INVx1 and no NOR2 left after release 2.2.
 - The slices have no spare cells, because their master stays that of release 1.2.
 - The DR-14 register file paths are measured on release 1.2 only.
 - Four mutant survivors and two bench misses were judged to change no output.

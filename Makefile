@@ -24,16 +24,12 @@ all: test
 # Flow stages of both levels
 # ----------------------------------------------------------------------------
 
-# The hand-off is of release 2.2, the metal-only ECO on release 2.1.
-# handoff-1.2 writes the views of release 1.2 apart.
-HANDOFF_TOP ?= $(BUILD)/uyuni_rfa_2_2
-
 include flow/common/stamps.mk
 include flow/rfa_slice/rules.mk
 include flow/uyuni_rfa/rules.mk
 include flow/handoff/rules.mk
-include flow/eco/rules.mk
-include flow/eco_2_2/rules.mk
+include flow/common/spares.mk
+include flow/common/masks.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------

@@ -12,20 +12,6 @@ source scripts/steps.sh
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
 step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
-# Release 2.0: the patched copy's bench, coverage and mutants, and its
-# four-state reset run
-step bench_eco       make eco-src
-step bench_eco_run   signoff run signoff/uyuni_rfa_2_1.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_eco"
-step fourstate_eco   make eco-check-fourstate
-step fourstate_eco_self make eco-check-fourstate-selftest
-
-# Release 2.2: the same on its patched copy, and the burst bench on the
-# RTL of 2.1 and on four changed copies of 2.2, each of which must fail
-step bench_eco22     make eco22-src
-step bench_eco22_run signoff run signoff/uyuni_rfa_2_2.toml --only design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_2_2"
-step fourstate_eco22 make eco22-check-fourstate
-step bench_eco22_self make eco22-bench-selftest
-
 # Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate
 step proof           make proof

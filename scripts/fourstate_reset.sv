@@ -245,8 +245,8 @@ module fourstate_reset;
       fail($sformatf("block request not accepted within %0d cycles", ACCEPT_TIMEOUT));
     end else if (rows != 1) begin
       fail($sformatf("%0d rows returned for the block, expected 1", rows));
-    end else if (row_error !== 1'b1 || row_last !== 1'b1 || row_header !== 1'b0 || row_data !== '0) begin
-      fail($sformatf("row error %b last %b header %b data %h, expected an error row",
+    end else if (row_error !== 1'b1 || row_last !== 1'b1 || row_header !== 1'b0 || row_data !== {16{8'h80}}) begin
+      fail($sformatf("row error %b last %b header %b data %h, expected an 8-bit grey error row",
                      row_error, row_last, row_header, row_data));
     end
     if (reads != 0) begin

@@ -1,7 +1,7 @@
 # ============================================================================
 # eco_route.tcl : annotation, fill, routing, extraction and reports shared by
-# the top's timing ECO (flow/uyuni_rfa/eco.tcl) and the functional ECO of the
-# later releases (flow/eco/eco.tcl)
+# the top's timing ECO (flow/uyuni_rfa/eco.tcl) and any functional ECO on a
+# released top
 # ============================================================================
 
 # Sourced after flow/uyuni_rfa/corners.tcl, which reads the database and sets

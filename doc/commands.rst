@@ -21,44 +21,48 @@ the flow notes, section 3.
 
 The test command is ``make test``. CI runs .ci/run, which checks that the
 tools and the ASAP7 platform are installed and then runs ``make test
-NUM_CORES=8``. It took 14 min 21 s, 23 steps, in a clean clone with an
-empty HOME on commit b5fcf10. Besides the checks of release 1.2, it runs
-those of the patched copies, with the benches of releases 2.1 and 2.2
-taken from signoff/uyuni_rfa_2_1.toml and signoff/uyuni_rfa_2_2.toml, and
-the self-test of the burst bench (section 4). Where each
-check runs is given in the verification notes, section 7.
+NUM_CORES=8``. It runs 15 steps (scripts/ci_checks.sh) on rtl/, tb/ and
+model/ as committed, and no ECO step. On commit b5fcf10, which also ran the
+benches of the patched copies of releases 2.1 and 2.2 and the self-test of
+the burst bench, it took 14 min 21 s, 23 steps, in a clean clone with an
+empty HOME. Where each check runs is given in the verification notes,
+section 7.
 
-``make signoff`` is the command of a release run. It builds both levels of
-release 1.2 from the RTL to GDS, applies the ECO of release 2.1 to the top
-and the metal-only ECO of release 2.2 to that, lists the spare cells and
-the changed GDS layers, writes the hand-off views of releases 1.2 and 2.2
-and signs off the slice and the three tops. Its steps are given in
-the flow notes, section 1, with their times in run 023. The run writes its
-sign-off figures to runs/signoff.csv, and the record check of ``signoff run
---release`` compares with them.
+``make signoff`` is the command of a release run. It builds the slice and
+the top from rtl/ to GDS, signs both off (signoff/rfa_slice.toml and
+signoff/uyuni_rfa.toml), lists the spare cells of both levels, runs the
+self-test of the mask list, writes the hand-off views of the top in
+build/uyuni_rfa (``HANDOFF_TOP``) and runs the project checks on the final
+databases (scripts/signoff_all.sh). Its steps are given in the flow notes,
+section 1. The run writes its sign-off figures to runs/signoff.csv, and the
+record check of ``signoff run --release`` compares with them. Release 3.0
+is in progress on main and not yet signed off.
 
 3. Release rebuilds
 ===================
 
-Each release is tagged on the commit of its release run. The table below
-gives the command that rebuilds each release in a fresh clone with an empty
-build folder, as its release run did.
+Each release is named by the commit of its release run, because a fresh
+clone holds no git tags. The table below gives the run that signed each
+release off and the command that rebuilds it in a fresh clone with an
+empty build folder, as its release run did.
 
-=======  ====  =======  ===========  =================================================
-Release  Tag   Commit   Release run  Command
-=======  ====  =======  ===========  =================================================
-2.2      v2.2  3c1d4d4  023          ``git checkout v2.2 && make signoff NUM_CORES=8``
-2.1      v2.1  8956398  021          ``git checkout v2.1 && make signoff NUM_CORES=8``
-2.0      v2.0  882ba0f  020          ``git checkout v2.0 && make signoff NUM_CORES=8``
-1.2      v1.2  b698331  018          ``git checkout v1.2 && make signoff NUM_CORES=8``
-=======  ====  =======  ===========  =================================================
+=======  =======  ===========  ====================================================
+Release  Commit   Signed off   Command
+=======  =======  ===========  ====================================================
+2.2      3c1d4d4  run 023      ``git checkout 3c1d4d4 && make signoff NUM_CORES=8``
+2.1      8956398  run 021      ``git checkout 8956398 && make signoff NUM_CORES=8``
+2.0      882ba0f  run 020      ``git checkout 882ba0f && make signoff NUM_CORES=8``
+1.2      b698331  run 018      ``git checkout b698331 && make signoff NUM_CORES=8``
+=======  =======  ===========  ====================================================
 
-``make signoff`` on release 2.2 builds it on the top database of release
-2.1, which it builds on that of release 1.2. Releases 2.1 and 2.0 stay
-buildable from their tags. Release 1.2 is the top database before the ECO, as
-it was on the commit of release 2.0. ``make chip-gds`` builds it without the
-ECO, ``make signoff`` signs it off on the way to release 2.1, and ``make
-handoff-1.2`` writes its views.
+At commit 3c1d4d4, ``make signoff`` builds release 2.2 as the metal-only
+ECO on the top database of release 2.1, which it builds as an ECO on that
+of release 1.2, signs off all three tops and writes the views of 2.2 and,
+with ``make handoff-1.2``, of 1.2. The ECO stages, their patches,
+sign-off configurations and make targets are retired from main, so
+the released versions build only from their commits. ``make signoff`` on
+main builds both levels from rtl/, which holds the RTL of release 2.2, and
+rebuilds no earlier release.
 
 4. Make targets
 ===============
@@ -74,79 +78,45 @@ builds or checks.
      - What it does
    * - ``make test``
      - The CI checks. These are the benches, coverage and mutants at both
-       levels and of the patched copies of releases 2.1 and 2.2, the
-       self-test of the burst bench of release 2.2, the four-state reset
-       run of all three releases, the tag forwarding proof and its self-test, the
-       slice flow through placement with its self-tests, the floorplan,
-       SLVT and utilization checks, the self-tests of the checks, the early
-       constraint checks of both levels, and the top's synthesis on views of
-       the placed slice.
+       levels, the four-state reset run, the tag forwarding proof and its
+       self-test, the slice flow through placement with its self-tests,
+       the floorplan, SLVT and utilization checks, the self-tests of the
+       checks, the early constraint checks of both levels, and the top's
+       synthesis on views of the placed slice (scripts/ci_checks.sh).
    * - ``make signoff``
-     - Both levels of release 1.2 from the RTL to GDS with their timing ECO
-       stages, the ECO of release 2.1 on the top and the metal-only ECO of
-       release 2.2 on that, the spare lists and mask list with their
-       self-tests, the hand-off views of releases 1.2 and 2.2, ``signoff
-       run`` on the slice and the three tops (signoff/uyuni_rfa_2_1.toml and
-       signoff/uyuni_rfa_2_2.toml for the ECOs), and every project check on
-       the tops of 1.2 and 2.2 with its self-test (scripts/signoff_all.sh).
-   * - ``make eco``
-     - The ECO of release 2.1 alone on a kept build of release 1.2. It runs
-       the patched copy (``eco-src``), its synthesis (``eco-synth``), the
-       patch of the layout, the ECO stage with its scan flops, clock leaf
-       moves and spare cells (``eco-layout``) and its GDS (``eco-gds``).
-   * - ``make eco-check-*``
-     - The project's checks on the top of release 2.1. These are
-       ``fourstate`` on the patched RTL, ``slvt``, ``scan`` on the chain
-       report of the ECO with flow/eco/scan_exceptions.txt, ``flat``,
-       ``skew``, ``channels``, ``budgets``, ``ir-sum``, and ``lef``, which
-       holds the top LEF of 2.1 to that of 1.2 pin for pin. Their self-tests
-       are ``eco-check-fourstate-selftest``, ``eco-check-lef-selftest`` and
-       ``eco-cones-selftest``.
-   * - ``make eco22``
-     - The metal-only ECO of release 2.2 alone on a kept build of release
-       2.1. It runs the copy with both patches (``eco22-src``), its
-       synthesis and the netlist of 2.1 with the reorder buffer of that
-       synthesis spliced in (``eco22-synth``), the stage that connects the
-       spare cells (``eco22-layout``) and its GDS (``eco22-gds``).
-   * - ``make eco22-check-*``
-     - The project's checks on the top of release 2.2, as for release 2.1:
-       ``fourstate`` on the RTL with both patches, ``slvt``, ``scan`` on
-       the chain report of release 2.1, ``flat``, ``skew``, ``channels``,
-       ``budgets``, ``ir-sum`` and ``lef``. ``eco22-check-masks`` compares
-       the GDS of 2.2 with that of 2.1 layer by layer, writes the layers
-       that differ to build/uyuni_rfa_2_2/reports/masks.txt and fails on
-       any layer that is not metal or via. ``eco22-check-masks-selftest``
-       shows it failing on the GDS of release 1.2 against that of 2.1 and on
-       a missing file.
-   * - ``make eco22-bench-selftest``
-     - The burst case of the bench of release 2.2 on its own RTL, where it
-       must pass, and on the RTL of release 2.1 and four changed copies of
-       the reorder buffer, where it must fail (verification notes, section
-       4.2).
-   * - ``make eco22-spares``, ``make eco22-spares-selftest``
-     - The spare list of the top of release 2.2. The cells in use must be
-       exactly those that the stage lists in
-       build/uyuni_rfa_2_2/reports/eco_spares_used.txt, and the same list
-       must fail on the top of release 2.1, where no spare is in use.
-   * - ``make eco22-image``
-     - The picture of the spare cells of release 2.2 in
-       runs/uyuni_rfa_2_2_spares.png, those in use in a third colour.
-   * - ``make eco-image``
-     - The picture of the cells of release 2.1 in
-       runs/uyuni_rfa_2_1_cells.png, with the cells that the ECO added
-       marked and the spare cells among them in a second colour.
+     - Both levels from the RTL to GDS with their timing ECO stages,
+       ``signoff run`` on the slice and the top (signoff/rfa_slice.toml,
+       signoff/uyuni_rfa.toml), the spare lists and their self-test, the
+       self-test of the mask list, the hand-off views of the top, and every
+       project check on the final databases with its self-test
+       (scripts/signoff_all.sh).
    * - ``make spares``
-     - The spare cells of a database (``SPARES_DB``, by default the top of
-       release 2.1), each with its place, whether it is used, its area and
-       its leakage at TT, written to build/uyuni_rfa_eco/reports/spares.txt
-       (``SPARES_REPORT``). It fails unless the count is that planned
-       (``SPARES_PLANNED``, 198), and ``SPARES_PLANNED=`` lifts the count
+     - ``spares-top`` and ``spares-slice``: the spare cells of the final
+       top and slice databases, each with its place, whether it is used,
+       its area and its leakage at TT, written to
+       build/uyuni_rfa/reports/spares.txt and
+       build/rfa_slice/reports/spares.txt. Each fails unless the count is
+       that planned (``SPARES_TOP_PLANNED``, 198, and
+       ``SPARES_SLICE_PLANNED``, 88), and an empty figure lifts the count
        check. With ``SPARES_USED`` naming an ECO's list of used spares, the
        cells in use must be exactly those. The report ends with the cells
-       left in each cluster, tie cells apart.
+       left in each cluster, tie cells apart (flow/common/spares.mk and
+       spares.tcl).
    * - ``make spares-selftest``
-     - The spare list run on the top database of release 1.2, which holds
-       no spare cell, where it must fail.
+     - The spare list run on the slice's floorplan, which holds no spare
+       cell, and on the final slice against a planned count of 1, where it
+       must fail both times.
+   * - ``make check-masks MASKS_BASE=... MASKS_NEW=...``
+     - The GDS of a metal-only ECO (``MASKS_NEW``) compared with the
+       released one (``MASKS_BASE``) layer by layer, both to be named. The
+       layers that differ, the masks to order, are written to
+       build/checks/masks/masks.txt (``MASKS_REPORT``), and any layer that
+       is not metal or via fails (scripts/gds_layers.py,
+       flow/common/masks.mk).
+   * - ``make check-masks-selftest``
+     - The layer check on a copy of the top's GDS with one cell instance
+       moved by one site (tests/cases/gds_move_cell.py), where base layers
+       differ, and on a missing file, where it must fail both times.
    * - ``make slice-gds``, ``make chip-gds``
      - The slice to its final GDS, and the top to its final GDS with the
        four slices merged.
@@ -155,12 +125,10 @@ builds or checks.
        without running a stage. A stage whose inputs changed since it was
        built is left to be redone.
    * - ``make handoff``
-     - Every view of release 2.2 for the chip in build/handoff, each checked
-       to exist and to be non-empty. ``HANDOFF_TOP``, ``HANDOFF_SLICE`` and
+     - Every view of the top in ``HANDOFF_TOP`` (build/uyuni_rfa) and of
+       the slice for the chip in build/handoff, each checked to exist and
+       to be non-empty. ``HANDOFF_TOP``, ``HANDOFF_SLICE`` and
        ``HANDOFF_ABSTRACT`` can point at copies of the final databases.
-   * - ``make handoff-1.2``
-     - The same views of release 1.2, from the top database without the
-       ECO, in build/handoff_1_2.
    * - ``make handoff-gds``
      - The assembled top GDS of the run, checked for four merged slices.
    * - ``make handoff-views``
@@ -201,3 +169,7 @@ builds or checks.
    * - ``make proof``, ``make proof-selftest``
      - The tag forwarding proof on the slice RTL, and its failure on a copy
        in which a lookup follows a miss into the compare stage.
+
+The targets of the ECO stages of releases 2.0 to 2.2, with their checks,
+pictures and self-tests, and ``handoff-1.2`` are retired from main. They
+run at the commits of section 3.

@@ -13,44 +13,47 @@ uyuni-rfa is built in two levels. The slice rfa_slice is taken from the RTL
 to its final GDS first. Views written from the routed slice then stand in
 for the four slices while the top uyuni_rfa is synthesized, placed, routed
 and signed off, and the chip GDS step merges the four slices into the top's
-GDS. Each level of release 1.2 ends with a timing ECO stage (section 5).
-Release 2.1 is a single ECO stage on the released top database of release
-1.2 (section 6). It carries the logic change of release 2.0 with the new
-registers on the scan chains, gives five fabric_clk registers other clock
-leaves and adds spare cells (section 7). Release 2.0 is rebuilt from its tag
-(command reference, section 3).
+GDS. Each level ends with a timing ECO stage (section 5). On main both
+levels are built from rtl/, which holds the RTL of release 2.2 (section 2).
+Release 3.0 is in progress on main and not yet signed off.
 
-``make signoff`` runs the whole flow through scripts/signoff_all.sh. The
-table below gives its steps with their times in run 023, the release run of
-release 2.2, in which some steps ran beside others. The run took 101 min
-42 s on 8 cores. Release 2.2 is a metal-only stage on the database of
-release 2.1 (section 9).
+Releases 2.0 to 2.2 were not built from the RTL. Release 2.1 was a single
+ECO stage on the released top database of release 1.2 (section 6), which
+carried the logic change of release 2.0 with the new registers on the scan
+chains, gave five fabric_clk registers other clock leaves and added spare
+cells (section 7). Release 2.2 was a metal-only stage on the database of
+release 2.1 (section 9). Sections 6 to 10 describe those stages as they
+stood at commit 3c1d4d4. They are retired from main, and each release is
+rebuilt from its commit (command reference, section 3).
 
-=====================  ==========  ======================================================
-Step                   Run 023     Work
-=====================  ==========  ======================================================
-slice_layout           957 s       slice to GDS, timing ECO stage included
-signoff_slice          568 s       sign-off of the slice, beside the top's layout
-top_layout             1569 s      top of release 1.2 to GDS, chip GDS with four slices
-eco_layout             776 s       release 2.1: patched copy, synthesis, patch, stage, GDS
-eco_cones_selftest     23 s        cones.py refused a wrong analog and a missing netlist
-eco_spares             9 s         spare list of the top of release 2.1, 198 planned
-eco_spares_selftest    6 s         spare list must fail on the top of release 1.2
-eco22_layout           635 s       release 2.2: copy with both patches, synthesis,
-                                   splice, metal-only stage, GDS
-eco22_spares           10 s        spares in use on 2.2 must be the stage's list
-eco22_spares_selftest  9 s         the same list must fail on the top of release 2.1
-eco22_masks            34 s        GDS layers of 2.2 against 2.1, metal and via only
-eco22_masks_selftest   137 s       the layer check must fail on 1.2 against 2.1
-handoff                243 s       views of release 2.2, four SDCs read back at SS and FF
-handoff_1_2            238 s       views of release 1.2, the same
-handoff_sdc            30 s        read-back failed on each of the four broken inputs
-signoff_top            1384 s      sign-off of the top of release 1.2
-signoff_2_1            1412 s      sign-off of the top of release 2.1
-signoff_2_2            1426 s      sign-off of the top of release 2.2
-project checks         1056 s      24 steps, 11 on the slice and 1.2, 13 on 2.1 and 2.2
-ir_sum, eco22_ir_sum   0 s         summed drop of both levels, on both tops
-=====================  ==========  ======================================================
+``make signoff`` runs the whole flow through scripts/signoff_all.sh, with
+the steps in the table below, some of them beside others.
+
+=====================  ======================================================
+Step                   Work
+=====================  ======================================================
+slice_layout           slice to GDS, timing ECO stage included
+signoff_slice          sign-off of the slice, beside the top's layout
+top_layout             top to GDS, timing ECO stage included, chip GDS with
+                       four slices
+spares                 spare lists of the final top and slice
+spares_selftest        the spare list must fail on the slice's floorplan and
+                       on a wrong count
+masks_selftest         the layer check must fail on a copy of the top's GDS
+                       with one cell moved and on a missing file
+handoff                views of the top in build/uyuni_rfa, four SDCs read
+                       back at SS and FF
+handoff_sdc            read-back must fail on each of the four broken inputs
+signoff_top            sign-off of the top
+project checks         11 steps on the final databases of the slice and the
+                       top, beside the top's sign-off
+ir_sum                 summed drop of both levels
+=====================  ======================================================
+
+In run 023, the release run of release 2.2, ``make signoff`` at commit
+3c1d4d4 ran 44 steps in 101 min 42 s on 8 cores, the ECO stages of releases
+2.1 and 2.2 and the sign-off of three tops among them. The run record
+(runs/023_release_2_2.rst) gives the time of each of its steps.
 
 2. RTL freeze
 =============
@@ -68,10 +71,13 @@ The slice outline was fixed with the freeze at 141.264 x 105.84 um (4:3,
 queue was set to 24, the depth nearest the plan, from the counts of run
 001, and no logic is added to reach a size.
 
-The RTL of release 1.1 is locked, and the lock check of the sign-off
-compares rtl/ with it, so release 1.2 has the same RTL. A later functional
-change is made as an ECO on the released database, with its RTL change as
-a patch (section 6).
+Up to release 2.2 the RTL of release 1.1 was locked, and the lock check of
+the sign-off compared rtl/ with it, so release 1.2 has the same RTL. The
+functional changes of releases 2.0 and 2.2 were made as ECOs on the
+released database, with their RTL changes as patches (sections 6 and 9).
+Since commit d174e70, rtl/ is the RTL of release 2.2, with those patches
+applied, and tb/ and model/ are the bench of release 2.2, which is locked:
+the project never edits them (verification notes, section 1).
 
 3. Build folder
 ===============
@@ -87,13 +93,12 @@ build/rfa_slice/abstract          views of the routed slice, read by ``make sign
                                   every top target outside CI
 build/rfa_slice/abstract_place    views of the placed slice (``ABSTRACT_SOURCE=place``),
                                   read by the top of CI
-build/uyuni_rfa                   top of release 1.2 up to the final database
+build/uyuni_rfa                   top up to the final database
 build/uyuni_rfa_place             top of CI, built on the views of the placed slice
-build/eco/src                     patched copy of the RTL, bench and model, with the change
-                                  of release 2.0
-build/uyuni_rfa_eco               top of release 2.1, the ECO's synthesis and database
-build/handoff                     hand-off views of release 2.1
-build/handoff_1_2                 hand-off views of release 1.2
+build/handoff                     hand-off views of the top in ``HANDOFF_TOP``
+                                  (build/uyuni_rfa)
+build/checks                      reports of the project checks, the mask list and the
+                                  self-tests
 build/signoff                     reports of the sign-off command
 ================================  ===========================================================
 
@@ -123,46 +128,54 @@ the top of release 2.1 of its last trial.
 5. Timing ECO stage
 ===================
 
-The timing ECO stage of each level of release 1.2 repairs its routed
-database and routes it again. If the top's ECO route leaves a marker,
+The timing ECO stage of each level repairs its routed database and routes
+it again. If the top's ECO route leaves a marker,
 flow/uyuni_rfa/routed_final.tcl writes the routed database as final instead,
 without the repairs of the ECO, and the make log says so. The release run
 of release 1.2 (run 018) did not need it, because the top's routed database
 met its targets and the ECO had nothing to repair.
 
-The steps that the top's timing ECO (flow/uyuni_rfa/eco.tcl) and the ECO of
-release 2.1 (flow/eco/eco.tcl) have in common are kept in
-flow/common/eco_route.tcl, which both source. They are the annotation with
-the extracted parasitics, the fill of the gaps before routing, the detailed
-route run again until it is clean, the extraction, the reports of the worst
-paths and of the router's violations, and the final netlist and SDC.
+The steps that the top's timing ECO (flow/uyuni_rfa/eco.tcl) had in common
+with the ECO of release 2.1 (flow/eco/eco.tcl at commit 3c1d4d4) are kept
+in flow/common/eco_route.tcl, which the top's timing ECO sources and a
+later functional ECO on a released top can source too. They are the
+annotation with the extracted parasitics, the fill of the gaps before
+routing, the detailed route run again until it is clean, the extraction,
+the reports of the worst paths and of the router's violations, and the
+final netlist and SDC.
 
 6. ECO of release 2.1
 =====================
 
+This section and sections 7 to 10 describe the ECO stages as they stood at
+commit 3c1d4d4. Their patches, stages, sign-off configurations and make
+targets are retired from main.
+
 Release 2.0 gives an error row that is a data row mid-grey samples in place
 of zero data (block specification, section 12.3), and release 2.1 keeps
-that change. Its RTL, bench, model and four-state bench changes are patches
-in eco/, which make applies to a copy in build/eco/src (``make eco-src``).
-rtl/, tb/ and model/ stay as released.
+that change. At commit 3c1d4d4 its RTL, bench, model and four-state bench
+changes were patches in eco/, which make applied to a copy in
+build/eco/src (``make eco-src``), with rtl/, tb/ and model/ left as
+released. Since commit d174e70 they are applied in rtl/, tb/, model/ and
+scripts/fourstate_reset.sv.
 
-The copy is synthesized with the top's settings (``make eco-synth``). The
-modules that the patch changes are spliced into the released netlist by
-flow/eco/splice.py, and the result is the netlist with which the sign-off
-of the ECO compares. flow/eco/cones.py writes the patch of the layout in
+The copy was synthesized with the top's settings (``make eco-synth``). The
+modules that the patch changes were spliced into the released netlist by
+flow/eco/splice.py, and the result was the netlist with which the sign-off
+of the ECO compared. flow/eco/cones.py wrote the patch of the layout in
 three parts.
 
-- The new order-record bit is built as a copy of bit 3 of the layout's own
+- The new order-record bit was built as a copy of bit 3 of the layout's own
   entries (eco/registers.txt).
-- Other new logic is copied from the patched synthesis and cut at every net
-  whose function the layout already has.
-- The grey OR gates are put in front of the loads of the arriving row data.
+- Other new logic was copied from the patched synthesis and cut at every
+  net whose function the layout already had.
+- The grey OR gates were put in front of the loads of the arriving row data.
 
-Release 2.1 is built as one ECO stage on the database of release 1.2, and
-not as a second stage on that of release 2.0. flow/eco/eco.tcl applies the
-patch and places, repairs, routes and extracts the result (``make
-eco-layout``), and ``make eco-gds`` streams the GDS. Every cell of release
-1.2 is locked whenever cells are legalized. The stage runs the steps in
+Release 2.1 was built as one ECO stage on the database of release 1.2, and
+not as a second stage on that of release 2.0. flow/eco/eco.tcl applied the
+patch and placed, repaired, routed and extracted the result (``make
+eco-layout``), and ``make eco-gds`` streamed the GDS. Every cell of release
+1.2 was locked whenever cells were legalized. The stage ran the steps in
 the table below, each a section of flow/eco/eco.tcl. Run 019 records the
 trials that led to the flow of release 2.0, on which this stage is built.
 
@@ -203,7 +216,7 @@ trials that led to the flow of release 2.0, on which this stage is built.
        are written. A route that leaves a violation stops the stage without
        a final database.
 
-The stage writes the reports below into build/uyuni_rfa_eco/reports.
+The stage wrote the reports below into build/uyuni_rfa_eco/reports.
 
 ======================  ==================================================================
 Report                  Contents
@@ -221,7 +234,7 @@ eco_drc.rpt             violations left by the detailed router
 In run 021 the ECO of release 2.1 added 575 cells, 198 of them spare
 cells, and moved or removed no cell of release 1.2 (run 020: 364 cells for
 release 2.0). The four slices are the released master, and the top LEF of
-release 2.1 must equal that of release 1.2 pin for pin
+release 2.1 had to equal that of release 1.2 pin for pin
 (``make eco-check-lef``). The picture below, written by ``make eco-image``,
 shows the cells of release 2.1 with those of the ECO in green and the nine
 spare clusters in yellow.
@@ -242,9 +255,9 @@ waiting chooses first), and the choice with the least added distance is
 kept. A new flop takes the scan input of the flop after it, which then
 takes the new flop's QN, and its scan enable comes from the flop before it.
 The first stage of a synchronizer keeps its second stage right behind it.
-Every chain is walked back from its scan_out after stitching, and the chain
-report is written anew to build/uyuni_rfa_eco/reports/scan_chains.txt. The
-scan check of release 2.1 reads that report (verification notes, section
+Every chain was walked back from its scan_out after stitching, and the
+chain report was written anew to build/uyuni_rfa_eco/reports/scan_chains.txt.
+The scan check of release 2.1 read that report (verification notes, section
 6).
 
 The tree builder gave clknet_leaf_15_fabric_clk a cluster whose buffer
@@ -290,8 +303,8 @@ the clock of its flop, and the outputs stay open. The spare flop is on no
 clock tree and on no scan chain. Every spare cell is marked dont_touch,
 which keeps it from a later repair, once its supply pins are connected. The
 names begin with ``spare_`` for a later metal-only ECO to find them. ``make
-spares`` lists the spare cells of a database (command reference, section
-4).
+spares`` lists the spare cells of the final databases of both levels
+(command reference, section 4).
 
 =========================  ======
 Master                     Cells
@@ -313,12 +326,12 @@ TIEHIx1_ASAP7_75t_L        1
 8. Sign-off of release 2.1
 ==========================
 
-The sign-off configuration of release 2.1 is signoff/uyuni_rfa_2_1.toml,
-which replaces signoff/uyuni_rfa_eco.toml of release 2.0. Its frozen check
-starts from the database of release 1.2 and holds the ports, pins, pin
-order, outline, the place of every cell and the clock tree, with the
-exceptions in the table below. No cell of release 1.2 may be moved or
-removed.
+The sign-off configuration of release 2.1 was signoff/uyuni_rfa_2_1.toml
+(at commit 3c1d4d4), which replaced signoff/uyuni_rfa_eco.toml of release
+2.0. Its frozen check started from the database of release 1.2 and held
+the ports, pins, pin order, outline, the place of every cell and the clock
+tree, with the exceptions in the table below. No cell of release 1.2 could
+be moved or removed.
 
 .. list-table::
    :header-rows: 1
@@ -342,21 +355,22 @@ removed.
      - The spare cells are new cells in free sites, and their flops are on
        no tree.
 
-The configuration sets two goals. The cells that the ECO adds, less the
+The configuration set two goals. The cells that the ECO adds, less the
 spare cells, may be at most 2 % of the placed cells, and no cell may be
-moved. The sign-off counts 189 of the 198 spare cells, as section 10
-explains. ``make spares`` checks that the spare cells are the 198
-planned.
+moved. The sign-off counted 189 of the 198 spare cells, as section 10
+explains. ``make spares`` at that commit checked that the spare cells of
+the top of release 2.1 were the 198 planned.
 
 9. Metal-only ECO of release 2.2
 ================================
 
 Release 2.2 is a stage on the final database of release 2.1 that changes
-wires only (flow/eco_2_2/eco.tcl). The base layers of 2.1 are taken as
-made, so no cell is added, removed, moved or resized, fill included, and
-the change is built from the spare cells of the cluster by the AXI read and
-reorder buffer. The RTL change is eco/rtl_2_2.patch on top of the patches
-of release 2.1 (block specification, section 12.4).
+wires only (flow/eco_2_2/eco.tcl at commit 3c1d4d4). The base layers of 2.1
+are taken as made, so no cell is added, removed, moved or resized, fill
+included, and the change is built from the spare cells of the cluster by
+the AXI read and reorder buffer. The RTL change was eco/rtl_2_2.patch on
+top of the patches of release 2.1 (block specification, section 12.4), and
+is applied in rtl/ since commit d174e70.
 
 The patch was mapped by hand onto the 2.1 netlist. write_failed takes the
 AND3 u_rob/_740_ of not clear, not a last beat, and _386_, which is an
@@ -377,7 +391,7 @@ spare_axi_rob_inv1_1   u_rob/eco_line_failed   its inverse, in place of _206_ at
 =====================  ======================  ==================================================
 
 A spare leaves dont_touch when it is used, because odb refuses a new
-connection to a dont_touch cell (ODB-0369). The stage runs an incremental
+connection to a dont_touch cell (ODB-0369). The stage ran an incremental
 global route over the 13 nets whose pins change, takes their wires away,
 and routes them with the detailed router. The global router gets no
 capacity above M4 in that route, so that the new wires need the masks of
@@ -387,31 +401,35 @@ routing layer stays M7, because the slices' pins above M4 must stay
 reachable. A detailed route of the
 unchanged 2.1 database finds 19 violations of its own by the coefficient
 stations, which the sign-off's DRC does not see, and reroutes 35 nets
-there (a trial run, not part of the flow). The stage therefore saves the
-wires of every net before the route, and puts those of 2.1 back on each
+there (a trial run, not part of the flow). The stage therefore saved the
+wires of every net before the route, and put those of 2.1 back on each
 net whose pins lie more than 10 um from those of the changed nets. It
-fails if any cell differs from 2.1 in name, master, place or orientation,
-or if the route leaves a violation.
+failed if any cell differed from 2.1 in name, master, place or orientation,
+or if the route left a violation.
 
-The stage writes the spare cells that it used with their function
+The stage wrote the spare cells that it used with their function
 (reports/eco_spares_used.txt), and every net whose wiring differs from the
 DEF of 2.1, marked pins where its pins changed and wires where the router
-alone changed it (reports/eco_nets_rerouted.txt). ``make eco22-spares``
-holds the spare list of the database to the stage's list, and ``make
-eco22-check-masks`` gives the layers that differ from the GDS of 2.1.
+alone changed it (reports/eco_nets_rerouted.txt). At commit 3c1d4d4,
+``make eco22-spares`` held the spare list of the database to the stage's
+list, and ``make eco22-check-masks`` gave the layers that differ from the
+GDS of 2.1. On main, ``make spares`` takes such a list in ``SPARES_USED``,
+and ``make check-masks`` compares two named GDS files (command reference,
+section 4).
 
 10. Sign-off of release 2.2
 ===========================
 
-The sign-off configuration of release 2.2 is signoff/uyuni_rfa_2_2.toml.
-It includes the limits of the top, and its frozen check starts from the
-database of release 2.1 and keeps the ports, pins, pin order, outline,
-placement, base layers and clock tree, with no exception. Its goals are no
-cell added, removed, moved or resized. The equivalence check compares the
-layout with the netlist of release 2.1 in which the reorder buffer is taken
-from the synthesis of the RTL with both patches.
+The sign-off configuration of release 2.2 was signoff/uyuni_rfa_2_2.toml
+(at commit 3c1d4d4). It included the limits of the top, and its frozen
+check started from the database of release 2.1 and kept the ports, pins,
+pin order, outline, placement, base layers and clock tree, with no
+exception. Its goals were no cell added, removed, moved or resized. The
+equivalence check compared the layout with the netlist of release 2.1 in
+which the reorder buffer was taken from the synthesis of the RTL with both
+patches.
 
-The goal of release 2.1 counts its own cells as those added less 189, not
+The goal of release 2.1 counted its own cells as those added less 189, not
 198. The sign-off counted 566 cells added by 2.1 where the stage listed
 575, because the nine TIEHI spare cells have no pin connected, and they are
 the only cells of the stage's list without one (their frozen netlists of

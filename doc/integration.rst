@@ -41,16 +41,17 @@ says otherwise. A table that names run 020 gives a figure of release 2.0,
 and one that names run 018 a figure of release 1.2, whose slice and top
 runs 020, 021 and 023 rebuilt byte for byte. The weaknesses that remain are listed in
 section 12. Figures marked as estimates rest on the typical-only SRAM
-views or on the slice abstract (section 11).
+views or on the slice abstract (section 11). Release 3.0 is in progress
+on main and not yet signed off, so these notes are of release 2.2.
 
 1.1 Changes from release 2.1
 ----------------------------
 
 Release 2.2 is the layout of release 2.1 with new wires. Ports, pins,
 outline, cells, their places and the base layers are those of 2.1, and the
-top LEF is pin for pin equal to that of 1.2 (``make eco22-check-lef``). The
-chip team takes these views of release 2.2 in place of those of release
-2.1, and orders the masks of section 1.2.
+top LEF is pin for pin equal to that of 1.2 (``make eco22-check-lef`` at
+commit 3c1d4d4). The chip team takes these views of release 2.2 in place
+of those of release 2.1, and orders the masks of section 1.2.
 
 ======================  ====================================================
 View                    Release 2.2 against 2.1
@@ -71,18 +72,23 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
                         SDCs)
 ======================  ====================================================
 
-``make handoff`` writes the views of release 2.2 into build/handoff.
-Release 2.1 is built again from its tag v2.1 by ``make signoff``.
+The views of release 2.2 are those that ``make handoff`` wrote into
+build/handoff in run 023 at commit 3c1d4d4, and ``git checkout 3c1d4d4 &&
+make signoff NUM_CORES=8`` writes them again. On main, ``make handoff``
+writes the views of the top built from rtl/, which is not a signed-off
+release. Release 2.1 is built again from commit 8956398 by ``make
+signoff``.
 
 1.2 Masks of release 2.2
 ------------------------
 
 A change in metal alone needs new masks only for the layers that it
-changes. ``make eco22-check-masks`` compared the GDS of release 2.2 with
-that of release 2.1 layer by layer, flattened, and found the seven layers
-below changed and the other 43 layers of the GDS equal, every base layer
-among them. The table gives the shapes of each layer that differ between
-the two.
+changes. ``make eco22-check-masks`` at commit 3c1d4d4 compared the GDS of
+release 2.2 with that of release 2.1 layer by layer, flattened, and found
+the seven layers below changed and the other 43 layers of the GDS equal,
+every base layer among them. The table gives the shapes of each layer that
+differ between the two. On main, ``make check-masks`` makes the same
+comparison between two named GDS files (command reference, section 4).
 
 =========  ===========  ============  =============
 Layer      GDS layer    Shapes        Area (um2)
@@ -108,8 +114,9 @@ route of the unchanged database of 2.1 reroutes as well.
 Release 2.1 is the layout of release 1.2 with cells added, as release 2.0
 was, and has the same function as release 2.0. No cell of 1.2 was moved or
 removed, ports, pins and outline are the same, and the top LEF is pin for
-pin equal to that of 1.2 (``make eco-check-lef``). The chip team takes
-these views of release 2.1 in place of those of release 2.0.
+pin equal to that of 1.2 (``make eco-check-lef`` at commit 8956398). The
+chip team takes these views of release 2.1 in place of those of release
+2.0.
 
 ======================  ====================================================
 View                    Release 2.1 against 2.0
@@ -134,18 +141,18 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
                         SDCs)
 ======================  ====================================================
 
-In release 2.1, ``make handoff`` wrote the views of release 2.1 into
-build/handoff, and ``make handoff-1.2`` those of release 1.2 into
-build/handoff_1_2. Release 2.0 is built again from its tag v2.0 by ``make
-signoff``.
+In release 2.1 (commit 8956398), ``make handoff`` wrote the views of
+release 2.1 into build/handoff, and ``make handoff-1.2`` those of release
+1.2 into build/handoff_1_2. Release 2.0 is built again from commit 882ba0f
+by ``make signoff``.
 
 1.4 Release 2.0 against release 1.2
 -----------------------------------
 
 Release 2.0 is the layout of release 1.2 with cells added. No cell of 1.2
 was moved or removed, ports, pins and outline are the same, and the top
-LEF is pin for pin equal to that of 1.2 (``make eco-check-lef``). The chip
-team takes these views again and keeps the rest.
+LEF is pin for pin equal to that of 1.2 (``make eco-check-lef`` at commit
+882ba0f). The chip team takes these views again and keeps the rest.
 
 ======================  ====================================================
 View                    Release 2.0 against 1.2
@@ -385,9 +392,9 @@ scan_in*, scan_out* (shift mode)      1500 ps     1500 ps
 ====================================  ==========  ===========
 
 ``make check-budgets`` times the final top against these budgets. The
-figures of each position come from ``make eco22-check-budgets`` on release
-2.2 in run 023, at SS on the final extraction of the top and with a slice
-insertion delay of 150.1 ps in the slice view. They rest on the slice
+figures of each position come from ``make eco22-check-budgets`` at commit
+3c1d4d4 on release 2.2 in run 023, at SS on the final extraction of the
+top and with a slice insertion delay of 150.1 ps in the slice view. They rest on the slice
 abstract, so they are estimates. Release 2.1 (run 021) had the same
 figures, except 478.6 ps and +41.4 ps at fill_data[36] of u_slice_nw.
 
@@ -440,8 +447,8 @@ sum of both        3 %     2.52 %      2.17 %      021
 
 The drops of both levels come from the sign-off ir items of run 021, on
 release 2.1 and on release 1.2 alike. The sum was formed from the same
-reports by ``make eco-check-ir-sum`` and ``make check-ir-sum`` in that run,
-which passed.
+reports by ``make eco-check-ir-sum`` and ``make check-ir-sum`` in that run
+(commit 8956398), which passed.
 
 8. Test and spare cells
 =======================
@@ -475,12 +482,12 @@ release 2.0 they were plain flops on no chain.
 8.1 Flop counts
 ---------------
 
-The scan check (``make check-scan-slice``, ``make check-scan-top``,
-``make eco-check-scan``) counts every flop of a final netlist against the
-chain report before it shifts through the chains. A flop that is on no
-chain fails unless its level's exception list names it with a reason. The
-counts below were taken on the final netlists of run 021, and on the
-netlist of release 2.0 from run 020.
+The scan check (``make check-scan-slice``, ``make check-scan-top``, and
+``make eco-check-scan`` on release 2.1 at commit 8956398) counts every flop
+of a final netlist against the chain report before it shifts through the
+chains. A flop that is on no chain fails unless its level's exception list
+names it with a reason. The counts below were taken on the final netlists
+of run 021, and on the netlist of release 2.0 from run 020.
 
 =========================  =======  ===========  =========  ==========  ===========
 Netlist                    Flops    Scan flops   On chains  Excepted    Result
@@ -558,17 +565,19 @@ axi_rob            u_axi_rd and u_rob by the east   261.7, 142.8    257.9 to 266
 =================  ===============================  ==============  ===============
 
 The spare cells take 19.945 um2 and leak 87.1 nW at TT, of which the
-LVT BUFx4f and SDFH cells take 70.9 nW. ``make spares`` lists the spare
-cells of a database (SPARES_DB) with their master, place, orientation,
-area, leakage and whether a later ECO has used them, and fails unless it
-finds the 198 planned. The slices hold no spare cells, because their
-master is the released one of release 1.2 (section 12).
+LVT BUFx4f and SDFH cells take 70.9 nW. ``make spares`` at commit 3c1d4d4
+listed the spare cells of a database with their master, place,
+orientation, area, leakage and whether a later ECO has used them, and
+failed unless it found the 198 planned; on main it lists those of the
+final top and slice of the build (command reference, section 4). The
+slices of release 2.2 hold no spare cells, because their master is the
+released one of release 1.2 (section 12).
 
 Release 2.2 uses six spare cells of the cluster axi_rob, listed with their
 function in the flow notes, section 9. Their inputs left the tie net and
 their outputs drive new nets, and they no longer carry dont_touch. The
 table gives the cells left in each cluster after release 2.2, tie cells
-apart, from ``make eco22-spares``.
+apart, from ``make eco22-spares`` at commit 3c1d4d4.
 
 =================  ========================================  ======
 Cluster            Left after release 2.2                    Of

@@ -17,6 +17,12 @@ runs through designs/rfa_slice.json.
 The sign-off command runs the bench from signoff/uyuni_rfa.toml and
 signoff/rfa_slice.toml.
 
+Since commit d174e70, tb/ and model/ are the bench of release 2.2, with the
+bench changes of releases 2.0 and 2.2 applied (section 4), and rtl/ is the
+RTL of release 2.2. The bench is locked: the project never edits tb/ or
+model/. The four-state reset bench, scripts/fourstate_reset.sv, carries its
+change of release 2.0.
+
 2. Coverage and mutants
 =======================
 
@@ -26,7 +32,8 @@ branches. On commit fa4fd49 the same checks were run apart at each level
 with three jobs, ``signoff run signoff/uyuni_rfa.toml --only
 lock,design,bench,coverage,mutants -j 3 --out build/verif/top`` and the same
 command for signoff/rfa_slice.toml with ``--out build/verif/slice``. They
-measured the figures in the table below.
+measured the figures in the table below, on the bench and RTL of release
+1.2. Those of the bench of release 2.2 are given in section 4.2.
 
 =====  ====================  ====================  ====================
 Level  Lines                 Branches              Mutants caught
@@ -77,11 +84,13 @@ In release 2.0 an error row that is a data row carries mid-grey samples in
 place of zero data (0x80 in every byte of an 8-bit block, 0x0200 in every
 sample of a 16-bit block), so a lost or failed reference predicts grey
 rather than black (block specification, section 12.3). Release 2.1 keeps
-that change and its bench. The bench is the released bench with
-eco/bench.patch applied, in the patched copy that the flow notes describe
-in section 6. It runs through signoff/uyuni_rfa_2_1.toml, which replaces
-signoff/uyuni_rfa_eco.toml of release 2.0, and designs/uyuni_rfa_eco.json.
-The model and the row check expect grey or zero data on every error row.
+that change and its bench. Up to commit 3c1d4d4 that bench was the
+released bench with eco/bench.patch applied, in the patched copy that the
+flow notes describe in section 6, and it ran through
+signoff/uyuni_rfa_2_1.toml, which replaced signoff/uyuni_rfa_eco.toml of
+release 2.0, and designs/uyuni_rfa_eco.json. The patch is applied in tb/
+and model/ since commit d174e70. The model and the row check expect grey or
+zero data on every error row.
 
 The sign-off allows twelve runs, so the directed checks of the change run at
 the end of clamp_edges, and alone under ``+test=error_data``. They cover the
@@ -114,9 +123,12 @@ of 20 mutants in run 020 and holds no mutant in the changed logic.
 
 From release 2.2 a line whose read returns a burst of other than four beats
 fails, as an error response does (block specification, section 12.4). The
-bench of release 2.2 is that of release 2.1 with eco/bench_2_2.patch on top,
-in a copy that also carries eco/rtl_2_2.patch. It runs through
-signoff/uyuni_rfa_2_2.toml and designs/uyuni_rfa_2_2.json. The AXI slave
+bench of release 2.2 is that of release 2.1 with the burst changes on top.
+Up to commit 3c1d4d4 they were eco/bench_2_2.patch, in a copy that also
+carried eco/rtl_2_2.patch, and the bench ran through
+signoff/uyuni_rfa_2_2.toml and designs/uyuni_rfa_2_2.json. Since commit
+d174e70 the bench of release 2.2 is tb/ and model/, and it runs on rtl/
+through signoff/uyuni_rfa.toml and designs/uyuni_rfa.json. The AXI slave
 can give the next read of a line a burst length and an error response on
 one beat, and beats after the fourth carry the data of the addresses that
 follow. The model marks such a line failed, so the row check expects grey
@@ -143,10 +155,11 @@ Lengths 5 and 9 end with the two-bit beat count at 0, so the short-burst
 term fails them too. Lengths 8 and 12 are the only ones that rest on the
 long-burst mark alone, and they were added for that reason.
 
-``make eco22-bench-selftest`` runs the burst case with Verilator
-(scripts/run_eco22_bench.sh) on the copies in the table below. Each bad copy
-must fail a check of the burst case, not fail to build. The table gives the
-first failing check of each.
+At commit 3c1d4d4, ``make eco22-bench-selftest`` ran the burst case with
+Verilator (scripts/run_eco22_bench.sh) on the copies in the table below.
+Each bad copy had to fail a check of the burst case, not fail to build. The
+table gives the first failing check of each. The self-test is retired from
+main with the ECO targets.
 
 ==================================================  ======  ==============================================
 Copy                                                Result  First failure
@@ -189,31 +202,31 @@ there.
 
 The project's own checks cover only what the sign-off command does not
 measure. Each has a self-test that shows it failing on a bad input. The
-table below gives each check with its target on release 1.2 and on the tops
-of releases 2.1 and 2.2.
+table below gives each check with its target.
 
-==============================  ========================  ====================  ========================
-Check                           Release 1.2               Release 2.1           Release 2.2
-==============================  ========================  ====================  ========================
-flop count and scan shift       check-scan-slice,         eco-check-scan        eco22-check-scan
-                                check-scan-top
-flop count alone                check-scan-count-slice,   -                     -
-                                check-scan-count-top
-four-state reset run            check-fourstate           eco-check-fourstate   eco22-check-fourstate
-flat timing of both levels      check-flat                eco-check-flat        eco22-check-flat
-skew across both levels         check-skew                eco-check-skew        eco22-check-skew
-SLVT share                      check-slvt-slice,         eco-check-slvt        eco22-check-slvt
-                                check-slvt-top
-slice utilization and outline   check-utilization-slice,  -                     -
-                                check-floorplan-slice
-channel widths                  check-channels            eco-check-channels    eco22-check-channels
-summed drop of both levels      check-ir-sum              eco-check-ir-sum      eco22-check-ir-sum
-slice port budgets              check-budgets             eco-check-budgets     eco22-check-budgets
-top LEF against release 1.2     -                         eco-check-lef         eco22-check-lef
-spare cells                     -                         spares                eco22-spares
-GDS layers against 2.1          -                         -                     eco22-check-masks
-burst bench on changed copies   -                         -                     eco22-bench-selftest
-==============================  ========================  ====================  ========================
+==============================  ==================================================
+Check                           Target
+==============================  ==================================================
+flop count and scan shift       check-scan-slice, check-scan-top
+flop count alone                check-scan-count-slice, check-scan-count-top
+four-state reset run            check-fourstate
+flat timing of both levels      check-flat
+skew across both levels         check-skew
+SLVT share                      check-slvt-slice, check-slvt-top
+slice utilization and outline   check-utilization-slice, check-floorplan-slice
+channel widths                  check-channels
+summed drop of both levels      check-ir-sum
+slice port budgets              check-budgets
+spare cells                     spares (spares-top, spares-slice)
+GDS layers against a release    check-masks
+==============================  ==================================================
+
+At commit 3c1d4d4 the same checks also ran on the tops of releases 2.1 and
+2.2 (``eco-check-*`` and ``eco22-check-*``), with the top LEF held to that
+of release 1.2 (``eco-check-lef``, ``eco22-check-lef``), the spare list of
+2.2 held to the stage's list (``eco22-spares``), the layers of 2.2 against
+2.1 (``eco22-check-masks``) and the burst bench on changed copies
+(``eco22-bench-selftest``). Those targets are retired from main.
 
 The scan check counts the flops of a final netlist before it shifts through
 the chains. A flop is an instance of a Liberty cell with an ff or latch
@@ -227,55 +240,56 @@ in no Liberty or LEF file.
 Level                Exception list                      Flops off the chains
 ===================  ==================================  ==============================================
 slice                flow/rfa_slice/scan_exceptions.txt  none
-top of release 1.2   flow/uyuni_rfa/scan_exceptions.txt  the six stages of the two reset synchronizers
-top of release 2.1   flow/eco/scan_exceptions.txt        the same six stages, and the spare flops
-                                                         (``spare_*_sdfh_*``)
+top                  flow/uyuni_rfa/scan_exceptions.txt  the six stages of the two reset synchronizers
+tops of 2.1 and 2.2  flow/eco/scan_exceptions.txt at     the same six stages, and the spare flops
+                     commit 3c1d4d4                      (``spare_*_sdfh_*``)
 ===================  ==================================  ==============================================
 
 The stages of the reset synchronizers have an asynchronous reset, which no
 ASAP7 scan flop has. The spare flops have their clock and inputs tied low
-until a metal-only ECO connects them. On release 2.1 the check reads the
-chain report that the ECO stage writes, in which the 68 new scan flops are
+until a metal-only ECO connects them. On release 2.1 the check read the
+chain report that the ECO stage wrote, in which the 68 new scan flops are
 on chains 8, 9 and 10 (flow notes, section 7).
 
 ``check-scan-count-selftest`` drops one flop from a chain report of the
 slice, and the count must name that flop alone. The same report must pass
 with the flop listed under a glob, and a stale entry, an unknown master and
 a missing exception list must fail. ``spares`` fails unless it finds the
-198 planned spare cells, and ``spares-selftest`` shows it failing on the
-top database of release 1.2, which has no spare cell.
+planned spare cells at each level (198 on the top, 88 on the slice), and
+``spares-selftest`` shows it failing on the slice's floorplan, which has no
+spare cell, and on the final slice against a planned count of 1.
+``check-masks-selftest`` shows the layer check failing on a copy of the
+top's GDS with one cell instance moved by one site
+(tests/cases/gds_move_cell.py), where base layers differ, and on a missing
+file. ``check-fourstate`` runs scripts/fourstate_reset.sv, which expects an
+8-bit grey error row since release 2.0, on rtl/.
 
-On release 2.2 the scan check reads the chain report of release 2.1,
-because the stage changes no scan connection, and shifts through all 12
-chains of the netlist of 2.2. The four-state reset run of release 2.2 runs
-on the RTL with both patches. ``eco22-spares`` holds the spares in use to
-the stage's list and fails with that list on the database of 2.1, and
-``eco22-check-masks-selftest`` shows the layer check failing on the GDS of
-release 1.2 against that of 2.1, where base layers differ, and on a missing
-file.
-
-The four-state reset run of release 2.1 runs on the patched RTL and has its
-own self-test (``eco-check-fourstate-selftest``), as has the LEF check
-(``eco-check-lef-selftest``). Every project check passed on the tops of
-releases 1.2 and 2.0 in run 020, and on those of releases 1.2 and 2.1,
-with the flop count and the spare list, in run 021.
+At commit 3c1d4d4, on release 2.2 the scan check read the chain report of
+release 2.1, because the stage changes no scan connection, and shifted
+through all 12 chains of the netlist of 2.2. The four-state reset runs of
+releases 2.1 and 2.2 ran on the patched copies, the former with its own
+self-test, as had the LEF check, and the spare list of 2.2 had to fail with
+the stage's list on the database of 2.1. The layer check's self-test then
+failed on the GDS of release 1.2 against that of 2.1. Every project check
+passed on the tops of releases 1.2 and 2.0 in run 020, on those of releases
+1.2 and 2.1, with the flop count and the spare list, in run 021, and on
+those of releases 1.2 and 2.2 in run 023.
 
 7. What runs where
 ==================
 
-``make test`` is the test command, and CI runs it. It runs the benches,
-coverage and mutants of sections 2 and 4, the self-test of the burst bench
-of release 2.2, the tag forwarding proof of section 5 and the four-state
-reset run of releases 1.2, 2.1 and 2.2. It also takes the slice through
-placement with the floorplan, SLVT and utilization checks, and synthesizes
-the top on views of the placed slice, with the early constraint checks of
-both levels. ``make signoff`` runs the layout of releases 1.2, 2.1 and
-2.2, the sign-off command on the slice and the three tops, and every
-project check of section 6 on the tops of 1.2 and 2.2, which are handed
-off, with its self-test, the spare lists and the mask list included. The
-project checks of release 2.1 ran in run 021, and ``make eco-check-*`` runs
-them on a kept build. The Murphi models run in neither. The command reference
-lists the contents of both commands in section 4.
+``make test`` is the test command, and CI runs it. It runs the bench,
+coverage and mutants of section 2 at both levels on rtl/ with the bench of
+release 2.2, the tag forwarding proof of section 5 and the four-state reset
+run. It also takes the slice through placement with the floorplan, SLVT and
+utilization checks, and synthesizes the top on views of the placed slice,
+with the early constraint checks of both levels. It runs no ECO step.
+``make signoff`` builds both levels from rtl/, runs the sign-off command on
+the slice and the top, and runs every project check of section 6 on their
+final databases with its self-test, the spare lists and the self-test of
+the mask list included; ``check-masks`` itself needs two GDS files to be
+named and runs apart. The Murphi models run in neither. The command
+reference lists the contents of both commands in section 4.
 
 CI routes neither level. Its top synthesis and early check read slice views
 written from the placed slice with estimated wires and ideal clocks

@@ -237,3 +237,128 @@ checks, and its figures are in the README and the integration notes.
      - sign-off ir at the top with the slice load
      - run 015, sign-off ir at the top 1.87 % VDD and 1.49 % VSS with each
        slice at 47.28 mW (estimate)
+
+3. Release 3.0 review
+=====================
+
+The memory clock gates of release 3.0 change the architecture, so they were
+reviewed twice. The plan of the change was read against the requirements
+before the work (DR-3.0-1 and DR-3.0-2). Its specification (sections 2.4,
+15.1 and 16.6) was then given, with the requirements alone, to a reviewer
+with no part in the design, who worked a stalled hit, a same-set tag read
+and write, the first access after each reset, a reset in the middle of a
+fill, of a buffer read and of a burst, a fill that meets a data read, the
+step between shift and capture, a late enable, the reorder buffer's two
+clocks and the power goal (DR-3.0-3 to DR-3.0-11). The specification was
+fixed where the finding was a fault of the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 22 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Covered
+   * - DR-3.0-1
+     - With the enable of the gate in front of data way 0 tied high, every
+       port value is that of release 2.2, so the locked bench passes and
+       only the power moves, by under 3 mW.
+     - serious
+     - A project test counts the edges at each gated macro clock pin and
+       fails on a copy whose enable is tied high.
+     - make check-gate-edges and its self-test
+     - not yet run
+   * - DR-3.0-2
+     - The data SRAM's chip enable (read_fire) takes the queue head, the
+       row-out space and the fill conflict in the cycle of the read. The
+       gate's clock pin sees the edge before the macro, and the latch needs
+       its setup, so that enable can miss the gate at SS.
+     - serious
+     - The data gate takes a registered superset, the fill write or a ready
+       head of the way, and ce_in stays exact (specification, 2.4).
+     - gating checks of the sign-off and of flat timing at SS and FF, five
+       worst in the release record
+     - not yet run
+   * - DR-3.0-3
+     - The specification still described release 2.2 and named no way of
+       showing that the function is that of 2.2.
+     - serious
+     - Section 1 describes release 3.0 as a rebuild of both levels with the
+       function of 2.2. The locked bench of 2.2 is the check of function.
+     - the locked bench on RTL, synthesized and final netlists of both
+       levels, sign-off equivalence
+     - not yet run
+   * - DR-3.0-4
+     - A gate of a discrete latch and AND lets an enable that arrives late
+       in the open phase change the gated clock while it is high, and the
+       text gave no slack for the gating checks.
+     - serious
+     - The gate is the kit's ICG cell, whose Liberty checks the enable
+       against the clock, and the gating checks must meet setup and hold in
+       every mode at SS and FF (specification, 2.4).
+     - sign-off slack, flat timing gate table
+     - not yet run
+   * - DR-3.0-5
+     - If a failed row could fire its read without head_ready, ce_in would
+       rise with the data gate closed and the macro would miss the edge.
+     - minor
+     - read_fire holds head_valid and head_ready, so ce_in implies the gate
+       enable by construction (specification, 2.4).
+     - make check-gate-edges counts an edge in every accessing cycle
+     - not yet run
+   * - DR-3.0-6
+     - Section 16.5 said every SRAM input comes from a register, while the
+       data chip enable is read_fire.
+     - minor
+     - Section 16.5 names the exception and keeps its 80 ps at SS.
+     - SRAM paths in the placement and release reports
+     - not yet run
+   * - DR-3.0-7
+     - The power table did not add up (leakage counted twice), the tag read
+       gate is open two cycles a lookup, not one, and the block estimate
+       was 126 mW where about 134 mW follows.
+     - minor
+     - Section 15.1 shows leakage as part of the groups, counts the tag read
+       port at one cycle in two and gives 28.5 mW a slice and 134 mW for the
+       block.
+     - sign-off power with its goals at both levels
+     - not yet run
+   * - DR-3.0-8
+     - The goal did not say whether power_mw holds the fixed macro powers,
+       whether gated clocks take their activity from the simulation, or
+       which load the top's drop analysis gives a slice.
+     - minor
+     - Section 15.1 defines the figure: Liberty power with simulated
+       activity, gated clock pins included, plus the fixed macro powers,
+       and each slice at its own figure in the top's power and drop.
+     - sign-off power and ir at both levels
+     - not yet run
+   * - DR-3.0-9
+     - The slices take their reset from a top register, so their gates
+       close one edge after the top's, not at the first edge of the reset.
+     - minor
+     - Section 2.4 says so.
+     - four-state reset run on RTL and netlist, each reset alone and both
+     - not yet run
+   * - DR-3.0-10
+     - The change of scan_en between shift and capture is not timed, and no
+       simulation takes a macro through a capture cycle.
+     - minor
+     - None in this release. scan_en is constant in each timed mode, as at
+       the coefficient stations of earlier releases (specification, 2.4).
+     - none
+     - open
+   * - DR-3.0-11
+     - A zero-delay netlist simulation can let the address flops change
+       before the gated edge reaches the macro and the macro then samples
+       the next cycle's inputs.
+     - minor
+     - The macro models sample on the gated edge in the same time step as
+       the flops' clock, before any flop output changes, because the flops
+       update in the non-blocking region. The netlists are run by the
+       sign-off's gate-level simulation.
+     - sign-off gatesim on both levels
+     - not yet run

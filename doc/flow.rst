@@ -435,3 +435,79 @@ The goal of release 2.1 counted its own cells as those added less 189, not
 the only cells of the stage's list without one (their frozen netlists of
 run 021 were compared). The change's own cells are 377 of the 575, 1.86 %
 of the 20,249 placed cells.
+
+11. Memory clock gates
+======================
+
+Release 3.0 puts a clock gate in front of every SRAM clock pin
+(specification, section 2.4): eight in each slice and six in the top. The
+tree builder would take a gate's clock pin as a sink and balance it with
+the flops, and the macro behind it would then be clocked a gate delay late.
+The clock stage of each level (cts.tcl with flow/common/memory_gates.tcl)
+therefore does the following.
+
+1. Before the tree is built, the clock pin of every gate that drives a
+   macro clock pin is taken off its clock net, and the gate's output net
+   is marked as a clock net.
+2. After the tree is built, each gate moves to just outside the macro edge
+   nearest its clock pin, is swapped to ICGx8DC_ASAP7_75t_R, and is hung
+   on the input net of the leaf buffer nearest that pin.
+3. Each gate then gets a BUFx12 of its own, placed halfway between the
+   gate and the driver of its feed net. The feed net is the output of the
+   buffer one, two or three levels above the leaf buffer's driver,
+   whichever lands the macro pin nearest the mean arrival of the registers
+   of its clock at SS. Each level is tried for every gate at once, and
+   then each gate tries the levels alone, with the mean taken again each
+   time, because the feeds load the tree.
+
+The table below gives the trials on the placed slice that led to this,
+with the clock pins of the eight slice macros against the mean arrival of
+the flops at SS (187 ps in the first four rows, taken before the feeds,
+and about 200 ps in the last two).
+
+=================================================  ====================  ===================================
+Gate and feed                                      Macro pins (SS)       Cause
+=================================================  ====================  ===================================
+ICGx1 on the leaf buffer's input net               150 to 187 ps late    gate delay 204 ps into 25 fF
+ICGx5 on the same net                              37 to 81 ps late      gate delay 85 ps
+ICGx8DC on the same net                            20 to 69 ps late      gate delay 67 ps, about twice a
+                                                                         leaf buffer's
+ICGx8DC, a buffer halfway from a net 2 levels up   15 to 31 ps late      long wire on the feed net, which
+                                                                         also moved the flops' mean
+ICGx8DC, a buffer beside the driver, best level    10 ps early to 16 ps  up to 101 ps of slew at the
+                                                   late                  gate's clock pin
+ICGx8DC, a buffer halfway, best level per gate     0 to 16 ps late       final choice, at most 51 ps at the
+                                                                         gate's clock pin
+=================================================  ====================  ===================================
+
+At the top the feeds are chosen after the coefficient station gates have
+been moved to the register tree, because the station registers sit on the
+slice tree until then and move the mean arrival of the top registers by
+about 220 ps.
+
+With scan_en held high in shift, the timer passes only the falling edge of
+the clock through a gate, so no SRAM path is timed in the shift mode. The
+routed slice's shift report gives none for the SRAM paths, and shift needs
+no SRAM contents.
+
+12. Spare cells and clock leaves
+================================
+
+Both levels place spare cells at the end of the scan stage, after the
+chains are stitched, with flow/common/spare_cells.tcl: a cluster of 22
+cells (a TIELO and 21 cells of the mix of release 2.1) beside each group of
+units. The top has the nine clusters of release 2.1 (198 cells). The slice
+has four, beside the tag pipeline (u_slice_in, u_tag), the queue and data
+read (u_req_queue, u_data), the fill and miss path (u_fill_in, u_miss_out)
+and the row output (u_row_out, u_rotator), 88 cells. Every input is tied to
+the cluster's TIELO, the spare flops included, and the spare flops are in
+the scan exception lists. The spares are held from repair (dont_touch)
+once their supply pins are connected. ``make spares`` lists both levels.
+
+The top's clock stage splits a leaf net of the register tree when it is
+wider than 1.5 cluster diameters (45 um) or when any of its registers lies
+farther than one diameter (30 um) from its buffer. The net keeps the group
+of registers nearest its buffer, the buffer moves to the centre of that
+group when the group lies farther than half a diameter from it, and every
+other register moves to the nearest leaf buffer of the same tree that has
+room.

@@ -38,31 +38,34 @@ depths 8, 16 and 24 and found 8,768, 10,056 and 11,359 cells, far below the
 planned 22,000. Depth 24 is the nearest, and no logic is added to reach the
 planned size.
 
-This specification describes release 2.2. Release 2.2 is a metal-only ECO
-on the top of release 2.1: a line whose AXI read returns a burst of other
-than four beats fails (section 12.4), where release 2.1 cached it with
-corrupt data. A burst of four beats behaves as in release 2.1, whose
-behaviour is that of release 2.0. Release 2.0 (commit 882ba0f) is a
-functional ECO on the top of release 1.2 (commit b698331): an error row
-that is a data row carries mid-grey samples (section 12.3), where release
-1.2 returned zero data. That is the only difference in behaviour between
-releases 1.2 and 2.0.
-Its release run (run 020) built release 1.2 from the RTL to GDS, signed off
-the slice and the top, applied the ECO to the top and signed off the
-result, and every check of the project passed on both tops. The slices of
-both releases are the same. Release 1.2 has the RTL of release 1.1 and
-differs from it in layout and views only.
+This specification describes release 3.0, a rebuild of both levels from
+the RTL. Its function is exactly that of release 2.2, and it gates the
+clock of every SRAM clock pin to the cycles in which that port is accessed
+(section 2.4), which lowers the power at the workload (section 15.1). The
+gates sit in the SRAM wrappers, so the slice changes too and is signed off
+again. Release 2.2 (commit 3c1d4d4) was a metal-only ECO on the top of
+release 2.1: a line whose AXI read returns a burst of other than four beats
+fails (section 12.4), where release 2.1 cached it with corrupt data.
+Release 2.0 (commit 882ba0f) was a functional ECO on the top of release 1.2
+(commit b698331): an error row that is a data row carries mid-grey samples
+(section 12.3), where release 1.2 returned zero data. Release 1.2 has the
+RTL of release 1.1 and differs from it in layout and views only. The RTL of
+release 3.0 holds the changes of releases 2.0 and 2.2, and the testbench is
+that of release 2.2.
 
 The RTL is frozen. From the freeze on, the files under rtl/ and the package
 change only with a written reason, and the slice outline (section 14.3) is
-fixed with it. The RTL of release 2.0 is that of release 1.2 with the patch
-of the ECO applied, which touches rfa_split, rfa_translate, rfa_steer,
-rfa_order_fifo, rfa_row_merge and the top module only. One change came after the freeze, in the top only. The rtl
+fixed with it. The changes after the freeze are the ECOs of releases 2.0
+and 2.2 (rfa_split, rfa_translate, rfa_steer, rfa_order_fifo, rfa_row_merge,
+rfa_rob and the top module), the memory clock gates of release 3.0 (the
+three SRAM wrappers and their users rfa_data, rfa_tag, rfa_slice,
+rfa_ref_table, rfa_rob and the top module) and the one below, in the top
+only. The rtl
 check of the top's sign-off on the first routed top (run 010) found 8
 registers of u_split that differ from the RTL, because block_line_max[1:0]
 of rfa_clamp was a register without reset that is always loaded with 3, and
 synthesis kept it as a constant. Those two bits are now constants in the
-RTL. The change does not reach the slice, whose sign-off (run 009) stands.
+RTL. That change did not reach the slice.
 
 1.1 Top units
 -------------
@@ -249,6 +252,76 @@ A reset of one domain alone has this effect.
   error fill, in order. Rows of blocks already accepted keep flowing, and hits among them
   return normally. New misses and new packets wait for RUN.
 - Both together behave as core alone.
+
+2.4 Memory clock gates
+----------------------
+
+Every macro clock pin is driven by an integrated clock gate (rfa_clock_gate,
+the kit's ICG cell) inside its SRAM wrapper, so a macro sees a clock edge
+only in a cycle in which its port is accessed. The two-port wrappers gate
+the read clock and the write clock apart. The ICG holds a latch that is
+open while the clock is low, and its Liberty checks the enable against the
+rising edge at the gate's clock pin. These gating checks must meet setup
+and hold in every mode at SS and FF with the clock uncertainty of the
+limits, as every other check. The table below lists the 38 gates of the
+block: eight in each slice and six in the top. The macro enable is the
+enable pin of the macro, ce_in, ren_in or wen_in.
+
+===================  =====  ==========  =====  =============================================  ================================
+Macro port           Gates  Clock       Pin    Gate enable                                    Macro enable
+===================  =====  ==========  =====  =============================================  ================================
+slice data, way w    4      core_clk    clk    fill write of way w, or a ready head of way w  fill write or read_fire of way w
+slice tag read       2      core_clk    rclk   lookup_valid or fetch_valid                    the gate enable
+slice tag write      2      core_clk    wclk   update_valid and an update way of the bank     the gate enable
+table read           1      core_clk    rclk   read_enable of the table                       the gate enable
+table write          1      core_clk    wclk   req_write                                      the gate enable
+reorder buffer write 2      fabric_clk  wclk   beat_valid                                     the gate enable
+reorder buffer read  2      core_clk    rclk   buffer read enable (busy of rfa_fill)          the gate enable
+===================  =====  ==========  =====  =============================================  ================================
+
+lookup_valid and fetch_valid are the valid bits of the tag pipeline's input
+and fetch stages, update_valid that of its tag write, held marks a packet
+in the request input register (req_write is a held table write), busy marks
+a line being read from the reorder buffer into a slice, and beat_valid
+marks an AXI beat (rfa_axi_rd) or a fill beat (rfa_fill_in) in its register.
+head_valid, head_ready and head_way belong to entry 0 of the request queue.
+Every gate enable is a register output or a small function of register
+outputs, so it settles early in the cycle. The one exception is the data
+SRAM's own chip enable. read_fire takes the queue head, the row-out space
+and the fill conflict in the cycle of the read, which is too late for a gate
+whose clock pin sees the edge before the macro does. The data gate therefore
+takes a registered superset of the chip enable: the fill write of the way
+(beat_valid and the way of the first fill record), or a ready head of the
+way (head_valid, head_ready and head_way of queue entry 0). The macro's
+ce_in stays exact. read_fire holds head_valid and head_ready, so ce_in is
+never high while the gate enable is low, error rows included. The gate is
+open with ce_in low in one case only, when the head is ready but the
+row-out buffer has no space, and for as long as that lasts. The macro
+ignores that edge as it did in release 2.2.
+
+A macro changes its outputs only on an edge with its port enabled, so on an
+idle cycle its read data hold the last value read, exactly as with a free
+clock. Gating the idle edges therefore changes no value at any port or
+register.
+
+The gate's test enable is scan_en. In shift every gate is open and every
+macro sees the free clock, as in release 2.2. In capture (scan_en low) the
+functional enables act on the values shifted in. The gate latches are not
+scan elements. The change of scan_en between shift and capture is not timed
+as a path (scan_en is constant in each mode), as at the coefficient
+stations.
+
+Every gate enable is low in reset. The terms come from flops that clear
+under the reset of their domain: entry_valid of the request queue,
+beat_valid of the fill input, lookup_valid, fetch_valid and update_valid of
+the tag pipeline, the table's read_enable, held of the request input and
+busy of rfa_fill in the core domain, and beat_valid of rfa_axi_rd in the
+fabric domain. A reset therefore closes every gate of the top from the
+first clock edge of the reset on, and every gate of the slices from the
+second, because each slice takes its reset from a top register (section
+2.1). No macro then sees an edge until the first access after the reset
+ends. A gate latch has no reset and takes its value in the first low phase
+of its clock after the terms have cleared.
 
 3. Top-level ports
 ==================
@@ -1069,8 +1142,8 @@ of cells and 6,086 um2 of SRAMs over 15,770 um2 of core). On the frozen
 outline the placed scan netlist of run 007 measures 53.2 % (1,658 um2 of
 cells and 6,086 um2 of SRAMs over 14,554 um2 of core).
 
-15. Power grid
-==============
+15. Power
+=========
 
 The slice grid has M1 and M2 rails and M5 and M6 stripes, with its VDD and
 VSS pins on M6. Over each tag SRAM the M5 stripes are five times as dense
@@ -1114,6 +1187,63 @@ its M6 pins, and the figure comes from the slice power run. The SRAMs of one
 slice alone draw 4 x 4 + 2 x 1.5 = 19 mW, so the four slices bring at least
 76 mW before their cells, against 5.5 mW for the SRAMs of the top itself. The
 drop check of the top must fail if any slice has no load.
+
+15.1 Power at the workload
+--------------------------
+
+The power of a level is taken on the workload run of the testbench (section
+17, test=workload) on its final netlist with extracted parasitics, with
+the activity of every pin from the simulation, gated clock pins included.
+The figure (power_mw) is the Liberty power of the netlist plus the fixed
+macro powers of the table above for every macro. The top counts each slice
+at the slice's own figure, which is also the load of each slice in the
+top's drop analysis. Release 2.2 drew 47.3 mW a slice and 221.9 mW for the
+block (run 023), split into groups as below. Leakage is part of the four
+groups and is shown apart as well.
+
+=============  =========  =======
+Group          Slice      Top
+=============  =========  =======
+macro          42.6 mW    210.8 mW
+sequential     2.3 mW     4.2 mW
+clock          1.4 mW     2.9 mW
+combinational  1.0 mW     3.9 mW
+total          47.3 mW    221.9 mW
+leakage        0.8 mW     0.4 mW
+=============  =========  =======
+
+The macro group of the slice holds the fixed 19 mW (4 x 4 + 2 x 1.5) and
+about 23.6 mW of Liberty power. The macros' Liberty charges 1.345 pJ on each
+edge of a clock pin whether or not the port is enabled, so each clock pin
+costs about 2.9 mW at 1.06 GHz and 2.2 mW at 800 MHz in every cycle that its
+clock runs. A slice has eight such pins (8 x 2.9 = 23.2 mW), and the top six
+(table 2 x 2.9, reorder buffer 2 x 2.9 + 2 x 2.2, 16.0 mW).
+
+With the gates of section 2.4 a pin costs its share only in the cycles of
+its accesses. At the workload the block returns about one row a cycle,
+spread over the four slices by address, so a slice reads its data SRAMs in
+about one cycle in four, one way at a time, or about one cycle in sixteen
+for each data SRAM. Each lookup holds the tag read port open for two cycles
+(input and fetch stage), so a tag read gate is open in about one cycle in
+two. The tag write port, the reorder buffer and the table write act only on
+misses and configuration. The slice then draws about 19 mW fixed, about
+4 mW of macro clock power (4 x 2.9 / 16 + 2 x 2.9 / 2, and the write ports)
+and about 5 mW of cells, about 28.5 mW in all. The top's own part drops from
+32.7 mW to about 20 mW (5.5 mW fixed, 2.9 mW for the table's read port,
+which stays enabled while a block waits at its head, and about 11.4 mW of
+cells). The block then draws about 4 x 28.5 + 20 = 134 mW.
+
+The goals below leave about 11 % of margin over these estimates, for the
+cells that the gates add and for the cycles in which a ready head keeps a
+data gate open. They are goals of the project on power_mw in the sign-off
+configurations of both levels.
+
+=====  ========  ==============
+Level  Goal      Release 2.2
+=====  ========  ==============
+slice  32 mW     47.3 mW
+block  150 mW    221.9 mW
+=====  ========  ==============
 
 16. Timing budgets
 ==================
@@ -1189,7 +1319,8 @@ slower at SS than at TT. An SRAM at SS would then have a clock-to-output of
 about 320 ps, against 218 ps in the view plus the 10% derate. Paths launched
 or captured by an SRAM therefore keep 80 ps of setup slack at SS beyond
 sign-off. SRAM outputs go to a register or to shallow logic, and SRAM inputs
-come from registers.
+come from registers, except the chip enable of the data SRAMs, which is
+read_fire (section 2.4) and keeps the same 80 ps.
 
 16.6 Clock tree and skew
 ------------------------
@@ -1198,8 +1329,19 @@ core_clk runs from its west pin along a trunk to the spine centre, and a
 balanced tree from there feeds the top registers and the four slice clock
 pins. fabric_clk feeds only the east end of the spine from its east pin.
 
+Every memory clock gate (section 2.4) is placed beside its macro's clock
+pin. It is fed through a buffer of its own from the level of the register
+tree that lands the macro pin nearest the mean arrival of the registers of
+its clock, because the gate's delay is about twice a leaf buffer's. The
+macro pin is then a balanced sink of the tree, and the paths launched or
+captured by an SRAM keep their margin (section 16.5). The gate's output net
+holds the gate and the macro pin alone.
+
+At the top, a leaf net of the register tree with any load far from its
+buffer is split, not only a net wider than the clusters.
+
 Skew between any two registers of both levels within one clock is at most
-100 ps, at SS and at FF.
+100 ps, at SS and at FF. The macro clock pins count as registers.
 
 =====  =======
 Level  Skew

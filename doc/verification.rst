@@ -209,8 +209,9 @@ Check                           Target
 ==============================  ==================================================
 flop count and scan shift       check-scan-slice, check-scan-top
 flop count alone                check-scan-count-slice, check-scan-count-top
-four-state reset run            check-fourstate
-flat timing of both levels      check-flat
+four-state reset run            check-fourstate, check-fourstate-netlist
+macro clock edges               check-gate-edges
+flat timing of both levels      check-flat (with the gating checks)
 skew across both levels         check-skew
 SLVT share                      check-slvt-slice, check-slvt-top
 slice utilization and outline   check-utilization-slice, check-floorplan-slice
@@ -219,6 +220,7 @@ summed drop of both levels      check-ir-sum
 slice port budgets              check-budgets
 spare cells                     spares (spares-top, spares-slice)
 GDS layers against a release    check-masks
+abstracts against release 2.2   check-lef
 ==============================  ==================================================
 
 At commit 3c1d4d4 the same checks also ran on the tops of releases 2.1 and
@@ -239,8 +241,9 @@ in no Liberty or LEF file.
 ===================  ==================================  ==============================================
 Level                Exception list                      Flops off the chains
 ===================  ==================================  ==============================================
-slice                flow/rfa_slice/scan_exceptions.txt  none
+slice                flow/rfa_slice/scan_exceptions.txt  the four spare flops (``spare_*_sdfh_*``)
 top                  flow/uyuni_rfa/scan_exceptions.txt  the six stages of the two reset synchronizers
+                                                         and the nine spare flops
 tops of 2.1 and 2.2  flow/eco/scan_exceptions.txt at     the same six stages, and the spare flops
                      commit 3c1d4d4                      (``spare_*_sdfh_*``)
 ===================  ==================================  ==============================================

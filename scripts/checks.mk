@@ -24,10 +24,10 @@ BUDGET_VIEW    ?= $(BUILD)/rfa_slice/abstract/rfa_slice_slow.lib
 BUDGET_SPEF    ?=
 
 .PHONY: check-fourstate check-slvt-slice check-slvt-top check-utilization-slice
-.PHONY: check-scan-slice check-scan-top check-flat check-skew check-ir-sum check-channels check-budgets
+.PHONY: check-scan-slice check-scan-top check-flat check-skew check-clock-slew check-ir-sum check-channels check-budgets
 .PHONY: check-scan-count-slice check-scan-count-top
 .PHONY: checks-selftest checks-selftest-layout check-fourstate-selftest check-slvt-selftest check-utilization-selftest
-.PHONY: check-scan-selftest check-scan-count-selftest check-flat-selftest check-skew-selftest check-ir-sum-selftest
+.PHONY: check-scan-selftest check-scan-count-selftest check-flat-selftest check-skew-selftest check-clock-slew-selftest check-ir-sum-selftest
 .PHONY: check-channels-selftest check-budgets-selftest
 
 # ----------------------------------------------------------------------------
@@ -89,6 +89,17 @@ check-skew:
 	  grep -q 'read flat' $$log || exit 1; \
 	done; exit $$failed
 
+# Clock slew at every pin of both levels' trees, judged at TT in each mode
+check-clock-slew:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; for mode in func shift; do \
+	  log=$(FLAT_BUILD)/clock_slew_$$mode.log; \
+	  $(FLAT_TOP_INPUTS) FLAT_SDC=flow/constraints/uyuni_rfa.$$mode.sdc FLAT_CORNER=typical FLAT_REPORT=clock_slew \
+	    $(FLAT_STA) > $$log 2>&1 || failed=1; \
+	  grep -v '^Warning' $$log; \
+	  grep -q 'read flat' $$log || exit 1; \
+	done; exit $$failed
+
 check-ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
 
@@ -114,7 +125,7 @@ checks-selftest: check-fourstate-selftest check-slvt-selftest check-utilization-
                  check-ir-sum-selftest
 
 checks-selftest-layout: check-scan-selftest check-scan-count-selftest check-flat-selftest \
-                        check-skew-selftest check-channels-selftest check-budgets-selftest
+                        check-skew-selftest check-clock-slew-selftest check-channels-selftest check-budgets-selftest
 
 # The core clear state loses its reset in a copy of the RTL, so pu_req_ready
 # stays unknown. Sources that Icarus cannot read must fail as well.
@@ -249,6 +260,15 @@ check-skew-selftest:
 	grep -q "^FAIL  design spread" $(FLAT_SELFTEST)/skew/late.log
 	@echo "flat_timing failed the skew budgets with one clock leaf 150 ps late"
 
+check-clock-slew-selftest:
+	rm -rf $(FLAT_SELFTEST)/clock_slew
+	mkdir -p $(FLAT_SELFTEST)/clock_slew
+	cat flow/constraints/rfa_slice.func.sdc tests/cases/slow_clock_leaf.sdc > $(FLAT_SELFTEST)/clock_slew/slow.func.sdc
+	! $(FLAT_SLICE_INPUTS) FLAT_SDC=$(FLAT_SELFTEST)/clock_slew/slow.func.sdc FLAT_CORNER=typical FLAT_REPORT=clock_slew \
+	  $(FLAT_STA) > $(FLAT_SELFTEST)/clock_slew/slow.log 2>&1
+	grep -q "^FAIL  .* clock tree pins over 60 ps at TT" $(FLAT_SELFTEST)/clock_slew/slow.log
+	@echo "flat_timing failed the clock slew with one clock leaf's edge at 100 ps"
+
 # Reports written for the test: a top at 1.85 % on VDD passes beside the
 # slice's 1.13 %, one at 1.90 % fails, and so does an item without a figure
 IR_SELFTEST := $(CHECKS_BUILD)/ir_sum_selftest
@@ -304,3 +324,38 @@ check-budgets-selftest:
 	  openroad -no_init -exit scripts/port_budgets.tcl > $(BUDGETS_SELFTEST)/missing.log 2>&1
 	grep -q "^FAIL  no top database" $(BUDGETS_SELFTEST)/missing.log
 	@echo "port_budgets passed 900 ps budgets and failed 0 ps budgets, no port delays and a missing database"
+
+# ----------------------------------------------------------------------------
+# Abstracts against release 2.2
+# ----------------------------------------------------------------------------
+
+# Both abstracts must keep the pins of release 2.2, whose pin lists are kept
+# in flow/handoff/released
+.PHONY: check-lef check-lef-selftest
+
+RELEASED_PINS := flow/handoff/released
+LEF_SELFTEST  := $(CHECKS_BUILD)/lef_selftest
+
+check-lef: $(HANDOFF_DIR)/uyuni_rfa.lef $(HANDOFF_ABSTRACT)/rfa_slice.lef
+	$(PYTHON) scripts/lef_pins.py $(RELEASED_PINS)/uyuni_rfa_2_2.pins $(HANDOFF_DIR)/uyuni_rfa.lef
+	$(PYTHON) scripts/lef_pins.py $(RELEASED_PINS)/rfa_slice_2_2.pins $(HANDOFF_ABSTRACT)/rfa_slice.lef
+
+# A copy of the top abstract with one pin moved by 1 nm, one without a pin,
+# a missing file and a pin list with a line that cannot be read must fail
+check-lef-selftest: $(HANDOFF_DIR)/uyuni_rfa.lef
+	rm -rf $(LEF_SELFTEST)
+	mkdir -p $(LEF_SELFTEST)
+	awk '/^ *RECT / && !done { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $< > $(LEF_SELFTEST)/moved.lef
+	! cmp -s $< $(LEF_SELFTEST)/moved.lef || { echo "no pin was moved"; exit 1; }
+	! $(PYTHON) scripts/lef_pins.py $(RELEASED_PINS)/uyuni_rfa_2_2.pins $(LEF_SELFTEST)/moved.lef > $(LEF_SELFTEST)/moved.log
+	grep -q "^FAIL  pin .* differs" $(LEF_SELFTEST)/moved.log
+	awk '/^  PIN / && !done { skip = $$2; done = 1 } skip == "" { print } /^  END / && $$2 == skip { skip = "" }' \
+	  $< > $(LEF_SELFTEST)/dropped.lef
+	! $(PYTHON) scripts/lef_pins.py $(RELEASED_PINS)/uyuni_rfa_2_2.pins $(LEF_SELFTEST)/dropped.lef > $(LEF_SELFTEST)/dropped.log
+	grep -q "^FAIL  pin .* is missing" $(LEF_SELFTEST)/dropped.log
+	! $(PYTHON) scripts/lef_pins.py $(RELEASED_PINS)/uyuni_rfa_2_2.pins $(LEF_SELFTEST)/missing.lef > $(LEF_SELFTEST)/missing.log 2>&1
+	grep -q "^FAIL  cannot read" $(LEF_SELFTEST)/missing.log
+	sed '5s/^/? /' $(RELEASED_PINS)/uyuni_rfa_2_2.pins > $(LEF_SELFTEST)/unread.pins
+	! $(PYTHON) scripts/lef_pins.py $(LEF_SELFTEST)/unread.pins $< > $(LEF_SELFTEST)/unread.log 2>&1
+	grep -q "line not understood" $(LEF_SELFTEST)/unread.log
+	@echo "lef_pins failed on a pin moved by 1 nm, a pin left out, a missing file and an unread line"

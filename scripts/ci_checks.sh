@@ -12,6 +12,10 @@ source scripts/steps.sh
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
 step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
+# Macro clock edges against the port enables, on RTL
+step gate_edges      make check-gate-edges
+step gate_edges_self make check-gate-edges-selftest
+
 # Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate
 step proof           make proof

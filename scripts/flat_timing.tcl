@@ -12,8 +12,8 @@ proc fail {message} {
   exit 1
 }
 
-if {$corner ni {slow fast} || $report ni {timing skew}} {
-  fail "FLAT_CORNER must be slow or fast and FLAT_REPORT timing or skew"
+if {$corner ni {slow typical fast} || $report ni {timing skew clock_slew}} {
+  fail "FLAT_CORNER must be slow, typical or fast and FLAT_REPORT timing, skew or clock_slew"
 }
 foreach {file what} [list $::env(FLAT_NETLIST) "top netlist" $::env(FLAT_SPEF) "top parasitics" $sdc_file constraints] {
   if {![file readable $file]} {
@@ -31,7 +31,7 @@ foreach {variable what} {SLICE_NETLIST "slice netlist" SLICE_SPEF "slice parasit
 # ----------------------------------------------------------------------------
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2{11120,20122,20123}.lib*]] {
   read_liberty $lib
 }
@@ -183,6 +183,32 @@ if {$report eq "timing"} {
     }
     puts [format "%-12s %s" $name [join $row " "]]
   }
+
+  # Enable to gate checks of the memory clock gates, whose output drives
+  # an SRAM clock pin
+  set gate_enables {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    foreach load $loads {
+      if {[string match fake* [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend gate_enables [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+        break
+      }
+    }
+  }
+  if {[llength $gate_enables] == 0} {
+    fail "no memory clock gate found"
+  }
+  foreach side {max min} check {setup hold} {
+    puts ""
+    puts [format "%d memory clock gates, five worst %s checks" [llength $gate_enables] $check]
+    puts [format "%9s  %-56s %s" "slack ps" startpoint endpoint]
+    foreach path [find_timing_paths -to $gate_enables -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+      puts [format "%9.1f  %-56s %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
   puts ""
   foreach failure $failures {
     puts "FAIL  $failure"
@@ -195,12 +221,80 @@ if {$report eq "timing"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Every pin that a clock port reaches through buffers and gates, up to and
+# including the clock pins of registers and SRAMs. The limit of 60 ps holds
+# at the typical corner.
+if {$report eq "clock_slew"} {
+  # The tree is walked on the timing graph from each clock port, through
+  # wires and the arcs of buffers, inverters and clock gates, up to the
+  # clock pins of registers and SRAMs
+  set pins {}
+  set seen {}
+  set vertices {}
+  foreach port [get_ports -quiet {core_clk fabric_clk}] {
+    lappend vertices {*}[[sta::get_port_pin $port] vertices]
+  }
+  while {[llength $vertices] > 0} {
+    set vertex [lindex $vertices end]
+    set vertices [lrange $vertices 0 end-1]
+    set pin [$vertex pin]
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {![$pin is_hierarchical]} {
+      lappend pins $pin
+    }
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {wire combinational}} continue
+      if {[$edge role] eq "combinational" && ![regexp {^(BUF|INV|ICG|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      lappend vertices [$edge to]
+    }
+    $edges finish
+  }
+  if {[llength $pins] == 0} {
+    fail "no pin on the clock trees"
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over {}
+  set limit 60.0
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "internal"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $limit} {
+      lappend over [get_full_name $pin]
+    }
+  }
+  puts ""
+  puts [format "%d clock tree pins, worst slew %.1f ps at %s" [llength $pins] $worst $worst_pin]
+  if {$corner ne "typical"} {
+    puts "PASS  clock slew read at $tag, judged at TT only"
+    exit 0
+  }
+  if {[llength $over] > 0} {
+    puts [format "FAIL  %d clock tree pins over %.0f ps at TT, such as %s" [llength $over] $limit [lrange $over 0 2]]
+    exit 1
+  }
+  puts [format "PASS  every clock tree pin within %.0f ps, %s mode, TT corner" $limit $mode]
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Clock skew
 # ----------------------------------------------------------------------------
 
 # Each arrival is the mean of its early and late latency at the clock pin.
 # A pin belongs to the slice instance whose name prefixes it, else to the
-# top, and SRAM pins count only in the whole design.
+# top. SRAM clock pins behind their gates count as registers.
 set arrivals [::clock_arrival::latencies]
 if {![dict exists $arrivals core_clk]} {
   fail "no register clock pin of core_clk"
@@ -210,9 +304,6 @@ dict for {pin corners} [dict get $arrivals core_clk] {
   set time [expr {1e12 * [lindex [dict values $corners] 0]}]
   set name [get_full_name $pin]
   dict lappend groups design $time
-  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
   set level top
   foreach slice $slices {
     if {[string first "[get_full_name $slice]/" $name] == 0} {

@@ -402,7 +402,7 @@ done
 # ----------------------------------------------------------------------------
 
 if ! iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift -P scan_shift.TOP=$top \
-    "$work/cells.v" sim/cells/ICGx1_ASAP7_75t_R.v sim/macros/*.v "${sources[@]}" scripts/scan_shift.sv \
+    "$work/cells.v" sim/cells/icg_asap7.v sim/macros/*.v "${sources[@]}" scripts/scan_shift.sv \
     > "$work/compile.log" 2>&1; then
   tail -20 "$work/compile.log"
   fail "Icarus could not compile $netlist"

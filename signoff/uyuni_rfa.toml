@@ -136,3 +136,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+# Power at the workload, with the memory clocks gated (specification, power
+# at the workload)
+[[goal]]
+figure = "power_mw"
+max    = 150

@@ -6,23 +6,15 @@ set stage_input 5_scan.odb
 source [file dirname [info script]]/corners.tcl
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Memory clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder puts SRAMs on a macro tree of their own, which clocks
-# them well apart from the flops. Their clock pins are taken off core_clk
-# for the build and hung on the register tree afterwards.
-set clock_net [[$block findBTerm core_clk] getNet]
-set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_clock_pins $iterm
-  }
+source [file dirname [info script]]/../common/memory_gates.tcl
+set gates [memory_gates $block]
+if {[llength $gates] != 8} {
+  error "[llength $gates] memory clock gates, the slice has 8"
 }
-foreach iterm $sram_clock_pins {
-  $iterm disconnect
-}
-puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
+set_aside_memory_gates $gates
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -54,42 +46,12 @@ if {[llength $leaf_buffers] == 0} {
   error "the clock tree has no leaf buffers"
 }
 
-# Each SRAM clock pin gets a copy of the leaf buffer nearest to it, fed by
-# the same net and placed halfway to the pin, so that it is clocked at the
-# depth of the flops. Sharing a leaf net made the SRAMs 60 ps late, and one
-# buffer for both pins of a tag SRAM (25 fF each) 20 ps late.
-set sram_pins_by_inst {}
-foreach iterm $sram_clock_pins {
-  dict lappend sram_pins_by_inst "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
-}
-set clock_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
-set index 0
-dict for {sram pins} $sram_pins_by_inst {
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best 1e30
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $buffer
-    }
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer_master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s fed beside %s, %.1f um away" $sram [$nearest getName] [expr {$best / double($dbu)}]]
-  incr index
-}
+# Each gate stands beside its macro pin and is fed at the depth that clocks
+# the macro with the flops. A copy of the leaf buffer at the macro pin
+# clocked the SRAMs with the flops in release 2.2.
+attach_memory_gates $gates [dict create core_clk $leaf_buffers]
+detailed_placement
+feed_memory_gates $gates
 
 detailed_placement
 estimate_parasitics -placement

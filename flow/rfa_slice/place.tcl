@@ -40,8 +40,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # at its pin and the top sees one buffer input instead of the whole net.
 buffer_ports -inputs
 
+# The routed slice saw 331 ps at SS on a rotator select net of 112 loads
+# that repair_design had passed at placement, so repair keeps 20 ps of
+# slew margin
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------

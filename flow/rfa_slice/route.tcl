@@ -28,8 +28,10 @@ set hold_global [list [corner_slack slow min] [corner_slack fast min]]
 
 # Without this step the extracted slice missed setup by 1 ps at SS and hold
 # by 4 ps at FF, on the fill data into the SRAMs. scan_en is freed for the
-# hold repair as in the clock tree stage.
+# hold repair as in the clock tree stage. Slew is repaired first with the
+# margin of placement.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 20

@@ -103,14 +103,14 @@ slice-route: $(SLICE_BUILD)/7_route.odb
 slice-eco: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/reports/8_final_func.txt \
            $(SLICE_BUILD)/reports/8_final_shift.txt
 
-$(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl \
+$(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/spare_cells.tcl \
                             $(SLICE_FLOW)/load.tcl $(SLICE_SDC_FUNC) stamp-inputs
 	$(call content_stamp)
 
 $(SLICE_BUILD)/5_scan.odb: $(SLICE_STAMPS)/5_scan.sha
 	$(call slice_stage,scan,5_scan,$(SLICE_SDC_FUNC))
 
-$(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl \
+$(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl $(ROOT)/flow/common/memory_gates.tcl \
                            $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) stamp-inputs
 	$(call content_stamp)
 

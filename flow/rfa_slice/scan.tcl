@@ -82,6 +82,19 @@ foreach ordered $chains chain {0 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/spare_cells.tcl
+place_spare_cells {
+  tag        {u_slice_in u_tag}        {}
+  queue      {u_req_queue u_data}      {}
+  fill_miss  {u_fill_in u_miss_out}    {}
+  row_out    {u_row_out u_rotator}     {}
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

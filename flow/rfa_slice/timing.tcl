@@ -17,14 +17,27 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
 # SRAM paths must keep 80 ps of setup slack at SS, because the views are
 # typical
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
-# A path found is freed by the next search, so its slack is taken at once
-set from_srams [get_property [lindex [find_timing_paths -corner slow -path_delay max -from $srams] 0] slack]
-set to_srams [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $srams] 0] slack]
+# A path found is freed by the next search, so its slack is taken at once.
+# In shift, scan_en holds every memory gate open, and the timer then passes
+# only the falling edge of the clock through the gate, so no SRAM path is
+# timed in that mode. Shift needs no SRAM contents.
+proc sram_slack {side} {
+  set paths [find_timing_paths -corner slow -path_delay max $side $::srams]
+  if {[llength $paths] == 0} {
+    if {$::mode eq "func"} {
+      error "no SRAM path $side the SRAMs in func mode"
+    }
+    return "none"
+  }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+set from_srams [sram_slack -from]
+set to_srams [sram_slack -to]
 
 write_summary 8_final_$mode.txt [list \
   "rfa_slice final, extracted, [file tail $sdc_file]" "" \
   [format "%-24s %9s %9s" "" "SS" "FF"] \
   [format "%-24s %9.1f %9.1f ps" "setup slack" [corner_slack slow max] [corner_slack fast max]] \
   [format "%-24s %9.1f %9.1f ps" "hold slack" [corner_slack slow min] [corner_slack fast min]] \
-  [format "%-24s %9.1f %9s ps" "setup slack from SRAMs" $from_srams "-"] \
-  [format "%-24s %9.1f %9s ps" "setup slack into SRAMs" $to_srams "-"]]
+  [format "%-24s %9s %9s ps" "setup slack from SRAMs" $from_srams "-"] \
+  [format "%-24s %9s %9s ps" "setup slack into SRAMs" $to_srams "-"]]

@@ -6,31 +6,18 @@ set stage_input 5_scan.odb
 source [file dirname [info script]]/corners.tcl
 
 # ----------------------------------------------------------------------------
-# Register file clock pins
+# Memory clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder puts the register files on the macro tree with the
-# slices, which would clock them well apart from the top registers. Their
-# clock pins are taken off the clock nets for the build and hung on the
-# register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "rfa_slice"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      lappend sram_clock_pins $iterm [$net getName]
-    }
-  }
+source [file dirname [info script]]/../common/memory_gates.tcl
+set gates [memory_gates $block]
+if {[llength $gates] != 6} {
+  error "[llength $gates] memory clock gates, the top has 6"
 }
-foreach {iterm net} $sram_clock_pins {
-  $iterm disconnect
-}
-puts "Register file clock pins set aside: [expr {[llength $sram_clock_pins] / 2}]"
+set_aside_memory_gates $gates
 
 # Flops clocked straight from each clock port, whose leaf buffers can feed
-# the register files of that clock
+# the memory gates of that clock
 set direct_flops {}
 foreach clock {core_clk fabric_clk} {
   foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
@@ -56,35 +43,19 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Wide leaf clusters
+# Leaf nets with far loads
 # ----------------------------------------------------------------------------
 
 # The tree builder leaves a few leaf nets far wider than the cluster
 # diameter (138 and 124 um in run 013), and their far registers saw 81 ps of
-# clock slew at TT against 60. Such a net keeps the group of registers
-# nearest its buffer, and every other register moves to the nearest leaf
-# buffer of the same tree that has room. Copies of the leaf buffer were
-# tried first, but their inputs lengthened the branch nets and put 26 ps on
-# the top's spread.
-proc pin_span {pins} {
-  set xs [lmap pin $pins {lindex $pin 1}]
-  set ys [lmap pin $pins {lindex $pin 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [list $width $height]
-}
-
-proc pin_groups {pins diameter} {
-  lassign [pin_span $pins] width height
-  if {[llength $pins] == 1 || $width + $height <= $diameter} {
-    return [list $pins]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set pins [lsort -real -index $axis $pins]
-  set half [expr {[llength $pins] / 2}]
-  return [concat [pin_groups [lrange $pins 0 [expr {$half - 1}]] $diameter] \
-    [pin_groups [lrange $pins $half end] $diameter]]
-}
+# clock slew at TT against 60. A leaf net is split when it is wider than
+# that or has any load farther than the cluster diameter from its buffer.
+# It keeps the group of registers nearest its buffer, the buffer moves to
+# that group's centre when the group lies farther than half the diameter,
+# and every other register moves to the nearest leaf buffer of the same
+# tree that has room. Copies of the leaf buffer were tried first, but their
+# inputs lengthened the branch nets and put 26 ps on the top's spread.
+source [file dirname [info script]]/../common/leaf_nets.tcl
 
 # Leaf nets of each tree, with only register clock pins as loads
 set leaf_nets {}
@@ -92,16 +63,7 @@ foreach net [$block getNets] {
   if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
-      set pins {}
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend pins [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
+  set pins [leaf_pins $net]
   if {[llength $pins] > 0} {
     lassign [[$driver getInst] getLocation] x y
     dict set leaf_nets $net [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $pins] $pins $tree]
@@ -110,12 +72,14 @@ foreach net [$block getNets] {
 
 set leaf_loads 20
 set moved_pins 0
-set wide_nets 0
+set moved_buffers 0
+set split_nets 0
 dict for {net leaf} $leaf_nets {
   lassign $leaf leaf_x leaf_y count pins tree
   lassign [pin_span $pins] width height
-  if {$width + $height <= 1.5 * $cluster_diameter} continue
-  incr wide_nets
+  set reach [leaf_reach $net $pins]
+  if {$width + $height <= 1.5 * $cluster_diameter && $reach <= $cluster_diameter} continue
+  incr split_nets
 
   set groups {}
   foreach group [pin_groups $pins $cluster_diameter] {
@@ -123,8 +87,16 @@ dict for {net leaf} $leaf_nets {
     set centre_y [expr {[::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
     lappend groups [list [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}] $group]
   }
+  set groups [lsort -real -index 0 $groups]
+  lassign [lindex $groups 0] kept_distance kept
+  if {$kept_distance > $cluster_diameter / 2.0} {
+    set centre_x [expr {[::tcl::mathop::+ {*}[lmap pin $kept {lindex $pin 1}]] / [llength $kept]}]
+    set centre_y [expr {[::tcl::mathop::+ {*}[lmap pin $kept {lindex $pin 2}]] / [llength $kept]}]
+    [[$net getFirstOutput] getInst] setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+    incr moved_buffers
+  }
   set farthest 0.0
-  foreach group [lrange [lsort -real -index 0 $groups] 1 end] {
+  foreach group [lrange $groups 1 end] {
     foreach pin [lindex $group 1] {
       lassign $pin iterm pin_x pin_y
       set nearest ""
@@ -148,10 +120,10 @@ dict for {net leaf} $leaf_nets {
       incr moved_pins
     }
   }
-  puts [format "%s: %.1f um wide and %.1f um tall, registers moved up to %.1f um from their new leaf buffer" \
-    [$net getName] $width $height $farthest]
+  puts [format "%s: %.1f um wide and %.1f um tall, loads up to %.1f um from the buffer, registers moved up to %.1f um from their new leaf buffer" \
+    [$net getName] $width $height $reach $farthest]
 }
-puts "Wide leaf nets: $wide_nets, registers moved to other leaf buffers: $moved_pins"
+puts "Leaf nets split: $split_nets, leaf buffers moved to their loads: $moved_buffers, registers moved to other leaf buffers: $moved_pins"
 
 # ----------------------------------------------------------------------------
 # Slice branch buffers
@@ -191,45 +163,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each register file gets, for each clock, a copy of the nearest leaf buffer
-# of that clock, fed by the same net and placed halfway to its pins, so that
-# it is clocked at the depth of the flops.
-set pins_by_sink {}
-foreach {iterm net} $sram_clock_pins {
-  dict lappend pins_by_sink [list [[$iterm getInst] getName] $net] $iterm
-}
-set clock_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
-set index 0
-dict for {sink pins} $pins_by_sink {
-  lassign $sink sram clock
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best 1e30
-  foreach buffer [dict get $leaf_buffers $clock] {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $buffer
-    }
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer_master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s on %s fed beside %s, %.1f um away" $sram $clock [$nearest getName] [expr {$best / double($dbu)}]]
-  incr index
-}
+# Each gate stands beside its macro pin, and is fed at the depth that clocks
+# the macro with the top registers once the station registers have left the
+# slice tree (below)
+attach_memory_gates $gates $leaf_buffers
+detailed_placement
 
 detailed_placement
 estimate_parasitics -placement
+
+set clock_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------------
 # Station clock gates
@@ -318,6 +261,16 @@ foreach station {u_coef_station_north u_coef_station_south} {
   puts [format "%s registers after the mean arrival: %.1f ps, then %.1f ps fed from %s" \
     $station $lateness [station_lateness $station] [$best getName]]
 }
+
+# ----------------------------------------------------------------------------
+# Memory clock gate feeds
+# ----------------------------------------------------------------------------
+
+# Fed before the station gates, the gates took the mean arrival of the top
+# registers with the station registers still on the slice tree, about
+# 220 ps late, so every gate took the latest feed on offer (trial on the top
+# with the placed slice's views)
+feed_memory_gates $gates
 
 # The trunk from the west pin to the spine centre is 160 um long. Its repair
 # buffers are kept out of SLVT, because a buffer of another threshold voltage

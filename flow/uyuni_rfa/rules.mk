@@ -266,14 +266,14 @@ define top_stage
 	  || (tail -30 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1)
 endef
 
-$(TOP_STAMPS)/5_scan.sha: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl $(TOP_SDC_FUNC) \
+$(TOP_STAMPS)/5_scan.sha: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/scan.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl $(TOP_SDC_FUNC) \
                           $(ABSTRACT_SLOW_LIB) stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/5_scan.odb: $(TOP_STAMPS)/5_scan.sha
 	$(call top_stage,scan,5_scan)
 
-$(TOP_STAMPS)/6_cts.sha: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
+$(TOP_STAMPS)/6_cts.sha: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/cts.tcl flow/common/memory_gates.tcl flow/common/leaf_nets.tcl $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) \
                          $(TOP_CORNER_VIEWS) stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 

@@ -182,6 +182,25 @@ dict for {chain ordered} $chains {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The row merge cluster stands by the west port
+source [file dirname [info script]]/../common/spare_cells.tcl
+place_spare_cells {
+  req_table       {u_req_in u_ref_table}        {}
+  clamp           {u_clamp}                     {}
+  split_translate {u_split u_translate}         {}
+  steer_order     {u_steer u_order_fifo}        {}
+  row_merge       {u_row_merge}                 40
+  miss_arb        {u_miss_arb}                  {}
+  axi_rob         {u_axi_rd u_rob}              {}
+  station_north   {u_coef_station_north}        {}
+  station_south   {u_coef_station_south}        {}
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

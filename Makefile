@@ -31,6 +31,8 @@ include flow/handoff/rules.mk
 include flow/common/spares.mk
 include flow/common/masks.mk
 include scripts/checks.mk
+include scripts/fourstate.mk
+include scripts/gate_edges.mk
 
 # ----------------------------------------------------------------------------
 # Function: design, testbench and mutants at both levels

@@ -340,7 +340,9 @@ fixed where the finding was a fault of the text.
      - The slices take their reset from a top register, so their gates
        close one edge after the top's, not at the first edge of the reset.
      - minor
-     - Section 2.4 says so.
+     - Section 2.4 says so, and that a macro may still see the edge at
+       which its enable clears, because the latch holds the enable of the
+       cycle before.
      - four-state reset run on RTL and netlist, each reset alone and both
      - not yet run
    * - DR-3.0-10

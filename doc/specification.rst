@@ -316,12 +316,15 @@ under the reset of their domain: entry_valid of the request queue,
 beat_valid of the fill input, lookup_valid, fetch_valid and update_valid of
 the tag pipeline, the table's read_enable, held of the request input and
 busy of rfa_fill in the core domain, and beat_valid of rfa_axi_rd in the
-fabric domain. A reset therefore closes every gate of the top from the
-first clock edge of the reset on, and every gate of the slices from the
-second, because each slice takes its reset from a top register (section
-2.1). No macro then sees an edge until the first access after the reset
-ends. A gate latch has no reset and takes its value in the first low phase
-of its clock after the terms have cleared.
+fabric domain. A reset clears every gate enable of the top at the first
+clock edge of the reset, and every gate enable of the slices at the second,
+because each slice takes its reset from a top register (section 2.1). The
+latch still holds the enable of the cycle before, so a macro may see the
+edge at which its enable clears, and the first edge that every macro misses
+is the second of the reset at the top and the third in the slices. No macro
+then sees an edge until the first access after the reset ends. A gate latch
+has no reset and takes its value in the first low phase of its clock after
+the terms have cleared.
 
 3. Top-level ports
 ==================

@@ -507,7 +507,24 @@ once their supply pins are connected. ``make spares`` lists both levels.
 The top's clock stage splits a leaf net of the register tree when it is
 wider than 1.5 cluster diameters (45 um) or when any of its registers lies
 farther than one diameter (30 um) from its buffer. The net keeps the group
-of registers nearest its buffer, the buffer moves to the centre of that
-group when the group lies farther than half a diameter from it, and every
-other register moves to the nearest leaf buffer of the same tree that has
-room.
+of registers nearest its buffer, and the buffer moves to the centre of that
+group when the group lies farther than half a diameter from it. Every other
+register moves to the nearest leaf buffer of the same tree that has room
+and stands within one diameter of it, and a group left over gets a copy of
+its leaf buffer at its centre, fed by the same net. In the first top of
+release 3.0 registers could move to any leaf buffer with room, and one
+whose buffer moved later ended 83 um from it, with 74.5 ps of clock slew at
+TT against 60 (sign-off clocks check).
+
+The slice's clock stage moves a leaf buffer with a register farther than
+25 um to the centre of the box around its registers, and both levels then
+move a buffer that drives leaf buffers to the centre of the box around
+them when one is farther than 25 um. In the first slices of release
+3.0 one leaf buffer at the edge of its cluster gave 40.8 ps of slew at its
+output and 75.8 ps at a register 36 um away at SS (68 to 70 ps at TT),
+where leaf nets of the same size kept within 5 ps of their driver.
+
+Slice placement repairs with 20 ps of slew margin and splits every net of
+more than 40 loads. A rotator select net of 112 loads on one BUFx10 passed
+repair at placement and reached 333 ps at SS and 371 ps at FF once routed,
+against the library's 320 ps.

@@ -1406,10 +1406,22 @@ pressure. Each step fails if a kind that it must produce never came back,
 or one that it must not produce did.
 
 Scripts of the project cover a scan shift through all chains, a
-four-state simulation after reset in which no control output is unknown, flat
-timing of both levels with extracted parasitics at SS and FF, clock skew
-across both levels, SLVT share, slice utilization and outline, and the sum of
-the two levels' drops.
+four-state simulation after each reset in which no control output, memory
+gate enable or macro clock is unknown (on the RTL and on the final
+netlists), flat timing of both levels with extracted parasitics at SS and FF
+with the gating checks, clock skew across both levels with the macro clock
+pins, the clock slew at every pin of both trees at TT, SLVT share, slice
+utilization and outline, and the sum of the two levels' drops.
+
+The memory clock gates have a test of their own, because no port value
+shows a gate that stays open. It runs the testbench (test=random and
+test=workload) with a monitor that counts, in each cycle of a macro's
+source clock, the edges at its clock pin against the macro's own enable.
+An accessing cycle must give one edge and an idle cycle none, except the
+one idle case of the data gate (section 2.4), which is counted and
+reported. The test must fail on copies of the RTL in which the data gate,
+the tag read gate, the table write gate or the reorder buffer write gate
+has its enable tied high.
 
 18. Model checking
 ==================

@@ -278,6 +278,54 @@ passed on the tops of releases 1.2 and 2.0 in run 020, on those of releases
 1.2 and 2.1, with the flop count and the spare list, in run 021, and on
 those of releases 1.2 and 2.2 in run 023.
 
+6.1 Memory clock gates
+----------------------
+
+The locked bench cannot see a memory clock gate that stays open, so
+``check-gate-edges`` (scripts/run_gate_edges.sh, tests/gate_edges/
+rfa_gate_edges.sv) runs it with a monitor of the project's own. The monitor
+is a second top-level module that reaches each of the 38 macros of the
+block by hierarchical name. For each cycle of a macro's source clock, from
+one falling edge to the next, it counts the rising edges at the macro's
+clock pin and samples the macro's own enable (ce_in, ren_in or wen_in) as
+the macro samples it. An accessing cycle must give one edge and an idle
+cycle none. The one idle edge allowed is that of a data gate whose queue
+head is ready for its way while the row-out buffer has no space, and the
+monitor counts those edges apart. The first cycle of each clock and a cycle
+cut short by the end of the run are not judged. A gate kind that never saw
+an accessing and an idle cycle fails the test. It runs test=random (seed 2)
+and test=workload (seed 1) in Verilator, because Icarus cannot read the
+bench's unpacked structures.
+
+``check-gate-edges-selftest`` makes four copies of rtl/, each with one gate
+enable tied high (the data gate, the tag read gate, the table's write gate
+alone and the reorder buffer's write gate), and each copy must fail with a
+message that names its gate kind and no other. A missing RTL folder must
+fail too.
+
+The four-state reset run (scripts/fourstate_reset.sv) checks the 38 gate
+enables and macro clock pins as well as the control outputs. It applies
+both resets together, then the core reset alone and the fabric reset alone,
+each at the minimum length of 6.25 ns, with a block that misses in all four
+slices after each. ``check-fourstate-netlist`` runs the same bench on the
+final netlists of both levels, with cell models that Yosys writes from the
+Liberty files, and scan_out is left unchecked there, because the chains
+end in flops without reset. ``check-fourstate-netlist-selftest`` fails a
+copy of the top netlist with the enable of the table's read gate left open,
+and ``check-fourstate-gates-selftest`` fails a copy of the RTL without the
+reset of the fill beat register.
+
+``check-clock-slew`` walks both clock trees flat on the timing graph, from
+the clock ports through buffers and gates to the clock pins of registers
+and SRAMs, and fails if any pin is over 60 ps at TT in either mode.
+``check-clock-slew-selftest`` fails the slice with one leaf buffer's output
+edge set to 100 ps. ``check-flat`` lists the five worst gating checks of
+each clock at each corner, and ``check-skew`` counts the SRAM clock pins
+with the registers of their level. ``check-lef`` holds the top and slice
+abstracts pin for pin to those of release 2.2, whose pins are kept in
+flow/handoff/released, written by ``scripts/lef_pins.py --write`` from the
+abstracts of run 023.
+
 7. What runs where
 ==================
 

@@ -18,6 +18,7 @@ step gate_edges_self make check-gate-edges-selftest
 
 # Four-state reset run and the tag forwarding proof
 step fourstate       make check-fourstate
+step fourstate_gates make check-fourstate-gates-selftest
 step proof           make proof
 step proof_self      make proof-selftest
 

@@ -259,29 +259,38 @@ if {$report eq "clock_slew"} {
   if {[llength $pins] == 0} {
     fail "no pin on the clock trees"
   }
-  set worst 0.0
-  set worst_pin ""
+  set worst [dict create sink 0.0 tree 0.0]
+  set worst_pin [dict create sink "" tree ""]
   set over {}
   set limit 60.0
   foreach pin $pins {
     if {[get_property $pin direction] eq "internal"} continue
     set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    set kind tree
+    if {[llength $cell] > 0 && [get_property $pin direction] eq "input"
+        && ![regexp {^(BUF|INV|ICG|HB)} [get_property $cell ref_name]]} {
+      set kind sink
+    }
+    if {$slew > [dict get $worst $kind]} {
+      dict set worst $kind $slew
+      dict set worst_pin $kind [get_full_name $pin]
     }
     if {$slew > $limit} {
-      lappend over [get_full_name $pin]
+      lappend over [list $slew [get_full_name $pin]]
     }
   }
+  set over [lsort -real -decreasing -index 0 $over]
   puts ""
-  puts [format "%d clock tree pins, worst slew %.1f ps at %s" [llength $pins] $worst $worst_pin]
+  puts [format "%d clock tree pins, worst slew %.1f ps at register and SRAM clock pins (%s), %.1f ps at buffer and gate pins (%s)" \
+    [llength $pins] [dict get $worst sink] [dict get $worst_pin sink] [dict get $worst tree] [dict get $worst_pin tree]]
   if {$corner ne "typical"} {
     puts "PASS  clock slew read at $tag, judged at TT only"
     exit 0
   }
   if {[llength $over] > 0} {
-    puts [format "FAIL  %d clock tree pins over %.0f ps at TT, such as %s" [llength $over] $limit [lrange $over 0 2]]
+    puts [format "FAIL  %d clock tree pins over %.0f ps at TT, the worst %s" [llength $over] $limit \
+      [lmap entry [lrange $over 0 2] {format "%s %.1f ps" [lindex $entry 1] [lindex $entry 0]}]]
     exit 1
   }
   puts [format "PASS  every clock tree pin within %.0f ps, %s mode, TT corner" $limit $mode]

@@ -26,6 +26,9 @@ join
 # The top's sign-off beside the project's own checks on the final databases
 step_background signoff_top signoff run signoff/uyuni_rfa.toml --record -j 4 --out "$BUILD/signoff/uyuni_rfa"
 step fourstate       make check-fourstate
+step fourstate_net   make check-fourstate-netlist
+step fourstate_net_self make check-fourstate-netlist-selftest
+step gate_edges      make check-gate-edges
 step slvt_slice      make check-slvt-slice CHECK_SLICE_DB="$SLICE_FINAL"
 step slvt_top        make check-slvt-top CHECK_TOP_DB="$TOP_FINAL"
 step utilization     make check-utilization-slice
@@ -33,6 +36,9 @@ step scan_slice      make check-scan-slice
 step scan_top        make check-scan-top
 step flat            make check-flat NUM_CORES=2
 step skew            make check-skew NUM_CORES=2
+step clock_slew      make check-clock-slew NUM_CORES=2
+step lef             make check-lef
+step lef_self        make check-lef-selftest
 step channels        make check-channels CHECK_TOP_DB="$TOP_FINAL"
 step budgets         make check-budgets BUDGET_DB="$TOP_FINAL" BUDGET_SPEF="$BUILD/uyuni_rfa/6_final.spef"
 step selftests       make checks-selftest-layout NUM_CORES=2

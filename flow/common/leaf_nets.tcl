@@ -49,3 +49,43 @@ proc leaf_reach {net pins} {
   }
   return $reach
 }
+
+# A buffer that drives leaf buffers and has one farther than reach_um moves
+# to the centre of the box around them
+proc centre_branch_buffers {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        set xs {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set reach 0
+    foreach x $xs y $ys {
+      set reach [expr {max($reach, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+    if {$reach <= $reach_um * $dbu} continue
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $buffer setLocation $centre_x $centre_y
+    puts [format "%s moved to the centre of its %d leaf buffers, farthest %.1f um before" \
+      [$buffer getName] [llength $xs] [expr {$reach / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}

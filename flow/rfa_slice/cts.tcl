@@ -29,6 +29,42 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -
   -distance_between_buffers 50
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Leaf buffers at their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some leaf buffers at the edge of their cluster of
+# up to 60 um. The routed slice of release 3.0 then saw 40.8 ps of slew at
+# such a buffer's output and 75.8 ps at a register 36 um away at SS (68 to
+# 70 ps at TT against 60), where leaf nets of the same size with the
+# buffer inside kept within 5 ps of their driver. A leaf buffer with a
+# register farther than 25 um moves to the centre of the box around its
+# registers, which moves that wire to its input net, driven by a buffer of
+# the level above.
+source [file dirname [info script]]/../common/leaf_nets.tcl
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set pins [leaf_pins $net]
+  if {[llength $pins] == 0 || [leaf_reach $net $pins] <= 25.0} continue
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set buffer [[$net getFirstOutput] getInst]
+  set reach [leaf_reach $net $pins]
+  $buffer setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+  puts [format "%s moved to the centre of its %d registers, farthest %.1f um before and %.1f um after" \
+    [$buffer getName] [llength $pins] $reach [leaf_reach $net $pins]]
+  incr moved_leaves
+}
+puts "Leaf buffers moved to their registers: $moved_leaves"
+
+# The nets that feed the leaf buffers then gave up to 66.8 ps at TT at the
+# far leaf buffer's input, so their buffers move the same way
+puts "Branch buffers moved to their leaf buffers: [centre_branch_buffers 25.0]"
+detailed_placement
+
 # Leaf buffers are those that drive flop clock pins
 set leaf_buffers {}
 foreach inst [$block getInsts] {

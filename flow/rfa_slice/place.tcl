@@ -40,10 +40,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # at its pin and the top sees one buffer input instead of the whole net.
 buffer_ports -inputs
 
-# The routed slice saw 331 ps at SS on a rotator select net of 112 loads
-# that repair_design had passed at placement, so repair keeps 20 ps of
-# slew margin
+# The routed slice saw 333 ps at SS and 371 ps at FF on a rotator select
+# net of 112 loads, one BUFx10, that repair_design had passed at placement
+# with and without 20 ps of slew margin, so repair also splits any net of
+# more than 40 loads
 estimate_parasitics -placement
+set_max_fanout 40 [current_design]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

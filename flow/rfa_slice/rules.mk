@@ -110,7 +110,7 @@ $(SLICE_STAMPS)/5_scan.sha: $(SLICE_BUILD)/4_place.odb $(SLICE_FLOW)/scan.tcl $(
 $(SLICE_BUILD)/5_scan.odb: $(SLICE_STAMPS)/5_scan.sha
 	$(call slice_stage,scan,5_scan,$(SLICE_SDC_FUNC))
 
-$(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl $(ROOT)/flow/common/memory_gates.tcl \
+$(SLICE_STAMPS)/6_cts.sha: $(SLICE_BUILD)/5_scan.odb $(SLICE_FLOW)/cts.tcl $(ROOT)/flow/common/memory_gates.tcl $(ROOT)/flow/common/leaf_nets.tcl \
                            $(SLICE_FLOW)/corners.tcl $(SLICE_SDC_FUNC) stamp-inputs
 	$(call content_stamp)
 

@@ -70,12 +70,18 @@ foreach net [$block getNets] {
   }
 }
 
+# A register moves only to a leaf buffer within one diameter of it, and the
+# lists follow each move, because a register moved to a buffer that was
+# itself moved later ended 83 um from it and saw 74 ps of slew at TT (trial
+# of release 3.0). A group with no such buffer gets a copy of its own leaf
+# buffer at its centre, fed by the same net.
 set leaf_loads 20
 set moved_pins 0
 set moved_buffers 0
+set copies 0
 set split_nets 0
-dict for {net leaf} $leaf_nets {
-  lassign $leaf leaf_x leaf_y count pins tree
+foreach net [dict keys $leaf_nets] {
+  lassign [dict get $leaf_nets $net] leaf_x leaf_y count pins tree
   lassign [pin_span $pins] width height
   set reach [leaf_reach $net $pins]
   if {$width + $height <= 1.5 * $cluster_diameter && $reach <= $cluster_diameter} continue
@@ -85,19 +91,22 @@ dict for {net leaf} $leaf_nets {
   foreach group [pin_groups $pins $cluster_diameter] {
     set centre_x [expr {[::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
     set centre_y [expr {[::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
-    lappend groups [list [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}] $group]
+    lappend groups [list [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}] $group $centre_x $centre_y]
   }
   set groups [lsort -real -index 0 $groups]
-  lassign [lindex $groups 0] kept_distance kept
+  lassign [lindex $groups 0] kept_distance kept centre_x centre_y
+  set buffer [[$net getFirstOutput] getInst]
   if {$kept_distance > $cluster_diameter / 2.0} {
-    set centre_x [expr {[::tcl::mathop::+ {*}[lmap pin $kept {lindex $pin 1}]] / [llength $kept]}]
-    set centre_y [expr {[::tcl::mathop::+ {*}[lmap pin $kept {lindex $pin 2}]] / [llength $kept]}]
-    [[$net getFirstOutput] getInst] setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+    $buffer setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+    set leaf_x $centre_x
+    set leaf_y $centre_y
     incr moved_buffers
   }
   set farthest 0.0
-  foreach group [lrange $groups 1 end] {
-    foreach pin [lindex $group 1] {
+  foreach entry [lrange $groups 1 end] {
+    lassign $entry distance group centre_x centre_y
+    set left {}
+    foreach pin $group {
       lassign $pin iterm pin_x pin_y
       set nearest ""
       set best 1e30
@@ -110,20 +119,56 @@ dict for {net leaf} $leaf_nets {
           set nearest $other
         }
       }
-      if {$nearest eq ""} continue
+      if {$nearest eq "" || $best > $cluster_diameter} {
+        lappend left $pin
+        continue
+      }
       $iterm disconnect
       $iterm connect $nearest
       set candidate [dict get $leaf_nets $nearest]
       lset candidate 2 [expr {[lindex $candidate 2] + 1}]
+      lset candidate 3 [concat [lindex $candidate 3] [list $pin]]
       dict set leaf_nets $nearest $candidate
       set farthest [expr {max($farthest, $best)}]
       incr moved_pins
     }
+    if {[llength $left] > 0} {
+      set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$copies"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split_$copies"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach pin $left {
+        [lindex $pin 0] disconnect
+        [lindex $pin 0] connect $copy_net
+      }
+      set copy_x [expr {[::tcl::mathop::+ {*}[lmap pin $left {lindex $pin 1}]] / [llength $left]}]
+      set copy_y [expr {[::tcl::mathop::+ {*}[lmap pin $left {lindex $pin 2}]] / [llength $left]}]
+      $copy setLocation [expr {round($copy_x * $dbu)}] [expr {round($copy_y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
   }
+  dict set leaf_nets $net [list $leaf_x $leaf_y [llength $kept] $kept $tree]
   puts [format "%s: %.1f um wide and %.1f um tall, loads up to %.1f um from the buffer, registers moved up to %.1f um from their new leaf buffer" \
     [$net getName] $width $height $reach $farthest]
 }
-puts "Leaf nets split: $split_nets, leaf buffers moved to their loads: $moved_buffers, registers moved to other leaf buffers: $moved_pins"
+puts "Leaf nets split: $split_nets, leaf buffers moved to their loads: $moved_buffers, registers moved to other leaf buffers: $moved_pins, leaf buffer copies: $copies"
+set farthest_register 0.0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set pins [leaf_pins $net]
+  if {[llength $pins] > 0} {
+    set farthest_register [expr {max($farthest_register, [leaf_reach $net $pins])}]
+  }
+}
+puts [format "Farthest register from its leaf buffer: %.1f um" $farthest_register]
+
+# The nets that feed the leaf buffers gave up to 77.5 ps of slew at TT at
+# the far leaf buffer's input in release 2.2, so a buffer that drives leaf
+# buffers moves to the centre of the box around them when one is farther
+# than 25 um
+puts "Branch buffers moved to their leaf buffers: [centre_branch_buffers 25.0]"
 
 # ----------------------------------------------------------------------------
 # Slice branch buffers

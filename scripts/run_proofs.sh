@@ -18,13 +18,16 @@ for tool in yosys yosys-smtbmc yices-smt2; do
   fi
 done
 
-# Slice with its SRAMs cut, checkers bound into rfa_tag and rfa_slice_in
-sources=("$rtl/rfa_pkg.sv" "$rtl/common/rfa_sram_1rw_256x128.sv" "$rtl/common/rfa_sram_2p_64x64.sv"
-         "$rtl"/slice/*.sv)
+# Slice with its SRAMs and their clock gates cut, checkers bound into rfa_tag
+# and rfa_slice_in. The gates drive only the SRAM clock pins, and the cell
+# has no model that the prover takes.
+sources=("$rtl/rfa_pkg.sv" "$rtl/common/rfa_clock_gate.sv" "$rtl/common/rfa_sram_1rw_256x128.sv"
+         "$rtl/common/rfa_sram_2p_64x64.sv" "$rtl"/slice/*.sv)
+printf 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);\nendmodule\n' > "$work/clock_gate_box.sv"
 
 if ! yosys -q -l "$work/model.log" -p "
-    read_slang model/formal/rfa_macros.sv ${sources[*]} model/formal/rfa_tag_forward.sv --top rfa_slice --empty-blackboxes
-    expose -evert t:fakeram_256x128 t:fakeregfile_64x64
+    read_slang model/formal/rfa_macros.sv $work/clock_gate_box.sv ${sources[*]} model/formal/rfa_tag_forward.sv --top rfa_slice --empty-blackboxes
+    expose -evert t:fakeram_256x128 t:fakeregfile_64x64 t:ICGx1_ASAP7_75t_R
     prep -top rfa_slice
     memory_map
     opt_clean

@@ -210,9 +210,10 @@ check-scan-count-selftest:
 	  $(SLICE_SCAN_EXCEPTIONS) > $(SCAN_COUNT_SELFTEST)/dropped.log 2>&1
 	grep -F "FAIL: flop $$(cat $(SCAN_COUNT_SELFTEST)/dropped.txt) (" $(SCAN_COUNT_SELFTEST)/dropped.log
 	test "$$(grep -c '^FAIL: flop .* is on no chain' $(SCAN_COUNT_SELFTEST)/dropped.log)" -eq 1
+	cp $(SLICE_SCAN_EXCEPTIONS) $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt
 	awk '{ print "?" substr($$0, 2, length($$0) - 4) "*", "selftest glob over the dropped flop" }' \
-	  $(SCAN_COUNT_SELFTEST)/dropped.txt > $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt
-	@echo "listed the dropped flop as $$(cut -d' ' -f1 $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt)"
+	  $(SCAN_COUNT_SELFTEST)/dropped.txt >> $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt
+	@echo "listed the dropped flop as $$(tail -n 1 $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt | cut -d' ' -f1)"
 	$(SCAN_COUNT) $(SCAN_COUNT_SELFTEST)/glob $(SLICE_NETLIST) $(SCAN_COUNT_SELFTEST)/dropped_chains.txt \
 	  $(SCAN_COUNT_SELFTEST)/glob_exceptions.txt > $(SCAN_COUNT_SELFTEST)/glob.log 2>&1
 	grep -F "excepted    $$(cat $(SCAN_COUNT_SELFTEST)/dropped.txt) (" $(SCAN_COUNT_SELFTEST)/glob.log

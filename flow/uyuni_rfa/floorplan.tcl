@@ -193,41 +193,54 @@ foreach {station edge} {u_coef_station_north north u_coef_station_south south} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# The prediction unit is on the west edge and AXI on the east edge, both
-# within the spine. Each end of the coefficient bus is spread over 30 um
-# centred on its channel, and the south end mirrors the north end bit for
-# bit. The scan and test pins take the lowest 8 um of the west edge in the
-# spine. At the south-west corner they were over 100 um of wire from the
-# nearest row, and scan_out reached 381 ps of slew at SS (run 015).
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [$::block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
+# Every signal pin takes its layer and box from the abstract of release 2.2,
+# whose pins the chip's floorplan holds. The pin placer put them there for
+# release 1.2: the prediction unit on the west edge and AXI on the east edge
+# within the spine, the scan and test pins in the lowest 8 um of the west
+# edge, and each end of the coefficient bus over 30 um centred on its
+# channel, the south end mirroring the north. Placed afresh on the gated
+# netlist of release 3.0, the east edge came out in another order, and 186
+# pins moved (first release run of 3.0).
+set released_pins [file dirname [info script]]/../handoff/released/uyuni_rfa_2_2.pins
+set pin_file [open $released_pins]
+set pin ""
+set layer ""
+set placed 0
+foreach line [split [read $pin_file] \n] {
+  if {[regexp {^PIN (\S+)$} $line -> name]} {
+    set pin $name
+    set layer ""
+  } elseif {[regexp {^\+ USE (POWER|GROUND) ;$} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\+ LAYER (\S+) ;$} $line -> name]} {
+    set layer $name
+  } elseif {$pin ne "" && $layer ne "" && [regexp {^\+ RECT (\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      error "$released_pins names $pin, which the netlist has no port for"
     }
+    foreach old_pin [$bterm getBPins] {
+      odb::dbBPin_destroy $old_pin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    set pin ""
+    incr placed
   }
-  return [lsort -dictionary -unique $names]
 }
-
-set spine_range "[expr {$spine_bottom + 1.0}]-[expr {$spine_top - 1.0}]"
-set scan_range  "[expr {$spine_bottom + 1.0}]-[expr {$spine_bottom + 9.0}]"
-set pu_range    "[expr {$spine_bottom + 10.0}]-[expr {$spine_top - 1.0}]"
-set bus_range   "[expr {$channel_middle - 15.0}]-[expr {$channel_middle + 15.0}]"
-
-set_io_pin_constraint -region left:$pu_range     -pin_names [port_names {pu_* core_clk core_rst_n}]
-set_io_pin_constraint -region left:$scan_range   -pin_names [port_names {scan_* test_mode}]
-set_io_pin_constraint -region right:$spine_range -pin_names [port_names {axi_* fabric_clk fabric_rst_n}]
-
-set mirrored {}
-foreach name [port_names cb_in_*] {
-  lappend mirrored $name [string map {cb_in_ cb_out_} $name]
+close $pin_file
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
 }
-set_io_pin_constraint -region top:$bus_range -pin_names [port_names cb_in_*]
-set_io_pin_constraint -mirrored_pins $mirrored
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+if {$placed != $signal_ports} {
+  error "$placed pins placed from $released_pins, the netlist has $signal_ports signal ports"
+}
+puts "$placed pins placed as in release 2.2"
 
 # ----------------------------------------------------------------------------
 # Save

@@ -184,7 +184,7 @@ top-synth: $(TOP_BUILD)/synth/1_synth.odb
 # Floorplan, power grid and placement
 # ----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/2_floorplan.sha: $(TOP_BUILD)/synth/1_synth.odb $(TOP_FLOW)/floorplan.tcl stamp-inputs
+$(TOP_STAMPS)/2_floorplan.sha: $(TOP_BUILD)/synth/1_synth.odb $(TOP_FLOW)/floorplan.tcl flow/handoff/released/uyuni_rfa_2_2.pins stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan.sha

@@ -78,7 +78,8 @@ builds or checks.
      - What it does
    * - ``make test``
      - The CI checks. These are the benches, coverage and mutants at both
-       levels, the four-state reset run, the tag forwarding proof and its
+       levels, the gate edge check and its self-test, the four-state
+       reset run and its gate self-test, the tag forwarding proof and its
        self-test, the slice flow through placement with its self-tests,
        the floorplan, SLVT and utilization checks, the self-tests of the
        checks, the early constraint checks of both levels, and the top's
@@ -158,8 +159,26 @@ builds or checks.
        exception, an unknown master and a missing exception list, and
        passing with the left-out flop listed under a glob.
    * - ``make check-flat``, ``make check-skew``
-     - Flat timing of both levels with the parasitics of each slice, and
-       clock skew across both levels.
+     - Flat timing of both levels with the parasitics of each slice, with
+       the five worst gating checks of the memory clock gates, and clock
+       skew across both levels with the SRAM clock pins counted.
+   * - ``make check-clock-slew``, ``make check-clock-slew-selftest``
+     - The slew at every pin of both clock trees at TT in each mode,
+       against 60 ps, and its failure on a slice with one leaf buffer's
+       edge set to 100 ps.
+   * - ``make check-gate-edges``, ``make check-gate-edges-selftest``
+     - The edges at every gated SRAM clock pin against the SRAM's own
+       enables in test=random and test=workload (Verilator), and the
+       failure of four copies of rtl/ with one gate enable tied high.
+   * - ``make check-fourstate-netlist`` and its self-test,
+       ``make check-fourstate-gates-selftest``
+     - The four-state reset run on the final netlists of both levels, its
+       failure on a top netlist with one gate enable left open, and the
+       failure of the RTL run on a copy without the fill beat reset.
+   * - ``make check-lef``, ``make check-lef-selftest``
+     - The top and slice abstracts pin for pin against release 2.2, and the
+       failure on a pin moved by 1 nm, a pin left out, a missing file and
+       an unread line of the pin list.
    * - ``make check-ir-sum``, ``make check-channels``,
        ``make check-budgets``
      - The drop summed over both levels, the channel widths, and the slice

@@ -270,7 +270,7 @@ fixed where the finding was a fault of the text.
      - A project test counts the edges at each gated macro clock pin and
        fails on a copy whose enable is tied high.
      - make check-gate-edges and its self-test
-     - not yet run
+     - run 024: passes on rtl/ (test=random and test=workload), and each of the four tied copies fails on its own gate kind
    * - DR-3.0-2
      - The data SRAM's chip enable (read_fire) takes the queue head, the
        row-out space and the fill conflict in the cycle of the read. The
@@ -281,7 +281,7 @@ fixed where the finding was a fault of the text.
        head of the way, and ce_in stays exact (specification, 2.4).
      - gating checks of the sign-off and of flat timing at SS and FF, five
        worst in the release record
-     - not yet run
+     - run 024: worst gating setup +274.8 ps at SS, worst gating hold +91.0 ps at FF (flat)
    * - DR-3.0-3
      - The specification still described release 2.2 and named no way of
        showing that the function is that of 2.2.
@@ -290,7 +290,7 @@ fixed where the finding was a fault of the text.
        function of 2.2. The locked bench of 2.2 is the check of function.
      - the locked bench on RTL, synthesized and final netlists of both
        levels, sign-off equivalence
-     - not yet run
+     - run 024: locked bench 16 of 16 and 15 of 15, gatesim 24 of 24 and equiv 6 of 6 at both levels
    * - DR-3.0-4
      - A gate of a discrete latch and AND lets an enable that arrives late
        in the open phase change the gated clock while it is high, and the
@@ -300,7 +300,7 @@ fixed where the finding was a fault of the text.
        against the clock, and the gating checks must meet setup and hold in
        every mode at SS and FF (specification, 2.4).
      - sign-off slack, flat timing gate table
-     - not yet run
+     - run 024: sign-off slack passes at both levels in both modes; flat gate table as DR-3.0-2
    * - DR-3.0-5
      - If a failed row could fire its read without head_ready, ce_in would
        rise with the data gate closed and the macro would miss the edge.
@@ -308,14 +308,14 @@ fixed where the finding was a fault of the text.
      - read_fire holds head_valid and head_ready, so ce_in implies the gate
        enable by construction (specification, 2.4).
      - make check-gate-edges counts an edge in every accessing cycle
-     - not yet run
+     - run 024: every accessing cycle gave one edge at every gated pin
    * - DR-3.0-6
      - Section 16.5 said every SRAM input comes from a register, while the
        data chip enable is read_fire.
      - minor
      - Section 16.5 names the exception and keeps its 80 ps at SS.
      - SRAM paths in the placement and release reports
-     - not yet run
+     - run 024: top register file paths 223.1 ps and more (ECO stage report); slice SRAM paths 203.3 ps out, 353.8 ps in (final slice report)
    * - DR-3.0-7
      - The power table did not add up (leakage counted twice), the tag read
        gate is open two cycles a lookup, not one, and the block estimate
@@ -325,7 +325,7 @@ fixed where the finding was a fault of the text.
        port at one cycle in two and gives 28.5 mW a slice and 134 mW for the
        block.
      - sign-off power with its goals at both levels
-     - not yet run
+     - run 024: 27.50 mW a slice and 136.09 mW for the block
    * - DR-3.0-8
      - The goal did not say whether power_mw holds the fixed macro powers,
        whether gated clocks take their activity from the simulation, or
@@ -335,7 +335,7 @@ fixed where the finding was a fault of the text.
        activity, gated clock pins included, plus the fixed macro powers,
        and each slice at its own figure in the top's power and drop.
      - sign-off power and ir at both levels
-     - not yet run
+     - run 024: sign-off power and ir at both levels, each slice at 27.50 mW at the top
    * - DR-3.0-9
      - The slices take their reset from a top register, so their gates
        close one edge after the top's, not at the first edge of the reset.
@@ -344,7 +344,7 @@ fixed where the finding was a fault of the text.
        which its enable clears, because the latch holds the enable of the
        cycle before.
      - four-state reset run on RTL and netlist, each reset alone and both
-     - not yet run
+     - run 024: 0 unknown values after each reset on RTL and on the final netlists
    * - DR-3.0-10
      - The change of scan_en between shift and capture is not timed, and no
        simulation takes a macro through a capture cycle.
@@ -363,4 +363,4 @@ fixed where the finding was a fault of the text.
        update in the non-blocking region. The netlists are run by the
        sign-off's gate-level simulation.
      - sign-off gatesim on both levels
-     - not yet run
+     - run 024: gatesim 24 of 24 at both levels

@@ -34,9 +34,9 @@ with the same netlist, GDS and sign-off.
 The views of release 2.2 come from run 023, its release run, which built
 release 1.2 from the RTL to GDS at commit 3c1d4d4, applied the ECOs of
 releases 2.1 and 2.2 and signed off the slice and the three tops. Sections
-1.1, 1.2, 6, 8.2 and 12 give figures of release 2.2 from that run. A table
+1.2, 1.3, 6, 8.2 and 12 give figures of release 2.2 from that run. A table
 that names run 021 gives a figure of release 2.1, which run 023 rebuilt
-byte for byte, and that figure holds for release 2.2 unless section 1.1
+byte for byte, and that figure holds for release 2.2 unless section 1.2
 says otherwise. A table that names run 020 gives a figure of release 2.0,
 and one that names run 018 a figure of release 1.2, whose slice and top
 runs 020, 021 and 023 rebuilt byte for byte. The weaknesses that remain are listed in
@@ -44,14 +44,50 @@ section 12. Figures marked as estimates rest on the typical-only SRAM
 views or on the slice abstract (section 11). Release 3.0 is in progress
 on main and not yet signed off, so these notes are of release 2.2.
 
-1.1 Changes from release 2.1
+1.1 Changes from release 2.2
+----------------------------
+
+Release 3.0 is a rebuild of both levels from the RTL, with the function of
+release 2.2 and a clock gate in front of every SRAM clock pin (block
+specification, sections 2.4 and 15.1). The outline, the floorplan, the
+macro places, the pins and the port budgets are those of release 2.2, and
+``make check-lef`` holds the top LEF and the slice LEF pin for pin to those
+of release 2.2. Every other view is new, and the chip team takes it again.
+
+======================  ====================================================
+View                    Release 3.0 against 2.2
+======================  ====================================================
+uyuni_rfa.lef           keep: pin for pin equal to 2.2
+pins.csv                keep: the same pins
+uyuni_rfa.v,            take again: both levels rebuilt, 38 ICGs in front
+rfa_slice.v                 of the SRAM clock pins, spare cells in the slice
+uyuni_rfa.spef,         take again
+rfa_slice.spef
+uyuni_rfa_slow.lib,     take again: written from the databases of 3.0
+uyuni_rfa_fast.lib,
+rfa_slice views
+uyuni_rfa.gds           take again
+uyuni_rfa.func.sdc,     take again: written from the database of 3.0
+uyuni_rfa.shift.sdc
+power figures           take again: POWER_LINE
+======================  ====================================================
+
+For test, each gate's test enable is scan_en. In shift every gate is open
+and every SRAM sees the free clock, as in release 2.2. In capture the
+functional enables gate the SRAM clocks, so a pattern that writes or reads
+an SRAM must set the enable of that port in the state it shifts in. The
+gate latches are not scan elements. The slice gains 88 spare cells in four
+clusters (section 8.2), whose four spare flops are on no chain and are in
+the slice's exception list.
+
+1.2 Changes from release 2.1
 ----------------------------
 
 Release 2.2 is the layout of release 2.1 with new wires. Ports, pins,
 outline, cells, their places and the base layers are those of 2.1, and the
 top LEF is pin for pin equal to that of 1.2 (``make eco22-check-lef`` at
 commit 3c1d4d4). The chip team takes these views of release 2.2 in place
-of those of release 2.1, and orders the masks of section 1.2.
+of those of release 2.1, and orders the masks of section 1.3.
 
 ======================  ====================================================
 View                    Release 2.2 against 2.1
@@ -59,10 +95,10 @@ View                    Release 2.2 against 2.1
 uyuni_rfa.v             take again: six spare cells of the cluster axi_rob
                         are connected, six new nets
 uyuni_rfa.spef          take again: the changed nets are routed anew
-                        (section 1.2)
+                        (section 1.3)
 uyuni_rfa_slow.lib,     take again: written from the database of 2.2
 uyuni_rfa_fast.lib
-uyuni_rfa.gds           take again: metal and via layers of section 1.2
+uyuni_rfa.gds           take again: metal and via layers of section 1.3
 uyuni_rfa.func.sdc,     take again: written from the database of 2.2; every
 uyuni_rfa.shift.sdc     port delay is unchanged
 scan chain lengths      keep: no scan connection changes (section 8)
@@ -79,7 +115,7 @@ writes the views of the top built from rtl/, which is not a signed-off
 release. Release 2.1 is built again from commit 8956398 by ``make
 signoff``.
 
-1.2 Masks of release 2.2
+1.3 Masks of release 2.2
 ------------------------
 
 A change in metal alone needs new masks only for the layers that it
@@ -108,7 +144,7 @@ clknet_0_fabric_clk, whose access to a pin beside the spare cluster moved
 by 0.1 um, and u_miss_arb/net2972 by the miss arbiter, which a detailed
 route of the unchanged database of 2.1 reroutes as well.
 
-1.3 Changes from release 2.0
+1.4 Changes from release 2.0
 ----------------------------
 
 Release 2.1 is the layout of release 1.2 with cells added, as release 2.0
@@ -146,7 +182,7 @@ release 2.1 into build/handoff, and ``make handoff-1.2`` those of release
 1.2 into build/handoff_1_2. Release 2.0 is built again from commit 882ba0f
 by ``make signoff``.
 
-1.4 Release 2.0 against release 1.2
+1.5 Release 2.0 against release 1.2
 -----------------------------------
 
 Release 2.0 is the layout of release 1.2 with cells added. No cell of 1.2
@@ -173,7 +209,7 @@ rfa_slice views         keep: byte-identical (LEF, Liberty, netlist, SPEF,
                         SDCs)
 ======================  ====================================================
 
-1.5 Changes from release 1.1
+1.6 Changes from release 1.1
 ----------------------------
 
 Release 1.2 has the RTL of release 1.1. The chip team takes every view
@@ -703,7 +739,7 @@ rerouted nets          besides the 13 nets whose pins change, release 2.2     02
                        reroutes a pin access of clknet_0_fabric_clk by the
                        spare cluster and u_miss_arb/net2972, which the
                        detailed router reroutes on the unchanged database
-                       of 2.1 as well (section 1.2)
+                       of 2.1 as well (section 1.3)
 thin margins           data slew 2.0 ps under its limit, hold +2.0 ps at      021
                        FF on the scan link into
                        u_order_fifo/entries[7][4], and the output budget

@@ -267,17 +267,17 @@ limits, as every other check. The table below lists the 38 gates of the
 block: eight in each slice and six in the top. The macro enable is the
 enable pin of the macro, ce_in, ren_in or wen_in.
 
-===================  =====  ==========  =====  =============================================  ================================
-Macro port           Gates  Clock       Pin    Gate enable                                    Macro enable
-===================  =====  ==========  =====  =============================================  ================================
-slice data, way w    4      core_clk    clk    fill write of way w, or a ready head of way w  fill write or read_fire of way w
-slice tag read       2      core_clk    rclk   lookup_valid or fetch_valid                    the gate enable
-slice tag write      2      core_clk    wclk   update_valid and an update way of the bank     the gate enable
-table read           1      core_clk    rclk   read_enable of the table                       the gate enable
-table write          1      core_clk    wclk   req_write                                      the gate enable
-reorder buffer write 2      fabric_clk  wclk   beat_valid                                     the gate enable
-reorder buffer read  2      core_clk    rclk   buffer read enable (busy of rfa_fill)          the gate enable
-===================  =====  ==========  =====  =============================================  ================================
+====================  =====  ==========  =====  =============================================  ================================
+Macro port            Gates  Clock       Pin    Gate enable                                    Macro enable
+====================  =====  ==========  =====  =============================================  ================================
+slice data, way w     4      core_clk    clk    fill write of way w, or a ready head of way w  fill write or read_fire of way w
+slice tag read        2      core_clk    rclk   lookup_valid or fetch_valid                    the gate enable
+slice tag write       2      core_clk    wclk   update_valid and an update way of the bank     the gate enable
+table read            1      core_clk    rclk   read_enable of the table                       the gate enable
+table write           1      core_clk    wclk   req_write                                      the gate enable
+reorder buffer write  2      fabric_clk  wclk   beat_valid                                     the gate enable
+reorder buffer read   2      core_clk    rclk   buffer read enable (busy of rfa_fill)          the gate enable
+====================  =====  ==========  =====  =============================================  ================================
 
 lookup_valid and fetch_valid are the valid bits of the tag pipeline's input
 and fetch stages, update_valid that of its tag write, held marks a packet
@@ -1238,7 +1238,9 @@ cells). The block then draws about 4 x 28.5 + 20 = 134 mW.
 
 The goals below leave about 11 % of margin over these estimates, for the
 cells that the gates add and for the cycles in which a ready head keeps a
-data gate open. They are goals of the project on power_mw in the sign-off
+data gate open. In test=workload the data SRAMs were accessed in 6.2 % of
+their cycles and took idle edges in another 7.0 %, and the tag read ports
+were enabled in 23 % of theirs (make check-gate-edges, run 024). They are goals of the project on power_mw in the sign-off
 configurations of both levels.
 
 =====  ========  ==============

@@ -60,7 +60,7 @@ View                    Release 3.0 against 2.2
 uyuni_rfa.lef           keep: pin for pin equal to 2.2
 pins.csv                keep: the same pins
 uyuni_rfa.v,            take again: both levels rebuilt, 38 ICGs in front
-rfa_slice.v                 of the SRAM clock pins, spare cells in the slice
+rfa_slice.v             of the SRAM clock pins, spare cells in the slice
 uyuni_rfa.spef,         take again
 rfa_slice.spef
 uyuni_rfa_slow.lib,     take again: written from the databases of 3.0
@@ -69,7 +69,8 @@ rfa_slice views
 uyuni_rfa.gds           take again
 uyuni_rfa.func.sdc,     take again: written from the database of 3.0
 uyuni_rfa.shift.sdc
-power figures           take again: POWER_LINE
+power figures           take again: 27.50 mW a slice and 136.09 mW for the
+                        block in run 024 (47.3 and 221.9 mW in run 023)
 ======================  ====================================================
 
 For test, each gate's test enable is scan_en. In shift every gate is open

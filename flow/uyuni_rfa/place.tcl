@@ -54,6 +54,18 @@ global_connect
 set_dont_touch [get_cells $bus_drivers]
 puts "cb_out port buffers set to BUFx16f: [llength $bus_drivers]"
 
+# The nets into those buffers are kept as well. With the pins of release
+# 2.2 on the gated netlist, repair_design tried to put a buffer in front of
+# one of them (cb_out_data[3], a few um from its station driver) and stopped
+# with RSZ-3006, because the buffer's input is dont_touch (run 025).
+set bus_inputs {}
+foreach driver $bus_drivers {
+  lappend bus_inputs [[[$block findInst $driver] findITerm A] getNet]
+}
+foreach net $bus_inputs {
+  $net setDoNotTouch 1
+}
+
 # At a target density of 0.60, the placer's last 40 iterations took the
 # placement from 230,000 to 435,000 um of HPWL after the RTL change and spread
 # every unit over the whole spine, with or without routability mode. Global

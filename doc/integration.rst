@@ -41,8 +41,10 @@ says otherwise. A table that names run 020 gives a figure of release 2.0,
 and one that names run 018 a figure of release 1.2, whose slice and top
 runs 020, 021 and 023 rebuilt byte for byte. The weaknesses that remain are listed in
 section 12. Figures marked as estimates rest on the typical-only SRAM
-views or on the slice abstract (section 11). Release 3.0 is in progress
-on main and not yet signed off, so these notes are of release 2.2.
+views or on the slice abstract (section 11). Release 3.0 is on main and
+not yet a release, so these notes are of release 2.2, and section 1.1
+gives what 3.0 changes with the figures of its first release run (run
+024).
 
 1.1 Changes from release 2.2
 ----------------------------
@@ -57,7 +59,10 @@ of release 2.2. Every other view is new, and the chip team takes it again.
 ======================  ====================================================
 View                    Release 3.0 against 2.2
 ======================  ====================================================
-uyuni_rfa.lef           keep: pin for pin equal to 2.2
+uyuni_rfa.lef           keep: pin for pin equal to 2.2 at floorplan since
+                        commit 0b9c047 (run 024 had 186 east-edge pins
+                        elsewhere); no release run has checked a final
+                        LEF of that floorplan yet
 pins.csv                keep: the same pins
 uyuni_rfa.v,            take again: both levels rebuilt, 38 ICGs in front
 rfa_slice.v             of the SRAM clock pins, spare cells in the slice

@@ -37,4 +37,6 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 021  both, 2.1  sign-off      +20.2     0         +2.0       0         0      75.4 % core   8956398
 022  uyuni_rfa  ECO, 2.2      +20.2     0         +2.0       0         0      75.4 % core   b5fcf10
 023  both, 2.2  sign-off      +20.2     0         +2.0       0         0      75.4 % core   3c1d4d4
+024  both, 3.0  sign-off      +42.3     0         +9.9       0         0      75.4 % core   0ec33a6
+025  rfa_slice  sign-off      +14.2     0         +4.5       0         0      53.4 % util.  0b9c047
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -1,0 +1,39 @@
+.. ============================================================================
+.. 025_release_3_0_second.rst : second release run of release 3.0
+.. ============================================================================
+
+=================================================
+Run 025: second release run of 3.0, top placement
+=================================================
+
+``make signoff NUM_CORES=8`` ran in a fresh clone of commit 0b9c047, which
+carries the fixes of run 024, with an empty build folder. The slice came out
+byte-identical to that of run 024 (6_final.odb md5 a9a8b5b3...) in 850 s and
+passed its sign-off again. The top stopped in its placement stage after
+187 s, so every later step failed, and the run ended after 33 min 5 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfa_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output732/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net732
+   signoff: 9 passed, 18 failed
+
+1. Cause and fix
+================
+
+The floorplan of 0b9c047 sets every top pin from the abstract of release
+2.2. On these pins global placement put the port buffer of cb_out_data[3]
+(output732, a BUFx16f that the placement stage keeps as dont_touch) beside
+its driver in the south coefficient station, a few um away, and the first
+repair_design of the stage then tried to insert a buffer in front of it and
+stopped with RSZ-3006. With the pins of the pin placer in run 024 the same
+stage passed. Commit 70f5f8a keeps the nets into the cb_out port buffers
+from repair as well.
+
+2. What was not run
+===================
+
+No project check and no sign-off of the top ran on 0b9c047. The fix of
+70f5f8a was not taken through a release run in this session, so release
+3.0 has no release run with the pins of release 2.2 yet.

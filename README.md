@@ -19,7 +19,7 @@ decoder (HEVC, VP9, AV1) in ASAP7 at 1.06 GHz. It splits block requests into
 
 <img src="runs/uyuni_rfa_routed.png" width="320" alt="routed top with the four slices">
 
-Routed top of release 1.2 (run 018, rebuilt unchanged in runs 020, 021 and 023).
+Routed top of release 3.0 from run 024 (commit 0ec33a6), whose east-edge pins differ from those of 2.2.
 
 ## Targets and measured results
 

@@ -68,3 +68,55 @@ IR drop VDD / VSS               0.52 / 0.60 %   1.04 / 0.91 %
 Read flat across both levels, core_clk had +15.0 ps of setup at SS and
 +4.1 ps of hold at SS and +6.2 ps at FF, and the skew across both levels
 was 68.0 ps at SS and 45.9 ps at FF.
+
+3. Power by group
+=================
+
+The table sets the sign-off's power figures of run 024 against those of
+run 023 (release 2.2), in mW. Leakage is part of the other groups and is
+shown apart as well.
+
+===============  ===========  ===========  ===========  ===========
+Group            slice, 023   slice, 024   block, 023   block, 024
+===============  ===========  ===========  ===========  ===========
+macro            42.61        22.84        210.83       124.92
+clock            1.38         1.35         2.93         3.00
+sequential       2.32         2.32         4.25         4.26
+combinational    0.97         0.99         3.89         3.91
+total            47.29        27.50        221.90       136.09
+leakage          0.78         0.78         0.44         0.44
+===============  ===========  ===========  ===========  ===========
+
+The block counts each slice at the slice's own 27.50 mW. The macro group of
+the slice fell by 19.77 mW, 84 % of its Liberty part of 23.6 mW, and the
+Liberty part of the top's own macros from 16.2 to 9.4 mW. In test=workload the data SRAMs were
+accessed in 6.2 % of their cycles and took idle edges in another 7.0 %
+while a ready head waited for row-out space, and the tag read ports were
+enabled in 23 % of theirs (``make check-gate-edges`` in this run).
+
+4. Gating checks
+================
+
+The five worst gating checks of each clock, read flat across both levels
+(``make check-flat``), were these.
+
+==========  ======  =========  ================================================================
+Check       Corner  Slack      Gate
+==========  ======  =========  ================================================================
+setup       SS      +274.8 ps  data way 2 of each slice, from u_fill_in/complete_way[1]
+setup       SS      +275.3 ps  tag write, bank 1 of u_slice_nw, from u_tag/update_ways[2]
+setup       SS      +789.8 ps  reorder buffer write, from u_axi_rd/beat_valid (fabric_clk)
+hold        FF      +91.0 ps   table read, from u_ref_table/read_enable
+hold        FF      +110.3 ps  reorder buffer read, from u_fill/read_enable
+hold        FF      +124.6 ps  data way 0 of u_slice_nw and u_slice_sw, from entry_ready[0]
+hold        FF      +134.0 ps  reorder buffer write, from u_axi_rd/beat_valid (fabric_clk)
+==========  ======  =========  ================================================================
+
+5. What was not run
+===================
+
+The register banks that load under an enable were not gated; their clock
+group is 1.35 mW a slice and 3.00 mW at the top. No capture cycle of an
+SRAM was simulated, and the change of scan_en between shift and capture
+is not timed (design review DR-3.0-10). ``signoff run --release`` ran on
+the slice only, because the top's project checks had missed.

@@ -37,3 +37,29 @@ from repair as well.
 No project check and no sign-off of the top ran on 0b9c047. The fix of
 70f5f8a was not taken through a release run in this session, so release
 3.0 has no release run with the pins of release 2.2 yet.
+
+3. Continuation on 70f5f8a
+==========================
+
+The top was then taken on in run 025's build folder with commit 70f5f8a
+(``make top-eco``), as a trial and not as a release run. Placement passed
+the repair that had stopped, but the top no longer met setup on the pins of
+release 2.2. The worst path ran from u_clamp to u_split over nets of
+20 to 26 fF, where run 024, with the pins of the pin placer, had met setup
+at placement without repair.
+
+========================================  ==============  ==============
+Figure at SS, placement parasitics        run 024         continuation
+========================================  ==============  ==============
+setup repair at placement, start          no violation    -492.4 ps
+setup repair at placement, end            -               -145.2 ps
+after the power recovery of placement     +49.0 ps        -145.2 ps
+spine cell area after placement           2603.7 um2      3110.6 um2
+setup slack after scan stitching          +14.0 ps        -152.5 ps
+setup slack after the clock tree          +5.8 ps         -130.9 ps
+========================================  ==============  ==============
+
+The pins of release 2.2 are those that the pin placer chose for the
+netlist of release 1.2, and the placement settings of the top were tuned
+on that netlist. Why the same pins cost this much on the gated netlist was
+not found in this session.

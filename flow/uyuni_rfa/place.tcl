@@ -70,8 +70,12 @@ foreach net $bus_inputs {
 # placement from 230,000 to 435,000 um of HPWL after the RTL change and spread
 # every unit over the whole spine, with or without routability mode. Global
 # routing then needed 25 extra iterations and read -154 ps of setup. At 0.70
-# it ends at 233,000 um, near run 010's 252,000.
-global_placement -timing_driven -routability_driven -density 0.70
+# it ends at 233,000 um, near run 010's 252,000. On the pins of release 2.2
+# and the gated netlist the same blow-up came back at 0.70 below an
+# overflow of about 0.13 (560,000 um and -145 ps after repair, run 025), so
+# global placement stops at an overflow of 0.15 and leaves the rest to the
+# detailed placer: 229,000 um, and no setup miss after placement.
+global_placement -timing_driven -routability_driven -density 0.70 -overflow 0.15
 
 # ----------------------------------------------------------------------------
 # Synchronizer pairs

@@ -63,3 +63,28 @@ The pins of release 2.2 are those that the pin placer chose for the
 netlist of release 1.2, and the placement settings of the top were tuned
 on that netlist. Why the same pins cost this much on the gated netlist was
 not found in this session.
+
+4. Global placement on the pins of 2.2
+======================================
+
+The continuation's global placement ended at 560,000 um of HPWL, against
+229,000 um in run 024: over its last iterations, below an overflow of
+about 0.13, it spread every unit over the spine (u_clamp from x = 25 to
+162 um, against 31 to 61 um in run 024). The top's placement stage had
+seen this blow-up once before, on an earlier netlist at a density of 0.60.
+Placements of the same floorplan were tried at 4 threads. At a density of
+0.65 the HPWL also grew, to 394,000 um at an overflow of 0.12. The table
+gives the final HPWL of global placement.
+
+=======================================  ============  ======================
+Global placement                         Final HPWL    Setup after placement
+=======================================  ============  ======================
+density 0.70 (continuation)              560,000 um    -145.2 ps
+density 0.75                             231,600 um    +61.1 ps
+density 0.70, stopped at overflow 0.15   229,400 um    +50.1 ps
+=======================================  ============  ======================
+
+Commit 185c0cf stops global placement at an overflow of 0.15, which keeps
+the settings of run 024 and ends before the iterations that
+spread it. The top was taken on once more on that commit in run 025's
+build folder, as a trial.

@@ -67,10 +67,11 @@ and 24 of the 27 steps of `make signoff` passed. The top LEF differed from
 2.2 on 186 east-edge pins, a self-test's setup missed the slice's spare
 flops, and the clock slew at the inputs of leaf buffers is over its limit.
 The first two are fixed on main; run 025 (commit 0b9c047) then stopped in
-the top's placement. With commit 70f5f8a the placement runs, but on the
-pins of 2.2 the top misses setup by 145 ps after placement and 131 ps
-after the clock tree at SS (run 025 record), so the top of 3.0 on the
-chip's pins is not closed yet.
+the top's placement. On the pins of 2.2 the top's global placement spread
+every unit over the spine and missed setup by 145 ps (commit 70f5f8a);
+commit 185c0cf stops it at an overflow of 0.15, which met setup after
+placement again in a trial (run 025 record). No release run has been made
+on 185c0cf yet.
 
 A fresh clone holds no git tags, so each release is named by the commit of
 its release run.
@@ -101,7 +102,7 @@ and [verification notes](doc/verification.rst).
 [tb/pending](tb/pending) lists what is open with its figure and cause.
 
 - Clock slew at TT is over 60 ps at the inputs of 22 leaf buffers (up to 82.4 ps in the top, 67.4 ps in the slices, run 024), though every register and SRAM clock pin is within (at most 57.8 ps). Release 2.2 had 77.5 ps at such pins; the project check is new in 3.0.
-- Release 3.0 has no complete release run. On the pins of 2.2, which the chip's floorplan holds, the top misses setup by about 145 ps at placement (u_clamp to u_split), where it met setup on the pin placer's pins in run 024.
+- Release 3.0 has no complete release run. On the pins of 2.2, which the chip's floorplan holds, the top's placement is fixed only in a trial (commit 185c0cf, run 025 record).
 - Thin margins: slice hold +4.5 ps at FF (sign-off), flat hold +4.1 ps at SS; slice setup +14.2 ps on a scan input budget.
 - The data gates keep idle edges while a ready head waits for row-out space: 83,040 such edges against 73,872 data accesses in test=workload (`make check-gate-edges`, run 024). A registered term for the space would remove them.
 - The change of scan_en between shift and capture is not timed, and no simulation takes an SRAM through a capture cycle (design review DR-3.0-10).

@@ -528,3 +528,13 @@ Slice placement repairs with 20 ps of slew margin and splits every net of
 more than 40 loads. A rotator select net of 112 loads on one BUFx10 passed
 repair at placement and reached 333 ps at SS and 371 ps at FF once routed,
 against the library's 320 ps.
+
+The top's floorplan sets every signal pin's layer and box from the pin
+list of the release 2.2 abstract (flow/handoff/released, written by
+``scripts/lef_pins.py --write`` from the LEFs of run 023), because the
+chip's floorplan holds those pins; placed afresh by the pin placer, 186
+east-edge pins came out elsewhere in run 024. On those pins the top's
+global placement spread every unit over the spine in its last iterations,
+so it stops at an overflow of 0.15 (run 025 record, section 4), and the
+nets into the cb_out port buffers are kept from repair like the buffers
+themselves.

@@ -88,3 +88,21 @@ Commit 185c0cf stops global placement at an overflow of 0.15, which keeps
 the settings of run 024 and ends before the iterations that
 spread it. The top was taken on once more on that commit in run 025's
 build folder, as a trial.
+
+On 185c0cf the trial reached the routed top before the session ended. The
+table gives the figures of its stage reports at SS, against those of
+run 024.
+
+=============================================  ============  ============
+Figure                                         run 024       185c0cf
+=============================================  ============  ============
+setup slack after the clock tree (repaired)    +5.8 ps       +17.0 ps
+top registers' spread after the clock tree     58.0 ps       40.6 ps
+setup slack, routed and extracted              +21.6 ps      +33.0 ps
+hold slack, routed and extracted, SS / FF      +6.4 / +6.2   +27.7 / +8.9
+spread over both levels, extracted             58.4 ps       44.7 ps
+global route overflow, DRC violations          0, 0          0, 0
+=============================================  ============  ============
+
+The ECO stage, the sign-off, the project checks and the LEF comparison
+were not run on it.

@@ -69,9 +69,9 @@ flops, and the clock slew at the inputs of leaf buffers is over its limit.
 The first two are fixed on main; run 025 (commit 0b9c047) then stopped in
 the top's placement. On the pins of 2.2 the top's global placement spread
 every unit over the spine and missed setup by 145 ps (commit 70f5f8a);
-commit 185c0cf stops it at an overflow of 0.15, which met setup after
-placement again in a trial (run 025 record). No release run has been made
-on 185c0cf yet.
+commit 185c0cf stops it at an overflow of 0.15, and a trial on it reached
+a routed top with +33.0 ps of setup at SS and no DRC violation (run 025
+record). No release run has been made on 185c0cf yet.
 
 A fresh clone holds no git tags, so each release is named by the commit of
 its release run.

@@ -33,6 +33,7 @@ include flow/common/masks.mk
 include scripts/checks.mk
 include scripts/fourstate.mk
 include scripts/gate_edges.mk
+include scripts/reset_ports.mk
 
 # ----------------------------------------------------------------------------
 # Function: design, testbench and mutants at both levels

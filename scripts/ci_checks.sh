@@ -12,6 +12,10 @@ source scripts/steps.sh
 step bench_top       signoff run signoff/uyuni_rfa.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_top"
 step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD/ci/signoff_bench_slice"
 
+# Request and row ports in a core reset, and the bench's failure without the gates
+step reset_ports     make check-reset-ports
+step reset_ports_self make check-reset-ports-selftest
+
 # Macro clock edges against the port enables, on RTL
 step gate_edges      make check-gate-edges
 step gate_edges_self make check-gate-edges-selftest

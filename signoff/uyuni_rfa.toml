@@ -91,6 +91,12 @@ lef  = "$slice_views/rfa_slice.lef"
 gds  = "build/rfa_slice/6_final.gds"
 lib  = { slow = "$slice_views/rfa_slice_slow.lib", typical = "$slice_views/rfa_slice_typical.lib", fast = "$slice_views/rfa_slice_fast.lib" }
 
+# Request and row ports in a core reset, beside the bench of the design
+[[extra_bench]]
+top      = "rfa_reset_ports_tb"
+files    = ["tests/reset_ports/rfa_reset_ports_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Structure
 [[allow]]
 what   = "constant_output"

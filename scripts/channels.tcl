@@ -27,6 +27,9 @@ set planned [dict create \
   south   10.0 \
   north   10.0]
 
+# Plain channels between slices are at most 12 um wide
+set widest [dict create channel 12.0]
+
 # The slices snap to the site grid, so a gap may come out up to one site
 # short of its plan (the west slices stand at x = 5.04 um, the east margin
 # is then 4.96 um)
@@ -92,6 +95,10 @@ foreach {kind name width} $gaps {
     puts [format "FAIL  %s is %.3f um, narrower than the planned %.1f um" $name $width $plan]
     incr failures
   }
+  if {[dict exists $widest $kind] && $width > [dict get $widest $kind] + 1e-6} {
+    puts [format "FAIL  %s is %.3f um, wider than %.1f um" $name $width [dict get $widest $kind]]
+    incr failures
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -100,7 +107,7 @@ foreach {kind name width} $gaps {
 
 puts ""
 if {$failures > 0} {
-  puts "channels: $failures narrower than planned"
+  puts "channels: $failures gaps off their plan or limit"
   exit 1
 }
-puts "PASS  channel, spine and margins as planned"
+puts "PASS  channel, spine and margins as planned, channels at most 12 um"

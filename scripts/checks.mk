@@ -287,21 +287,27 @@ check-ir-sum-selftest:
 	grep -q "^FAIL  no sign-off report" $(IR_SELFTEST)/missing.log
 	@echo "ir_sum passed 2.98 % and failed 3.03 %, an unparsed item and a missing report"
 
-# The north-east slice moved 1 um west narrows the north channel
+# The north-east slice moved 1 um west narrows the north channel to 11 um,
+# moved 2 um east widens it to 14 um
 CHANNELS_SELFTEST := $(CHECKS_BUILD)/channels_selftest
 
 check-channels-selftest:
 	rm -rf $(CHANNELS_SELFTEST)
 	mkdir -p $(CHANNELS_SELFTEST)
-	CHECK_DB=$(CHECK_TOP_DB) NARROW_DB=$(CHANNELS_SELFTEST)/narrow.odb \
-	  openroad -no_init -exit tests/cases/narrow_channel.tcl > $(CHANNELS_SELFTEST)/narrow_channel.log 2>&1
+	CHECK_DB=$(CHECK_TOP_DB) MOVED_DB=$(CHANNELS_SELFTEST)/narrow.odb MOVE_UM=-1 \
+	  openroad -no_init -exit tests/cases/move_slice.tcl > $(CHANNELS_SELFTEST)/narrow_channel.log 2>&1
 	! CHECK_DB=$(CHANNELS_SELFTEST)/narrow.odb \
 	  openroad -no_init -exit scripts/channels.tcl > $(CHANNELS_SELFTEST)/narrow.log 2>&1
 	grep -q "^FAIL  north channel is 11.000 um" $(CHANNELS_SELFTEST)/narrow.log
+	CHECK_DB=$(CHECK_TOP_DB) MOVED_DB=$(CHANNELS_SELFTEST)/wide.odb MOVE_UM=2 \
+	  openroad -no_init -exit tests/cases/move_slice.tcl > $(CHANNELS_SELFTEST)/wide_channel.log 2>&1
+	! CHECK_DB=$(CHANNELS_SELFTEST)/wide.odb \
+	  openroad -no_init -exit scripts/channels.tcl > $(CHANNELS_SELFTEST)/wide.log 2>&1
+	grep -q "^FAIL  north channel is 14.000 um, wider than 12.0 um" $(CHANNELS_SELFTEST)/wide.log
 	! CHECK_DB=$(CHANNELS_SELFTEST)/missing.odb \
 	  openroad -no_init -exit scripts/channels.tcl > $(CHANNELS_SELFTEST)/missing.log 2>&1
 	grep -q "^FAIL  no database" $(CHANNELS_SELFTEST)/missing.log
-	@echo "channels failed on an 11 um north channel and on a missing database"
+	@echo "channels failed on an 11 um and a 14 um north channel and on a missing database"
 
 # Slice constraints with 900 ps budgets must pass and with 0 ps budgets fail,
 # and constraints without a port delay or a missing database must stop it

@@ -1,10 +1,10 @@
 # ============================================================================
-# narrow_channel.tcl : top copy with the north-east slice 1 um west
+# move_slice.tcl : top copy with the north-east slice moved in x
 # ============================================================================
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set shift [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set shift [expr {round($::env(MOVE_UM) * [$block getDbUnitsPerMicron])}]
 
 set die [$block getDieArea]
 set moved ""
@@ -22,6 +22,6 @@ if {$moved eq ""} {
 # The floorplan locks the slices in place
 lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
-$moved setLocation [expr {$x - $shift}] $y
-puts "[$moved getName] moved from x = [expr {$x / double([$block getDbUnitsPerMicron])}] um by -1 um"
-write_db $::env(NARROW_DB)
+$moved setLocation [expr {$x + $shift}] $y
+puts "[$moved getName] moved from x = [expr {$x / double([$block getDbUnitsPerMicron])}] um by $::env(MOVE_UM) um"
+write_db $::env(MOVED_DB)

@@ -170,6 +170,10 @@ builds or checks.
      - The edges at every gated SRAM clock pin against the SRAM's own
        enables in test=random and test=workload (Verilator), and the
        failure of four copies of rtl/ with one gate enable tied high.
+   * - ``make check-reset-ports``, ``make check-reset-ports-selftest``
+     - The reset ports bench on rtl/ at the rated clock from a zero and a
+       random start, and its failure on both outputs on a copy without the
+       reset gates of pu_req_ready and pu_row_valid.
    * - ``make check-fourstate-netlist`` and its self-test,
        ``make check-fourstate-gates-selftest``
      - The four-state reset run on the final netlists of both levels, its
@@ -181,8 +185,9 @@ builds or checks.
        an unread line of the pin list.
    * - ``make check-ir-sum``, ``make check-channels``,
        ``make check-budgets``
-     - The drop summed over both levels, the channel widths, and the slice
-       port budgets against the arrivals of the top.
+     - The drop summed over both levels, the channels (at most 12 um), the
+       spine and the margins, and the slice port budgets against the
+       arrivals of the top.
    * - ``make model``
      - Both Murphi models.
    * - ``make proof``, ``make proof-selftest``

@@ -24,8 +24,7 @@ so every cell of 2.1, its place and the base layers stay as they were.
 
 Release 2.1 is an ECO on the top of release 1.2. It carries the function
 of release 2.0, in which an error row that is a data row carries mid-grey
-samples of its block's sample size in place of zero data (block
-specification, section 12.3). Its 68 new registers are scan flops on the
+samples in place of zero data (block specification, section 12.3). Its 68 new registers are scan flops on the
 core_clk chains, five fabric_clk registers hang from other leaves of their
 clock branch, and 198 spare cells stand in free sites along the spine. The
 change is made in the top only. The four slices are the released master,
@@ -333,7 +332,8 @@ cb_out_*                   265    south   M5, M7        x = 141.776 to 167.248
 4. Clocks and resets
 ====================
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. Each clock may run at its
+rated period below or slower, at any ratio to the other.
 
 ==========  ======  =========  ==========  ======================================  ========
 Clock       Side    Func       Shift       Tree in the SS view (min to max, rise)  Run
@@ -379,7 +379,8 @@ slew at the slice clock pin (section 12).
 
 core_rst_n and fabric_rst_n are active low. Each may be asserted alone and
 at any time, and is released inside the block through its own three-stage
-synchronizer. Each must be held for at least 6.25 ns. Assertion is bounded
+synchronizer. Each must be held for at least five cycles of the slower
+clock (6.25 ns at the rated clocks). Assertion is bounded
 by 943 ps on chip in both modes, and removal is not checked. In test_mode
 the synchronizers pass the ports straight through.
 

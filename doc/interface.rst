@@ -133,7 +133,9 @@ south  cb_out_*                                    x = 141.8 to 167.2, M5 and M7
 A transfer on the request port, the row port or an AXI channel takes place on
 a rising edge of its clock at which valid and ready are both 1. The outputs
 of the request and row ports come straight from registers, so
-pu_req_ready and pu_row_valid never depend on an input in the same cycle.
+pu_req_ready and pu_row_valid never depend on an input in the same cycle,
+with one exception: a core reset clears pu_req_ready and pu_row_valid at
+once, without waiting for an edge of core_clk.
 
 - pu_req_ready can rise and fall in any cycle. The prediction unit may hold a
   packet or change it while pu_req_ready is 0, and the packet present at the
@@ -182,16 +184,28 @@ sections 6 and 7 of the specification. The other kinds return no row.
 pu_req_ready is 0 in these cases:
 
 - while the synchronized core reset is asserted,
-- whenever the crossing's core half is not in RUN, which includes the clear
-  after a reset of either domain,
+- from the second cycle after the crossing's core half leaves RUN until it
+  is back in RUN, which includes the clear after a reset of either domain
+  (after a fabric reset it can stay 1 for a few cycles, as given in the
+  specification, section 2.2),
 - after a core reset, until every slice has ended its 64-cycle tag walk,
 - for some or all of the time from the acceptance of an invalidate until
   its clear has ended,
 - when internal queues are full.
 
-A packet once accepted is carried out, unless a core reset follows. Table
-writes, invalidates and reserved packets can be accepted every cycle, and
-blocks at most one every two cycles (specification, section 11).
+A packet once accepted is carried out, unless a core reset follows. The
+request register has a spare entry, and the rates of acceptance differ by
+packet kind.
+
+- A stream of table writes or reserved packets is accepted every cycle. One
+  that follows a block waits for the block to leave the request register.
+- A block holds the request register for two cycles while the table is
+  read, so a stream of blocks is accepted in two consecutive cycles, the
+  second into the spare entry, and then one every two cycles.
+- An invalidate holds the request register until its clear starts, and each
+  clear waits for the 64-cycle tag walk of the one ahead of it. A stream of
+  invalidates with no rows in flight is accepted with gaps of 1, 1 and 2
+  cycles, then 67 cycles each.
 
 5. Registers
 ============
@@ -231,9 +245,9 @@ row of a failed line   grey, or zero if a header     per split  1      per split
 error block            grey                          0          1      1
 =====================  ============================  =========  =====  =========
 
-Grey is the mid-grey of the block's sample size: 0x80 in every byte when
-wide is 0, and 0x0200 in every little-endian 16-bit sample (bytes 0x00,
-0x02 repeated) when wide is 1. A failed header row carries zero data. In
+Grey is 0x80 in every byte when wide is 0, the mid-grey of 8-bit samples,
+and 0x0200 in every little-endian 16-bit sample (bytes 0x00, 0x02
+repeated) when wide is 1, the mid-grey of 10-bit samples held in 16 bits. A failed header row carries zero data. In
 release 1.2 every error row carried zero data, and that is the only
 difference in behaviour from release 2.0.
 
@@ -329,9 +343,11 @@ specification, sections 2.1 to 2.3. The ports behave as follows.
 ===============  =========================  ===========================  ===========================
 Port             Core reset (or both)       Fabric reset alone           After the clear
 ===============  =========================  ===========================  ===========================
-pu_req_ready     0                          0                            1 when able to accept
-pu_row_valid     0, rows in flight lost     rows of accepted blocks      normal
-                                            continue
+pu_req_ready     0 from the start of the    0 once the core half has     1 when able to accept
+                 reset                      seen the reset
+pu_row_valid     0 from the start of the    rows of accepted blocks      normal
+                 reset, rows in flight      continue
+                 lost
 axi_arvalid      an AR already presented    0 from the start of the      normal
                  stays until accepted, no   reset
                  new AR
@@ -343,7 +359,9 @@ cb_out_*         unaffected                 unaffected                   unaffec
 While pu_row_valid is 0 the row fields have no meaning. After a fabric reset
 alone, a row that waited on a line whose fill had not started returns as a
 row of a failed line, and a row whose miss had not yet been sent is read
-after the clear.
+after the clear. The specification gives the last cycles in which a fill can
+start and a packet can be accepted after fabric_rst_n falls (sections 9 and
+2.2).
 
 10. Collisions and ordering
 ===========================
@@ -456,7 +474,8 @@ free. "Slice" means the slice chosen by address bits [7:6].
      - A fabric reset during a burst or with lines in the record.
      - Reads in flight are lost with the slave. Rows on lines whose fill had
        not started return as rows of failed lines. Rows on lines not yet sent
-       are read after the clear. Hits keep returning, and no new packet is
+       are read after the clear. Hits keep returning. Packets accepted before
+       the core half sees the reset are carried out, and no later packet is
        accepted until the clear ends.
    * - 23
      - Both resets at once, in any cycle of a crossing transfer.

@@ -108,7 +108,8 @@ rfa_sync and rfa_reset_sync.
 2. Clocks, resets and modes
 ===========================
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. Each clock may run at its
+rated period below or slower, at any ratio to the other.
 
 ==========  ==========  ============  =============
 Clock       Port        Period func   Period shift
@@ -137,13 +138,14 @@ the top's synchronized core reset.
 Every ready and valid output is low while the synchronized reset of the logic
 behind it is asserted. The coefficient stations have no reset.
 
-Each reset must be held low for at least 6.25 ns (five fabric_clk cycles,
-about seven core_clk cycles), alone or together with the other. The drain of
-reads in flight is covered by the clear handshake, not by the length.
+Each reset must be held low for at least five cycles of the slower clock
+(6.25 ns at the rated clocks), alone or together with the other. The drain
+of reads in flight is covered by the clear handshake, not by the length.
 
 The length adds the stages of the two synchronizers that a reset passes, one
 in each domain, and counts them in the slower clock so that one figure serves
-both resets.
+both resets. The table gives the time at the rated clocks, where fabric_clk
+is the slower.
 
 ===========================================  ======  ==========
 Term                                         Cycles  Time
@@ -187,7 +189,8 @@ CLEAR      Reset state. clear_request = 1. Misses are not sent. Every line
            core_sees_fabric_reset = 0 and the synchronized clear_ack = 1.
            clear_request then falls.
 RELEASE    clear_request = 0. No fill starts. Waits for the synchronized
-           clear_ack = 0, then goes to RUN.
+           clear_ack = 0, then goes to RUN, even when a new fabric reset
+           has been seen, which RUN then follows.
 RUN        Normal operation. Fills from the reorder buffer start only in
            this state. Goes to CLEAR when core_sees_fabric_reset = 1.
 =========  ===============================================================
@@ -232,9 +235,17 @@ synchronized fabric pointers in CLEAR and RELEASE, and the fabric half ignores
 the synchronized core pointers in ACK and DRAIN. Pointers are zeroed only
 while both halves hold, so no live synchronizer sees a multi-bit jump.
 
-pu_req_ready is low whenever the core half is not in RUN, which includes the
-clear after a fabric reset alone, and after a core reset until every slice
-has finished its tag walk.
+pu_req_ready is a register that follows the core half's RUN state one cycle
+late. It is low from the second cycle after the core half leaves RUN, which
+includes the clear after a fabric reset alone, and after a core reset until
+every slice has finished its tag walk. The core half sees a fabric reset
+only through its synchronizer, so pu_req_ready can stay 1 for a few cycles
+after fabric_rst_n falls. With the core half in RUN, the last transfer can
+take place on the fourth core_clk edge after the fall. With the core half in
+RELEASE, which passes through one or two cycles of RUN on its way to CLEAR,
+pu_req_ready can be 1 up to one fabric_clk cycle and five core_clk cycles
+after the fall. A synchronizer that resolves late adds one core cycle to
+either. Packets accepted until then are carried out.
 
 2.3 Reset of one domain
 -----------------------
@@ -381,7 +392,10 @@ are stitched after placement.
 
 A transfer takes place on a rising edge of core_clk at which valid and ready
 are both 1. Each output of the request and row ports comes from a register
-near its pin. Once pu_row_valid is 1, it and the row fields hold until the
+near its pin. pu_req_ready and pu_row_valid also pass a gate with the
+synchronized core reset, which asserts at once, so a core reset clears both
+at once and no transfer takes place at the first edge of the reset. Once
+pu_row_valid is 1, it and the row fields hold until the
 transfer, unless a core reset intervenes.
 
 Each block returns its rows in the order of section 6.3, and the rows of all
@@ -813,6 +827,14 @@ slice at the head of the record, with fill_error from the line's error bit.
 It leaves one idle cycle between lines, so fills take at most four beats in
 five cycles.
 
+A fill starts on the third core_clk edge after the fabric_clk edge that
+follows its line's last R beat, or five core cycles after the start of the
+fill ahead of it, whichever is later. A synchronizer that resolves late adds
+one core cycle. After fabric_rst_n falls, a core half in RUN leaves it on the
+third core_clk edge (the fourth when the synchronizer resolves late). A fill
+can still start on that edge and then completes normally. Every line of the
+record whose fill has not started by then is completed as an error fill.
+
 10. Coefficient bus
 ===================
 
@@ -861,8 +883,10 @@ register and the row merge register each have a full cycle for the wire
 
 The request register has a spare entry. A block stays in the request
 register until the table shows its word 0, and while it waits the table
-reads word 0 and word 1 in turn. One block is therefore taken every two
-cycles at most, while table writes and other packets can follow every cycle.
+reads word 0 and word 1 in turn. A stream of blocks is therefore taken at
+one every two cycles, after the spare entry has taken the second block in
+the cycle after the first. The rates of the other packet kinds are given in
+the interface description, section 4.2.
 
 The throughput is 1000 times the number of rows returned, divided by the
 number of core cycles from the first row handshake to the last one, both
@@ -912,9 +936,10 @@ blocks read it.
   again.
 - A reserved packet kind is accepted and dropped.
 
-An error row that is a data row carries mid-grey samples of its block's
-sample size (the wide bit of the request), so that a lost or failed
-reference predicts grey rather than black. An error row that is a
+An error row that is a data row carries mid-grey samples, so that a lost or
+failed reference predicts grey rather than black. The value follows the
+wide bit of the request: the mid-grey of 8-bit samples when wide is 0, and
+the mid-grey of 10-bit samples held in 16 bits when wide is 1. An error row that is a
 compression header row carries zero data, because a header holds no
 samples. The slices return their failed rows with zero data, and
 rfa_row_merge fills them on the way to the row port.
@@ -1068,8 +1093,8 @@ arbiter, the crossing, the AXI port and the reorder buffer sit at the east
 end. The coefficient bus enters the north edge at the channel, crosses the
 spine at its middle and leaves the south edge. Each station is fenced in a
 region of 24 x 9.72 um centred on the channel, station one against the north
-edge of the spine (y = 155.44 to 165.16 um) and station two against its south
-edge (y = 120.16 to 129.88 um). The fence is sized for 50 % density.
+edge of the spine (y = 151.12 to 160.84 um) and station two against its south
+edge (y = 115.84 to 125.56 um). The fence is sized for 50 % density.
 
 14.2 Slice placement and pins
 -----------------------------

@@ -17,6 +17,17 @@ runs through designs/rfa_slice.json.
 The sign-off command runs the bench from signoff/uyuni_rfa.toml and
 signoff/rfa_slice.toml.
 
+A second bench of the top, tests/reset_ports/rfa_reset_ports_tb.sv, asserts
+core_rst_n a third of a period after an edge at which a packet is offered
+with pu_req_ready at 1 and a row is held at the row port. It checks that
+pu_req_ready and pu_row_valid are 0 at once, before and after the first edge
+of the reset and for the whole reset, once with a table write and once with
+a block offered, and that pu_req_ready returns after the reset. The top's
+sign-off runs it as an extra bench, which counts for coverage and mutants,
+and ``make check-reset-ports`` runs it at the rated clock from a zero and a
+random start. ``make check-reset-ports-selftest`` runs it on a copy of the
+RTL without the reset gates of the two outputs, where it must fail on both.
+
 Since commit d174e70, tb/ and model/ are the bench of release 2.2, with the
 bench changes of releases 2.0 and 2.2 applied (section 4), and rtl/ is the
 RTL of release 2.2. The bench is locked: the project never edits tb/ or
@@ -204,31 +215,34 @@ The project's own checks cover only what the sign-off command does not
 measure. Each has a self-test that shows it failing on a bad input. The
 table below gives each check with its target.
 
-==============================  ==================================================
-Check                           Target
-==============================  ==================================================
-flop count and scan shift       check-scan-slice, check-scan-top
-flop count alone                check-scan-count-slice, check-scan-count-top
-four-state reset run            check-fourstate, check-fourstate-netlist
-macro clock edges               check-gate-edges
-flat timing of both levels      check-flat (with the gating checks)
-skew across both levels         check-skew
-SLVT share                      check-slvt-slice, check-slvt-top
-slice utilization and outline   check-utilization-slice, check-floorplan-slice
-channel widths                  check-channels
-summed drop of both levels      check-ir-sum
-slice port budgets              check-budgets
-spare cells                     spares (spares-top, spares-slice)
-GDS layers against a release    check-masks
-abstracts against release 2.2   check-lef
-==============================  ==================================================
+===============================  ============================================================
+Check                            Target
+===============================  ============================================================
+flop count and scan shift        check-scan-slice, check-scan-top
+flop count alone                 check-scan-count-slice, check-scan-count-top
+four-state reset run             check-fourstate, check-fourstate-netlist
+ready and valid in a core reset  rfa_reset_ports_tb (extra bench), check-reset-ports-selftest
+macro clock edges                check-gate-edges
+flat timing of both levels       check-flat (with the gating checks)
+skew across both levels          check-skew
+clock slew at TT                 check-clock-slew
+SLVT share                       check-slvt-slice, check-slvt-top
+slice utilization and outline    check-utilization-slice, check-floorplan-slice
+plain channels at most 12 um     check-channels (also spine and margins)
+summed drop of both levels       check-ir-sum
+slice port budgets               check-budgets
+spare cells                      spares (spares-top, spares-slice)
+GDS layers against a release     check-masks
+abstracts against release 2.2    check-lef
+===============================  ============================================================
 
 At commit 3c1d4d4 the same checks also ran on the tops of releases 2.1 and
 2.2 (``eco-check-*`` and ``eco22-check-*``), with the top LEF held to that
 of release 1.2 (``eco-check-lef``, ``eco22-check-lef``), the spare list of
 2.2 held to the stage's list (``eco22-spares``), the layers of 2.2 against
 2.1 (``eco22-check-masks``) and the burst bench on changed copies
-(``eco22-bench-selftest``). Those targets are retired from main.
+(``eco22-bench-selftest``). Their scripts stay in eco/, flow/eco/ and
+flow/eco_2_2/ but are outside the build, and they run at that commit.
 
 The scan check counts the flops of a final netlist before it shifts through
 the chains. A flop is an instance of a Liberty cell with an ff or latch

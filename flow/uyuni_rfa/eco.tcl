@@ -43,6 +43,25 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 puts [format "Routed top: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   $setup_before $hold_before $electrical_before]
 
+# Flat timing of both levels counts the slices' registers in the mean clock
+# arrival that the port budgets refer to, so there the bus inputs arrive
+# earlier than here: 23.9 ps at SS in run 026, where three of them missed
+# hold by up to 4.5 ps in flat timing alone. The registers of station one,
+# which capture the bus inputs, take 20 ps more hold uncertainty while hold
+# is repaired, and lose it before the figures and views.
+set bus_capture {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match u_coef_station_north/* [get_full_name $pin]]} {
+    lappend bus_capture $pin
+  }
+}
+if {[llength $bus_capture] == 0} {
+  error "no register clock pin in u_coef_station_north"
+}
+set_clock_uncertainty -hold 28 $bus_capture
+lassign [worst_slacks] - bus_hold_before
+puts [format "Routed top: hold %.1f ps with the bus inputs at the flat reference" $bus_hold_before]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -62,7 +81,7 @@ proc net_pins {net} {
 # legalization and freed after it. A net keeps its wires unless its pins, or
 # the cells they belong to, changed.
 set changed_nets 0
-if {$setup_before < 20 || $hold_before < 0 || $electrical_before > 0} {
+if {$setup_before < 20 || $bus_hold_before < 0 || $electrical_before > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -132,6 +151,7 @@ if {$setup_before < 20 || $hold_before < 0 || $electrical_before > 0} {
 
   route_until_clean $build/reports/8_eco_drc.rpt
 }
+unset_clock_uncertainty -hold $bus_capture
 
 # ----------------------------------------------------------------------------
 # Final layout

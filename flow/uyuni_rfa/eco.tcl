@@ -47,8 +47,9 @@ puts [format "Routed top: setup %.1f ps, hold %.1f ps, %d slew or capacitance mi
 # arrival that the port budgets refer to, so there the bus inputs arrive
 # earlier than here: 23.9 ps at SS in run 026, where three of them missed
 # hold by up to 4.5 ps in flat timing alone. The registers of station one,
-# which capture the bus inputs, take 20 ps more hold uncertainty while hold
-# is repaired, and lose it before the figures and views.
+# which capture the bus inputs, take 20 ps more hold uncertainty for a
+# first hold repair in functional mode, so that their scan links are left
+# alone, and lose it before the second repair, the figures and the views.
 set bus_capture {}
 foreach pin [all_registers -clock_pins] {
   if {[string match u_coef_station_north/* [get_full_name $pin]]} {
@@ -59,7 +60,11 @@ if {[llength $bus_capture] == 0} {
   error "no register clock pin in u_coef_station_north"
 }
 set_clock_uncertainty -hold 28 $bus_capture
-lassign [worst_slacks] - bus_hold_before
+set bus_hold_before 1e9
+foreach corner $corners {
+  set bus_hold_before [expr {min($bus_hold_before, [clock_slack core_clk $corner min])}]
+}
+unset_clock_uncertainty -hold $bus_capture
 puts [format "Routed top: hold %.1f ps with the bus inputs at the flat reference" $bus_hold_before]
 
 # ----------------------------------------------------------------------------
@@ -81,7 +86,7 @@ proc net_pins {net} {
 # legalization and freed after it. A net keeps its wires unless its pins, or
 # the cells they belong to, changed.
 set changed_nets 0
-if {$setup_before < 20 || $bus_hold_before < 0 || $electrical_before > 0} {
+if {$setup_before < 20 || $hold_before < 0 || $bus_hold_before < 0 || $electrical_before > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -102,6 +107,9 @@ if {$setup_before < 20 || $bus_hold_before < 0 || $electrical_before > 0} {
   # repair buffer went from 282 to 368 ps of slew in that route (run 012),
   # so slew is repaired to 30 % below the limit first.
   repair_design -slew_margin 30 -cap_margin 20
+  set_clock_uncertainty -hold 28 $bus_capture
+  repair_timing -hold -hold_margin 10
+  unset_clock_uncertainty -hold $bus_capture
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -151,7 +159,6 @@ if {$setup_before < 20 || $bus_hold_before < 0 || $electrical_before > 0} {
 
   route_until_clean $build/reports/8_eco_drc.rpt
 }
-unset_clock_uncertainty -hold $bus_capture
 
 # ----------------------------------------------------------------------------
 # Final layout

@@ -58,9 +58,10 @@ Release  Commit   Signed off   Command
 At commit 3c1d4d4, ``make signoff`` builds release 2.2 as the metal-only
 ECO on the top database of release 2.1, which it builds as an ECO on that
 of release 1.2, signs off all three tops and writes the views of 2.2 and,
-with ``make handoff-1.2``, of 1.2. The ECO stages, their patches,
-sign-off configurations and make targets are retired from main, so
-the released versions build only from their commits. ``make signoff`` on
+with ``make handoff-1.2``, of 1.2. The ECO stages, their patches and
+sign-off configurations stay in eco/, flow/eco/ and flow/eco_2_2/ as they
+were at that commit, but main's Makefile does not include them, so the
+released versions build only from their commits. ``make signoff`` on
 main builds both levels from rtl/, which holds the RTL of release 2.2, and
 rebuilds no earlier release.
 
@@ -195,5 +196,5 @@ builds or checks.
        in which a lookup follows a miss into the compare stage.
 
 The targets of the ECO stages of releases 2.0 to 2.2, with their checks,
-pictures and self-tests, and ``handoff-1.2`` are retired from main. They
-run at the commits of section 3.
+pictures and self-tests, and ``handoff-1.2`` are not made on main. Their
+scripts stay in the tree and run at the commits of section 3.

@@ -23,8 +23,12 @@ carried the logic change of release 2.0 with the new registers on the scan
 chains, gave five fabric_clk registers other clock leaves and added spare
 cells (section 7). Release 2.2 was a metal-only stage on the database of
 release 2.1 (section 9). Sections 6 to 10 describe those stages as they
-stood at commit 3c1d4d4. They are retired from main, and each release is
-rebuilt from its commit (command reference, section 3).
+stood at commit 3c1d4d4. Their scripts, patches and sign-off configurations
+stay in eco/, flow/eco/ and flow/eco_2_2/, with designs/uyuni_rfa_eco.json,
+designs/uyuni_rfa_2_2.json and signoff/uyuni_rfa_2_1.toml and
+uyuni_rfa_2_2.toml, as they were at that commit. The build and CI of main
+do not use them, and each release is rebuilt from its commit (command
+reference, section 3).
 
 ``make signoff`` runs the whole flow through scripts/signoff_all.sh, with
 the steps in the table below, some of them beside others.
@@ -144,12 +148,22 @@ routing, the detailed route run again until it is clean, the extraction,
 the reports of the worst paths and of the router's violations, and the
 final netlist and SDC.
 
+The top's timing ECO repairs hold twice. Flat timing of both levels counts
+the slices' registers in the mean clock arrival to which the port budgets
+refer, so the coefficient-bus inputs arrive earlier there than in the top's
+own reading (23.9 ps at SS in run 026, which missed hold by up to 4.5 ps on
+three bus inputs in flat timing alone). The first repair runs in functional
+mode with 20 ps more hold uncertainty at the registers of station one,
+which capture the bus inputs. The second runs with the usual margin and
+scan_en and test_mode free, without the extra uncertainty, so that the scan
+links of station one are repaired to the usual margin only.
+
 6. ECO of release 2.1
 =====================
 
 This section and sections 7 to 10 describe the ECO stages as they stood at
-commit 3c1d4d4. Their patches, stages, sign-off configurations and make
-targets are retired from main.
+commit 3c1d4d4, where they run. Their files stay in the tree outside the
+build (section 1).
 
 Release 2.0 gives an error row that is a data row mid-grey samples in place
 of zero data (block specification, section 12.3), and release 2.1 keeps

@@ -1438,7 +1438,14 @@ gate enable or macro clock is unknown (on the RTL and on the final
 netlists), flat timing of both levels with extracted parasitics at SS and FF
 with the gating checks, clock skew across both levels with the macro clock
 pins, the clock slew at every pin of both trees at TT, SLVT share, slice
-utilization and outline, and the sum of the two levels' drops.
+utilization and outline, the plain channels between the slices (at most
+12 um), and the sum of the two levels' drops.
+
+A second bench asserts core_rst_n between two edges, with a packet
+offered while pu_req_ready is 1 and a row held at the row port, and checks
+that pu_req_ready and pu_row_valid are 0 at once and stay 0 through the
+first edge of the reset (section 3.1). It must fail on a copy of the RTL
+without the reset gates of the two outputs.
 
 The memory clock gates have a test of their own, because no port value
 shows a gate that stays open. It runs the testbench (test=random and

@@ -46,26 +46,30 @@ puts [format "Routed top: setup %.1f ps, hold %.1f ps, %d slew or capacitance mi
 # Flat timing of both levels counts the slices' registers in the mean clock
 # arrival that the port budgets refer to, so there the bus inputs arrive
 # earlier than here: 23.9 ps at SS in run 026, where three of them missed
-# hold by up to 4.5 ps in flat timing alone. The registers of station one,
-# which capture the bus inputs, take 20 ps more hold uncertainty for a
-# first hold repair in functional mode, so that their scan links are left
-# alone, and lose it before the second repair, the figures and the views.
+# hold by up to 4.5 ps in flat timing alone. Each register of station one
+# whose path from a bus input is within 20 ps of the hold margin takes 20 ps
+# more hold uncertainty for a first hold repair. The uncertainty also counts
+# on the register's scan input, so it is limited to these registers, and
+# they lose it before the second repair, the figures and the views.
 set bus_capture {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match u_coef_station_north/* [get_full_name $pin]]} {
-    lappend bus_capture $pin
-  }
-}
-if {[llength $bus_capture] == 0} {
-  error "no register clock pin in u_coef_station_north"
-}
-set_clock_uncertainty -hold 28 $bus_capture
 set bus_hold_before 1e9
 foreach corner $corners {
-  set bus_hold_before [expr {min($bus_hold_before, [clock_slack core_clk $corner min])}]
+  set paths [find_timing_paths -through [get_ports cb_in_*] -corner $corner -path_delay min \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 30]
+  foreach path $paths {
+    set bus_hold_before [expr {min($bus_hold_before, [get_property $path slack] - 20)}]
+    set register [get_cells -of_objects [$path pin]]
+    lappend bus_capture [get_pins -of_objects $register -filter "is_clock"]
+  }
 }
-unset_clock_uncertainty -hold $bus_capture
-puts [format "Routed top: hold %.1f ps with the bus inputs at the flat reference" $bus_hold_before]
+set bus_capture [lsort -unique $bus_capture]
+foreach pin $bus_capture {
+  if {![string match u_coef_station_north/* [get_full_name $pin]]} {
+    error "bus input captured outside station one at [get_full_name $pin]"
+  }
+}
+puts [format "Routed top: hold %.1f ps with the bus inputs at the flat reference, %d registers of station one under the margin" \
+  $bus_hold_before [llength $bus_capture]]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -107,9 +111,11 @@ if {$setup_before < 20 || $hold_before < 0 || $bus_hold_before < 0 || $electrica
   # repair buffer went from 282 to 368 ps of slew in that route (run 012),
   # so slew is repaired to 30 % below the limit first.
   repair_design -slew_margin 30 -cap_margin 20
-  set_clock_uncertainty -hold 28 $bus_capture
-  repair_timing -hold -hold_margin 10
-  unset_clock_uncertainty -hold $bus_capture
+  if {[llength $bus_capture] > 0} {
+    set_clock_uncertainty -hold 28 $bus_capture
+    repair_timing -hold -hold_margin 10
+    unset_clock_uncertainty -hold $bus_capture
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]

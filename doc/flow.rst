@@ -14,8 +14,9 @@ to its final GDS first. Views written from the routed slice then stand in
 for the four slices while the top uyuni_rfa is synthesized, placed, routed
 and signed off, and the chip GDS step merges the four slices into the top's
 GDS. Each level ends with a timing ECO stage (section 5). On main both
-levels are built from rtl/, which holds the RTL of release 2.2 (section 2).
-Release 3.0 is in progress on main and not yet signed off.
+levels are built from rtl/, which holds the RTL of release 2.2 with the
+changes of release 3.0 (section 2). Release 3.0 passed the sign-off
+command in run 026, with flat hold and clock slew open.
 
 Releases 2.0 to 2.2 were not built from the RTL. Release 2.1 was a single
 ECO stage on the released top database of release 1.2 (section 6), which

@@ -49,8 +49,11 @@ gives what 3.0 changes with the figures of its first release run (run
 ----------------------------
 
 Release 3.0 is a rebuild of both levels from the RTL, with the function of
-release 2.2 and a clock gate in front of every SRAM clock pin (block
-specification, sections 2.4 and 15.1). The outline, the floorplan, the
+release 2.2, a clock gate in front of every SRAM clock pin, and
+pu_req_ready and pu_row_valid gated by the synchronized core reset, so
+that both fall as core_rst_n falls (block specification, sections 2.4,
+3.1 and 15.1). The two outputs now have a timing path from the core reset
+synchronizer. The outline, the floorplan, the
 macro places, the pins and the port budgets are those of release 2.2, and
 ``make check-lef`` holds the top LEF and the slice LEF pin for pin to those
 of release 2.2. Every other view is new, and the chip team takes it again.
@@ -58,10 +61,7 @@ of release 2.2. Every other view is new, and the chip team takes it again.
 ======================  ====================================================
 View                    Release 3.0 against 2.2
 ======================  ====================================================
-uyuni_rfa.lef           keep: pin for pin equal to 2.2 at floorplan since
-                        commit 0b9c047 (run 024 had 186 east-edge pins
-                        elsewhere); no release run has checked a final
-                        LEF of that floorplan yet
+uyuni_rfa.lef           keep: pin for pin equal to 2.2 (run 026)
 pins.csv                keep: the same pins
 uyuni_rfa.v,            take again: both levels rebuilt, 38 ICGs in front
 rfa_slice.v             of the SRAM clock pins, spare cells in the slice
@@ -73,8 +73,8 @@ rfa_slice views
 uyuni_rfa.gds           take again
 uyuni_rfa.func.sdc,     take again: written from the database of 3.0
 uyuni_rfa.shift.sdc
-power figures           take again: 27.50 mW a slice and 136.09 mW for the
-                        block in run 024 (47.3 and 221.9 mW in run 023)
+power figures           take again: 27.50 mW a slice and 136.08 mW for the
+                        block in run 026 (47.3 and 221.9 mW in run 023)
 ======================  ====================================================
 
 For test, each gate's test enable is scan_en. In shift every gate is open

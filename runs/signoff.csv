@@ -17,19 +17,19 @@ rfa_slice,wire_length_um,115102
 uyuni_rfa,bench_cycles,74148
 uyuni_rfa,bench_hit_latency_cycles,13
 uyuni_rfa,bench_hit_rows_per_kcycle,1000
-uyuni_rfa,cell_area_um2,2819.73
+uyuni_rfa,cell_area_um2,2857.13
 uyuni_rfa,core_area_um2,84189.8
 uyuni_rfa,die_area_um2,84256.8
 uyuni_rfa,excepted_endpoints,262
 uyuni_rfa,exceptions,25
-uyuni_rfa,hold_slack_ns,0.009883
+uyuni_rfa,hold_slack_ns,0.007083
 uyuni_rfa,max_delays_ns,3.136
 uyuni_rfa,period_ns,0.943
-uyuni_rfa,power_mw,136.091
-uyuni_rfa,setup_slack_ns,0.042336
-uyuni_rfa,synth_cells,15705
+uyuni_rfa,power_mw,136.084
+uyuni_rfa,setup_slack_ns,0.033597
+uyuni_rfa,synth_cells,15941
 uyuni_rfa,timed_endpoints,15026
-uyuni_rfa,wire_length_um,280628
+uyuni_rfa,wire_length_um,282389
 uyuni_rfa_2_1,bench_cycles,74148
 uyuni_rfa_2_1,bench_hit_latency_cycles,13
 uyuni_rfa_2_1,bench_hit_rows_per_kcycle,1000

@@ -152,12 +152,27 @@ final netlist and SDC.
 The top's timing ECO repairs hold twice. Flat timing of both levels counts
 the slices' registers in the mean clock arrival to which the port budgets
 refer, so the coefficient-bus inputs arrive earlier there than in the top's
-own reading (23.9 ps at SS in run 026, which missed hold by up to 4.5 ps on
-three bus inputs in flat timing alone). The first repair runs in functional
-mode with 20 ps more hold uncertainty at the registers of station one,
-which capture the bus inputs. The second runs with the usual margin and
-scan_en and test_mode free, without the extra uncertainty, so that the scan
-links of station one are repaired to the usual margin only.
+own reading (the flat reference pin was 16.9 ps earlier at SS than the one
+that the ECO's reading picked in run 026). The first repair runs in
+functional mode with 20 ps more hold uncertainty at the registers of
+station one that capture a bus input within 20 ps of the margin. The
+second runs with the usual margin and scan_en and test_mode free, without
+the extra uncertainty, so that the scan links of station one are repaired
+to the usual margin only. The procedures that judge and repair the bus
+inputs are in flow/uyuni_rfa/eco_timing.tcl.
+
+The ECO routes every signal wire again, and in run 026 that took the port
+wire of cb_in_data[68] from 69.4 to 37.7 ps and left flat hold at SS 9.2 ps
+short on two bus inputs that the repair had lifted on the routing stage's
+parasitics. So the stage ends with up to two rounds
+of flow/uyuni_rfa/eco_bus.tcl, each a session of its own, since the
+extraction drops the router's patches from the database in memory. A round
+reads the final layout and its extraction and judges the bus inputs with
+the extra uncertainty. With none short it writes nothing. Otherwise it
+repairs them as above, legalizes the new cells, routes only the nets that
+changed (every signal wire again if markers are left), extracts, and writes
+the final layout, netlist and SDC again, with its figures in
+reports/8_eco_bus_N_summary.txt.
 
 6. ECO of release 2.1
 =====================
@@ -532,12 +547,31 @@ whose buffer moved later ended 83 um from it, with 74.5 ps of clock slew at
 TT against 60 (sign-off clocks check).
 
 The slice's clock stage moves a leaf buffer with a register farther than
-25 um to the centre of the box around its registers, and both levels then
-move a buffer that drives leaf buffers to the centre of the box around
-them when one is farther than 25 um. In the first slices of release
-3.0 one leaf buffer at the edge of its cluster gave 40.8 ps of slew at its
-output and 75.8 ps at a register 36 um away at SS (68 to 70 ps at TT),
-where leaf nets of the same size kept within 5 ps of their driver.
+25 um to the centre of the box around its registers, and then moves a
+buffer that drives leaf buffers to the centre of the box around them when
+one is farther than 25 um. In the first slices of release 3.0 one leaf
+buffer at the edge of its cluster gave 40.8 ps of slew at its output and
+75.8 ps at a register 36 um away at SS (68 to 70 ps at TT), where leaf nets
+of the same size kept within 5 ps of their driver.
+
+The top's clock stage takes two further steps on the nets above the leaf
+buffers. First, the leaf buffers of each branch net are parted into groups
+no wider than 40 um (width plus height), cut at the widest gap. The branch
+buffer moves to the centre of the group nearest it when a leaf buffer of
+that group is farther than 20 um, and takes along the load cells
+(clkload*) that the tree builder hangs on a branch for balance; every other
+group gets a copy of the branch buffer at its centre, fed from the same
+net, so each leaf buffer keeps its depth. Second, a buffer of the register
+trees with a load farther than 45 um moves to the centre of the box around
+its driver and its loads, twice over, which shares the distance out
+between its input and output nets without a buffer more. In run 026 the
+centring skipped the branches with a load cell, one branch buffer stood
+67 um from its six leaf buffers, and leaf buffers spread over up to 75 um
+took 60 to 67 ps at SS from centred branch buffers: 26 inputs of leaf
+buffers read over 60 ps at TT in the flat check, up to 83.4 ps. On the
+placement parasitics of the clock stage, the inputs below the trunk then
+read at most 37.9 ps at SS, and the spread over both levels fell from 59.3
+to 43.5 ps at SS.
 
 Slice placement repairs with 20 ps of slew margin and splits every net of
 more than 40 loads. A rotator select net of 112 loads on one BUFx10 passed

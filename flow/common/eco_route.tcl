@@ -20,6 +20,66 @@ proc annotate {spef} {
   }
 }
 
+# Each signal net is summed up by its pins, with their cells' masters and
+# places
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+# Masters of the cells and pins of the signal nets, before an edit
+proc layout_snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return [dict create cells $cells nets $nets]
+}
+
+# Only new and resized cells may move, so every placed cell that the snapshot
+# holds with the same master is locked for the legalization and freed after
+proc legalize_new_cells {snapshot} {
+  set cells [dict get $snapshot cells]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets whose pins, or the cells they belong to, changed since the
+# snapshot, as a dict of name and net
+proc touched_nets {snapshot} {
+  set nets [dict get $snapshot nets]
+  set touched {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
 # The gaps are filled before routing, because decap placed after it can
 # break the spacing to the new wires
 proc fill_gaps {} {

@@ -289,8 +289,10 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/7_route.sha
 
 # When the ECO route cannot be cleared, the routed database stands as the
 # final one and the ECO's repairs are lost, which the log and the stage's
-# summary show.
-$(TOP_STAMPS)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW)/routed_final.tcl \
+# summary show. Up to two rounds of eco_bus.tcl then judge the bus inputs on
+# the final extraction; a round with nothing short writes nothing.
+$(TOP_STAMPS)/8_eco.sha: $(TOP_BUILD)/7_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_bus.tcl $(TOP_FLOW)/eco_timing.tcl \
+                         flow/common/eco_route.tcl $(TOP_FLOW)/routed_final.tcl \
                          $(TOP_FLOW)/corners.tcl $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) stamp-inputs
 	$(call content_stamp,$(TOP_SETTINGS))
 
@@ -298,6 +300,10 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/8_eco.sha
 	$(call top_stage,eco,8_eco) || \
 	  (echo "top ECO stopped: the routed database is written as final"; \
 	   $(TOP_OPENROAD) $(TOP_FLOW)/routed_final.tcl > $(TOP_BUILD)/logs/8_routed_final.log 2>&1)
+	rm -f $(TOP_BUILD)/reports/8_eco_bus_*_summary.txt
+	export ECO_BUS_ROUND=1; $(call top_stage,eco_bus,8_eco_bus_1)
+	grep -q "nothing short" $(TOP_BUILD)/reports/8_eco_bus_1_summary.txt || \
+	  { export ECO_BUS_ROUND=2; $(call top_stage,eco_bus,8_eco_bus_2); }
 
 # A copy of the placed top with one fault must stop the scan stage with its
 # message

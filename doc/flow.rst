@@ -547,31 +547,30 @@ whose buffer moved later ended 83 um from it, with 74.5 ps of clock slew at
 TT against 60 (sign-off clocks check).
 
 The slice's clock stage moves a leaf buffer with a register farther than
-25 um to the centre of the box around its registers, and then moves a
-buffer that drives leaf buffers to the centre of the box around them when
-one is farther than 25 um. In the first slices of release 3.0 one leaf
-buffer at the edge of its cluster gave 40.8 ps of slew at its output and
-75.8 ps at a register 36 um away at SS (68 to 70 ps at TT), where leaf nets
-of the same size kept within 5 ps of their driver.
+25 um to the centre of the box around its registers. In the first slices of
+release 3.0 one leaf buffer at the edge of its cluster gave 40.8 ps of slew
+at its output and 75.8 ps at a register 36 um away at SS (68 to 70 ps at
+TT), where leaf nets of the same size kept within 5 ps of their driver.
 
-The top's clock stage takes two further steps on the nets above the leaf
-buffers. First, the leaf buffers of each branch net are parted into groups
-no wider than 40 um (width plus height), cut at the widest gap. The branch
-buffer moves to the centre of the group nearest it when a leaf buffer of
-that group is farther than 20 um, and takes along the load cells
-(clkload*) that the tree builder hangs on a branch for balance; every other
-group gets a copy of the branch buffer at its centre, fed from the same
-net, so each leaf buffer keeps its depth. Second, a buffer of the register
-trees with a load farther than 45 um moves to the centre of the box around
-its driver and its loads, twice over, which shares the distance out
-between its input and output nets without a buffer more. In run 026 the
-centring skipped the branches with a load cell, one branch buffer stood
-67 um from its six leaf buffers, and leaf buffers spread over up to 75 um
-took 60 to 67 ps at SS from centred branch buffers: 26 inputs of leaf
-buffers read over 60 ps at TT in the flat check, up to 83.4 ps. On the
-placement parasitics of the clock stage, the inputs below the trunk then
-read at most 37.9 ps at SS, and the spread over both levels fell from 59.3
-to 43.5 ps at SS.
+Both levels then take two steps on the nets above the leaf buffers
+(flow/common/leaf_nets.tcl). First, the leaf buffers of each branch net
+are parted into groups no wider than 40 um (width plus height), cut at the
+widest gap. The branch buffer moves to the centre of the group nearest it
+when a leaf buffer of that group is farther than 20 um, and takes along the
+load cells (clkload*) that the tree builder hangs on a branch for balance;
+every other group gets a copy of the branch buffer at its centre, fed from
+the same net, so each leaf buffer keeps its depth. Second, a tree buffer
+with a load farther than 45 um moves to the centre of the box around its
+driver and its loads, twice over, which shares the distance out between
+its input and output nets without a buffer more. Until run 027 a branch
+buffer was moved to the centre of its leaf buffers only when it drove
+nothing else (and the top's was not parted), so one that also drove a load cell kept its place: 67 um from
+its six leaf buffers in run 026's top and 49 um from seven in the slice,
+and leaf buffers spread over up to 75 um took 60 to 67 ps at SS from
+centred branch buffers. The flat check of run 026 read 26 leaf-buffer
+inputs over 60 ps at TT, up to 83.4 ps, and 16 of them, four in each slice
+at 67.4 ps, were still there with the top of commit 0bfa13e, which took
+the two steps, on the slices of run 026.
 
 Slice placement repairs with 20 ps of slew margin and splits every net of
 more than 40 loads. A rotator select net of 112 loads on one BUFx10 passed

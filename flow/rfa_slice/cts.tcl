@@ -61,8 +61,17 @@ foreach net [$block getNets] {
 puts "Leaf buffers moved to their registers: $moved_leaves"
 
 # The nets that feed the leaf buffers then gave up to 66.8 ps at TT at the
-# far leaf buffer's input, so their buffers move the same way
-puts "Branch buffers moved to their leaf buffers: [centre_branch_buffers 25.0]"
+# far leaf buffer's input, so their buffers move to their leaf buffers. A
+# branch buffer that also drove a load cell of the tree builder (clkload*)
+# kept its place in the slice of runs 024 to 026, 49 um from its leaf
+# buffers, whose inputs read 67.4 ps at TT in the flat check. Each branch
+# net is parted into groups of at most 40 um, its buffer moves with its load
+# cells when a leaf buffer of its group is farther than 20 um, and a buffer
+# with a load farther than 45 um moves between its driver and its loads, as
+# at the top (leaf_nets.tcl).
+lassign [split_branch_nets 40.0 20.0] moved_branch_buffers branch_copies
+puts "Branch buffers moved to their leaf buffers: $moved_branch_buffers, branch buffer copies: $branch_copies"
+puts "Tree buffers moved between their driver and far loads: [centre_far_buffers {_core_clk$} 45.0 2]"
 detailed_placement
 
 # Leaf buffers are those that drive flop clock pins

@@ -52,7 +52,11 @@ fill_gaps
 
 set touched [touched_nets $before]
 puts "Bus round nets changed: [dict size $touched]"
-global_route -end_incremental
+# The second round of run 027 stopped here with GRT-0116 (congestion) after
+# five hold buffers beside station one, and the stage lost its final layout.
+# The detailed router clears such overflow or leaves markers, which the
+# route below judges, so the global route may end with congestion.
+global_route -end_incremental -allow_congestion
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

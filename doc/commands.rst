@@ -36,7 +36,7 @@ build/uyuni_rfa (``HANDOFF_TOP``) and runs the project checks on the final
 databases (scripts/signoff_all.sh). Its steps are given in the flow notes,
 section 1. The run writes its sign-off figures to runs/signoff.csv, and the
 record check of ``signoff run --release`` compares with them. Release 3.0
-is in progress on main and not yet signed off.
+was signed off in run 027 at commit 54fe239.
 
 3. Release rebuilds
 ===================
@@ -49,6 +49,7 @@ empty build folder, as its release run did.
 =======  =======  ===========  ====================================================
 Release  Commit   Signed off   Command
 =======  =======  ===========  ====================================================
+3.0      54fe239  run 027      ``git checkout 54fe239 && make signoff NUM_CORES=8``
 2.2      3c1d4d4  run 023      ``git checkout 3c1d4d4 && make signoff NUM_CORES=8``
 2.1      8956398  run 021      ``git checkout 8956398 && make signoff NUM_CORES=8``
 2.0      882ba0f  run 020      ``git checkout 882ba0f && make signoff NUM_CORES=8``
@@ -62,7 +63,7 @@ with ``make handoff-1.2``, of 1.2. The ECO stages, their patches and
 sign-off configurations stay in eco/, flow/eco/ and flow/eco_2_2/ as they
 were at that commit, but main's Makefile does not include them, so the
 released versions build only from their commits. ``make signoff`` on
-main builds both levels from rtl/, which holds the RTL of release 2.2, and
+main builds both levels from rtl/, which holds the RTL of release 3.0, and
 rebuilds no earlier release.
 
 4. Make targets

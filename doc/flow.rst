@@ -15,8 +15,8 @@ for the four slices while the top uyuni_rfa is synthesized, placed, routed
 and signed off, and the chip GDS step merges the four slices into the top's
 GDS. Each level ends with a timing ECO stage (section 5). On main both
 levels are built from rtl/, which holds the RTL of release 2.2 with the
-changes of release 3.0 (section 2). Release 3.0 passed the sign-off
-command in run 026, with flat hold and clock slew open.
+changes of release 3.0 (section 2). Release 3.0 was signed off in run 027
+at commit 54fe239, with every project check passed.
 
 Releases 2.0 to 2.2 were not built from the RTL. Release 2.1 was a single
 ECO stage on the released top database of release 1.2 (section 6), which
@@ -172,7 +172,11 @@ the extra uncertainty. With none short it writes nothing. Otherwise it
 repairs them as above, legalizes the new cells, routes only the nets that
 changed (every signal wire again if markers are left), extracts, and writes
 the final layout, netlist and SDC again, with its figures in
-reports/8_eco_bus_N_summary.txt.
+reports/8_eco_bus_N_summary.txt. The global route of a round may end with
+congestion, which the detailed route then clears or leaves as markers. In
+run 027 the first round took the bus inputs from -10.5 to -0.9 ps in this
+reading and the second to -11.0 ps, and flat hold passed with +2.2 ps at
+SS, about 13 ps above the top's reading with the extra uncertainty.
 
 6. ECO of release 2.1
 =====================

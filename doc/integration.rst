@@ -40,10 +40,9 @@ says otherwise. A table that names run 020 gives a figure of release 2.0,
 and one that names run 018 a figure of release 1.2, whose slice and top
 runs 020, 021 and 023 rebuilt byte for byte. The weaknesses that remain are listed in
 section 12. Figures marked as estimates rest on the typical-only SRAM
-views or on the slice abstract (section 11). Release 3.0 is on main and
-not yet a release, so these notes are of release 2.2, and section 1.1
-gives what 3.0 changes with the figures of its first release run (run
-024).
+views or on the slice abstract (section 11). Release 3.0 was signed off in
+run 027 at commit 54fe239. Section 1.1 gives what it changes with figures
+of that run; the other sections give those of release 2.2.
 
 1.1 Changes from release 2.2
 ----------------------------
@@ -61,7 +60,7 @@ of release 2.2. Every other view is new, and the chip team takes it again.
 ======================  ====================================================
 View                    Release 3.0 against 2.2
 ======================  ====================================================
-uyuni_rfa.lef           keep: pin for pin equal to 2.2 (run 026)
+uyuni_rfa.lef           keep: pin for pin equal to 2.2 (run 027)
 pins.csv                keep: the same pins
 uyuni_rfa.v,            take again: both levels rebuilt, 38 ICGs in front
 rfa_slice.v             of the SRAM clock pins, spare cells in the slice
@@ -73,8 +72,8 @@ rfa_slice views
 uyuni_rfa.gds           take again
 uyuni_rfa.func.sdc,     take again: written from the database of 3.0
 uyuni_rfa.shift.sdc
-power figures           take again: 27.50 mW a slice and 136.08 mW for the
-                        block in run 026 (47.3 and 221.9 mW in run 023)
+power figures           take again: 27.54 mW a slice and 136.36 mW for the
+                        block in run 027 (47.3 and 221.9 mW in run 023)
 ======================  ====================================================
 
 For test, each gate's test enable is scan_en. In shift every gate is open

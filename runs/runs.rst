@@ -40,4 +40,5 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 024  both, 3.0  sign-off      +42.3     0         +9.9       0         0      75.4 % core   0ec33a6
 025  rfa_slice  sign-off      +14.2     0         +4.5       0         0      53.4 % util.  0b9c047
 026  both, 3.0  sign-off      +33.6     0         +7.1       0         0      75.4 % core   b3eb358
+027  both, 3.0  sign-off      +37.2     0         +9.2       0         0      75.4 % core   54fe239
 ===  =========  ============  ========  ========  =========  ========  =====  ============  =======

@@ -2,34 +2,34 @@ name,figure,value
 rfa_slice,bench_cycles,74148
 rfa_slice,bench_hit_latency_cycles,13
 rfa_slice,bench_hit_rows_per_kcycle,1000
-rfa_slice,cell_area_um2,1782.01
+rfa_slice,cell_area_um2,1775.03
 rfa_slice,core_area_um2,14553.7
 rfa_slice,die_area_um2,14951.4
 rfa_slice,excepted_endpoints,0
 rfa_slice,exceptions,4
-rfa_slice,hold_slack_ns,0.004472
+rfa_slice,hold_slack_ns,0.009663
 rfa_slice,period_ns,0.943
-rfa_slice,power_mw,27.5025
-rfa_slice,setup_slack_ns,0.014234
+rfa_slice,power_mw,27.5376
+rfa_slice,setup_slack_ns,0.023992
 rfa_slice,synth_cells,11367
 rfa_slice,timed_endpoints,8960
-rfa_slice,wire_length_um,115102
+rfa_slice,wire_length_um,114965
 uyuni_rfa,bench_cycles,74148
 uyuni_rfa,bench_hit_latency_cycles,13
 uyuni_rfa,bench_hit_rows_per_kcycle,1000
-uyuni_rfa,cell_area_um2,2857.13
+uyuni_rfa,cell_area_um2,2858.15
 uyuni_rfa,core_area_um2,84189.8
 uyuni_rfa,die_area_um2,84256.8
 uyuni_rfa,excepted_endpoints,262
 uyuni_rfa,exceptions,25
-uyuni_rfa,hold_slack_ns,0.007083
+uyuni_rfa,hold_slack_ns,0.009212
 uyuni_rfa,max_delays_ns,3.136
 uyuni_rfa,period_ns,0.943
-uyuni_rfa,power_mw,136.084
-uyuni_rfa,setup_slack_ns,0.033597
+uyuni_rfa,power_mw,136.359
+uyuni_rfa,setup_slack_ns,0.037202
 uyuni_rfa,synth_cells,15941
 uyuni_rfa,timed_endpoints,15026
-uyuni_rfa,wire_length_um,282389
+uyuni_rfa,wire_length_um,283874
 uyuni_rfa_2_1,bench_cycles,74148
 uyuni_rfa_2_1,bench_hit_latency_cycles,13
 uyuni_rfa_2_1,bench_hit_rows_per_kcycle,1000

@@ -34,6 +34,7 @@ include scripts/checks.mk
 include scripts/fourstate.mk
 include scripts/gate_edges.mk
 include scripts/reset_ports.mk
+include scripts/victim.mk
 
 # ----------------------------------------------------------------------------
 # Function: design, testbench and mutants at both levels

@@ -80,7 +80,8 @@ builds or checks.
      - What it does
    * - ``make test``
      - The CI checks. These are the benches, coverage and mutants at both
-       levels, the gate edge check and its self-test, the four-state
+       levels, the reset ports and victim choice benches with their
+       self-tests, the gate edge check and its self-test, the four-state
        reset run and its gate self-test, the tag forwarding proof and its
        self-test, the slice flow through placement with its self-tests,
        the floorplan, SLVT and utilization checks, the self-tests of the
@@ -176,6 +177,10 @@ builds or checks.
      - The reset ports bench on rtl/ at the rated clock from a zero and a
        random start, and its failure on both outputs on a copy without the
        reset gates of pu_req_ready and pu_row_valid.
+   * - ``make check-victim``, ``make check-victim-selftest``
+     - The victim choice bench on rtl/ at the rated clock from a zero and a
+       random start, and its failure on a line read on a copy that takes
+       the way of any tag write to the compared set as the last way chosen.
    * - ``make check-fourstate-netlist`` and its self-test,
        ``make check-fourstate-gates-selftest``
      - The four-state reset run on the final netlists of both levels, its

@@ -28,6 +28,31 @@ and ``make check-reset-ports`` runs it at the rated clock from a zero and a
 random start. ``make check-reset-ports-selftest`` runs it on a copy of the
 RTL without the reset gates of the two outputs, where it must fail on both.
 
+A third bench of the top, tests/victim/rfa_victim_tb.sv, checks the victim
+choice of the block specification, section 8.4, at the AXI port. It uses
+three sets in each slice and sends one 16-byte row at a time, under six
+references of one picture with the way masks F, 6, B, 8, 5 and E. Before it
+sends the next row it waits until every row has returned, no read is
+outstanding and 0 to 7 further cycles have passed, so no way is pending or
+referenced. Its own image of each set predicts a hit or a miss and, for a
+miss, the victim way. A predicted miss must read exactly that line once,
+and a predicted hit must read nothing. Every row is checked against the
+reference model. Each run makes 420 accesses with two invalidates of random
+ways between them, and it fails if it saw no eviction, no hit in a way
+outside the requesting mask or, for a mask of two or more ways, no victim
+chosen after the last way. The sign-off of both levels runs it as an extra
+bench with seeds 1, 2 and 3, which counts for coverage and mutants, and
+``make check-victim`` runs it at the rated clock from a zero and a random
+start. ``make check-victim-selftest`` runs it on a copy of the RTL whose
+compare stage takes the way of any tag write to its set as the last way
+chosen (tests/cases/last_way_any_update.patch), where it must fail on a
+line read, and on a missing RTL folder. A wrong victim shows at the port
+only when a later access reaches the line that was or should have been
+evicted, so the failing access can come a few accesses after the wrong
+choice. The bench never has a way pending or referenced at a lookup, and
+it has no held lookup, fill error, reset after the start or row
+back-pressure.
+
 Since commit d174e70, tb/ and model/ are the bench of release 2.2, with the
 bench changes of releases 2.0 and 2.2 applied (section 4), and rtl/ is the
 RTL of release 2.2. The bench is locked: the project never edits tb/ or
@@ -222,6 +247,7 @@ flop count and scan shift        check-scan-slice, check-scan-top
 flop count alone                 check-scan-count-slice, check-scan-count-top
 four-state reset run             check-fourstate, check-fourstate-netlist
 ready and valid in a core reset  rfa_reset_ports_tb (extra bench), check-reset-ports-selftest
+victim choice at the AXI port    rfa_victim_tb (extra bench), check-victim-selftest
 macro clock edges                check-gate-edges
 flat timing of both levels       check-flat (with the gating checks)
 skew across both levels          check-skew

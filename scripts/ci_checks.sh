@@ -16,6 +16,10 @@ step bench_slice     signoff run signoff/rfa_slice.toml --only lock,design,bench
 step reset_ports     make check-reset-ports
 step reset_ports_self make check-reset-ports-selftest
 
+# Victim choice at the AXI port, and the bench's failure on a wrong last way
+step victim          make check-victim
+step victim_self     make check-victim-selftest
+
 # Macro clock edges against the port enables, on RTL
 step gate_edges      make check-gate-edges
 step gate_edges_self make check-gate-edges-selftest

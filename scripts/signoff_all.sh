@@ -30,6 +30,7 @@ step fourstate_net   make check-fourstate-netlist
 step fourstate_net_self make check-fourstate-netlist-selftest
 step gate_edges      make check-gate-edges
 step reset_ports     make check-reset-ports
+step victim          make check-victim
 step slvt_slice      make check-slvt-slice CHECK_SLICE_DB="$SLICE_FINAL"
 step slvt_top        make check-slvt-top CHECK_TOP_DB="$TOP_FINAL"
 step utilization     make check-utilization-slice

@@ -84,3 +84,15 @@ reason = "scan flops are swapped and stitched after synthesis"
 [[goal]]
 figure = "power_mw"
 max    = 32
+
+# Victim choice, through the top and read at its AXI port
+[[extra_bench]]
+top      = "rfa_victim_tb"
+files    = ["rtl/top/rfa_axi_rd.sv", "rtl/top/rfa_clamp.sv", "rtl/top/rfa_clear_core.sv",
+            "rtl/top/rfa_clear_fabric.sv", "rtl/top/rfa_coef_station.sv", "rtl/top/rfa_fill.sv",
+            "rtl/top/rfa_miss_arb.sv", "rtl/top/rfa_order_fifo.sv", "rtl/top/rfa_ref_table.sv",
+            "rtl/top/rfa_req_cdc.sv", "rtl/top/rfa_req_in.sv", "rtl/top/rfa_rob.sv",
+            "rtl/top/rfa_row_merge.sv", "rtl/top/rfa_split.sv", "rtl/top/rfa_steer.sv",
+            "rtl/top/rfa_translate.sv", "rtl/top/uyuni_rfa.sv", "model/rfa_model.sv", "tb/rfa_axi_slave.sv",
+            "tests/victim/rfa_victim_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

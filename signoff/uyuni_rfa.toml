@@ -97,6 +97,12 @@ top      = "rfa_reset_ports_tb"
 files    = ["tests/reset_ports/rfa_reset_ports_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Victim choice of the slices, one access at a time, read at the AXI port
+[[extra_bench]]
+top      = "rfa_victim_tb"
+files    = ["model/rfa_model.sv", "tb/rfa_axi_slave.sv", "tests/victim/rfa_victim_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Structure
 [[allow]]
 what   = "constant_output"

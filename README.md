@@ -90,7 +90,7 @@ KLayout and Debian's rumur.
 - The test command is `make test`, which CI runs in `.ci/run` as `make test NUM_CORES=8`.
 - `make signoff` builds the slice and the top from rtl/ to GDS, signs both off (signoff/rfa_slice.toml, signoff/uyuni_rfa.toml), lists the spare cells of both levels, writes the hand-off views of the top in build/handoff and runs every project check on the final databases with its self-test. It does not rebuild an earlier release; the table above gives their commits.
 - `make spares` lists the spare cells of the final top and slice with their place and whether they are used, and `make check-masks MASKS_BASE=... MASKS_NEW=...` lists the GDS layers in which a new top GDS differs from a released one, for the next metal-only ECO.
-- `make check-gate-edges` counts the edges at every gated SRAM clock pin against the SRAM's own enables, and `make check-reset-ports` runs the bench that asserts a core reset between two edges with a packet offered and a row held (both run by `make test`).
+- `make check-gate-edges` counts the edges at every gated SRAM clock pin against the SRAM's own enables, `make check-reset-ports` runs the bench that asserts a core reset between two edges with a packet offered and a row held, and `make check-victim` runs the bench that predicts every victim way and checks each line read at the AXI port (all three run by `make test`).
 - eco/, flow/eco/ and flow/eco_2_2/, with the sign-off configurations and designs of releases 2.1 and 2.2, hold the ECO stages of releases 2.0 to 2.2. The layout of 3.0 does not use them, and neither the build nor CI of main runs them. They run at commit 3c1d4d4.
 
 See the [command reference](doc/commands.rst), [flow notes](doc/flow.rst)
@@ -106,5 +106,6 @@ Nothing is on the sign-off's pending list. These weaknesses remain:
 - The change of scan_en between shift and capture is not timed, and no simulation takes an SRAM through a capture cycle (design review DR-3.0-10).
 - The register banks that load under an enable (request queue, order FIFO, reorder bookkeeping) are not gated; the clock group is 1.4 mW a slice and 3.0 mW at the top (run 024), against 22.8 mW of macro power a slice.
 - Four mutant survivors and two bench misses were judged to change no output; the mutant draw holds no mutant in the new enables.
+- The victim choice bench makes one access at a time, so it never checks a victim chosen while ways of the set are pending or referenced.
 - The SRAM views are typical only, so power and drop are estimates.
 - CI routes neither level, and the Murphi models run outside it.

@@ -67,8 +67,9 @@ round, and `make signoff` at 54fe239 redid the stage on the same earlier
 stages and ran to the end: SIGNOFF PASS for rfa_slice (27 checks) and
 uyuni_rfa (28), and all 28 of its steps passed. `signoff run --release`
 passed on both (28 checks for the slice, run at 91800bd on the same slice,
-and 29 for the top). The commits after 54fe239 change documents and run
-records only.
+and 29 for the top). The commits after 54fe239 change no RTL and no flow
+script. They add documents, run records and the victim choice bench, which
+`make test` and `make signoff` run and which no release run has run yet.
 
 A fresh clone holds no git tags, so each release is named by the commit of
 its release run.
